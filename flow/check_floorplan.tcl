@@ -309,29 +309,41 @@ result scan_enable [expr {[llength $scan_flops] && ![llength $open_enable]}] \
 
 # chains
 # a chain runs from scan_in[i] through buffers and lockup latches to the scan data inputs of its
-# flops and ends at scan_out[i]
+# flops and ends at scan_out[i]; a flop's output also feeds its functional loads, so the next stage is
+# the one scan data input or port in the buffered fanout, and two of them are a fork
 proc next_stage {net} {
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {$pin eq "SCD"} {
-      return [list flop $inst]
-    }
-    if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlx)} [[$inst getMaster] getName]] && $pin in {A D}} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          return [list through [$output getNet]]
+  set queue [list $net]
+  set found {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlx)} [[$inst getMaster] getName]] && $pin in {A D}} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
         }
       }
     }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      return [list port [$bterm getName]]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match "scan_out*" [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
     }
   }
-  return [list end {}]
+  if {[llength $found] > 1} {
+    return [list fork {}]
+  }
+  if {![llength $found]} {
+    return [list end {}]
+  }
+  return [lindex $found 0]
 }
 
 set stitched [llength [lmap inst $scan_flops {expr {[[$inst findITerm SCD] getNet] eq "NULL" ? [continue] : 1}}]]
@@ -358,15 +370,13 @@ if {!$stitched} {
         if {$net eq "NULL"} {
           break
         }
-      } elseif {$kind eq "through"} {
-        set net $object
-      } else {
+        } else {
         set ending $object
         break
       }
     }
     if {$ending ne "scan_out\[$chain\]"} {
-      lappend broken "scan_in\[$chain\] ends at [expr {$ending eq {} ? {an open net} : $ending}]"
+      lappend broken "scan_in\[$chain\] ends at [expr {$ending eq {} ? "an open net or a fork after $length flops" : $ending}]"
     }
     lappend lengths $length
     incr seen $length
