@@ -1,25 +1,39 @@
 source flow/common.tcl
 read_db $flow_dir/10_final.odb
 set corner [lindex $corners 0]
+set first [expr {$corner eq [lindex $::env(VIEW_CORNERS) 0]}]
 file mkdir $flow_dir/views
-
-# parasitics and timing view at this session's corner
-# one corner a session, since with several loaded every view would get the slow clock-to-output
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $flow_dir/views/msch_$corner.spef
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-write_timing_model -library_name msch_$corner $flow_dir/views/msch_$corner.lib
 
-if {$corner ne [lindex $::env(VIEW_CORNERS) 0]} {
-  return
+# shift constraints
+# written in a session of their own, since read_sdc adds to the constraints already loaded
+if {$::env(VIEW_MODE) eq "shift"} {
+  read_sdc constraints/shift.sdc
+  write_sdc $flow_dir/views/msch_shift.sdc
+  exit
 }
 
-# abstract, constraints and pin order, once
+# parasitics at this session's corner
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+write_spef $flow_dir/views/msch_$corner.spef
+
+read_sdc constraints/func.sdc
+if {$first} {
+  write_sdc $flow_dir/views/msch_func.sdc
+}
+
+# timing view
+# one corner a session, since with several loaded every view gets the slow clock-to-output. The inputs'
+# driving cell is taken off, or it would count into every arc once more at the integrating level
+set_drive 0 [all_inputs]
+write_timing_model -library_name msch_$corner $flow_dir/views/msch_$corner.lib
+
+if {!$first} {
+  exit
+}
+
+# abstract and pin order, once
 write_abstract_lef -bloat_occupied_layers $flow_dir/views/msch.lef
-write_sdc $flow_dir/views/msch_func.sdc
-read_sdc constraints/shift.sdc
-write_sdc $flow_dir/views/msch_shift.sdc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

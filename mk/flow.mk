@@ -65,8 +65,10 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/stamps/place $(FLOW_DIR)/4_pdn.odb
 	$(call run_stage,5_place,$(OPENROAD) flow/place.tcl)
 
 # floorplan and scan targets of the placed design
+FLOORPLAN_CHECK_DB ?= $(FLOW_DIR)/5_place.odb
+
 check-floorplan:
-	$(FLOW_ENV) CHECK_DB=$(FLOW_DIR)/5_place.odb openroad -no_init -no_splash -exit flow/check_floorplan.tcl
+	$(FLOW_ENV) CHECK_DB=$(FLOORPLAN_CHECK_DB) openroad -no_init -no_splash -exit flow/check_floorplan.tcl
 
 # the check must fail on a placed design broken in known ways
 check-floorplan-selftest:
@@ -200,6 +202,13 @@ VIEW_CORNERS := $(SLOW_CORNER) tt_025C_1v80 $(FAST_CORNER)
 .PHONY: views
 views: $(FLOW_DIR)/10_final.gds
 	@for corner in $(VIEW_CORNERS); do \
-	  VIEW_CORNERS="$(VIEW_CORNERS)" FLOW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
+	  VIEW_MODE=func VIEW_CORNERS="$(VIEW_CORNERS)" FLOW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_$$corner.log 2>&1 \
 	    || { tail $(FLOW_DIR)/logs/views_$$corner.log; exit 1; }; done
-	@ls $(FLOW_DIR)/views/msch*
+	@VIEW_MODE=shift VIEW_CORNERS="$(VIEW_CORNERS)" $(SLOW) $(OPENROAD) flow/views.tcl > $(FLOW_DIR)/logs/views_shift.log 2>&1 \
+	  || { tail $(FLOW_DIR)/logs/views_shift.log; exit 1; }
+	@cp $(FLOW_DIR)/10_final.gds $(FLOW_DIR)/views/msch.gds
+	@cp $(FLOW_DIR)/10_final.v $(FLOW_DIR)/views/msch.v
+	@for view in msch.gds msch.v msch.lef msch_func.sdc msch_shift.sdc msch_pins.txt \
+	  $(foreach corner,$(VIEW_CORNERS),msch_$(corner).lib msch_$(corner).spef); do \
+	  test -s $(FLOW_DIR)/views/$$view || { echo "views: $$view is missing or empty"; exit 1; }; done
+	@ls -l $(FLOW_DIR)/views
