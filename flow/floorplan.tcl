@@ -83,9 +83,17 @@ if {[llength $write_buffers] != 4 || [llength $read_buffers] != 4 || [llength $q
 }
 
 # write buffers in the west column and read buffers in the east column, port 0 controls facing the middle
+# the read buffers' port-1 data all run north past the macros above them, so their column spreads down to
+# the south band and its channels take the spare height
 set column_top [expr {$core_y1 - $north_band}]
 foreach column [list $write_buffers $read_buffers] orient {MY R0} side {west east} {
   set top [macro_top $column_top]
+  set channel $macro_channel
+  if {$side eq "east"} {
+    set heights [lmap inst $column {lindex [macro_size $inst] 1}]
+    set spare [expr {$top - $core_y0 - $south_band - [tcl::mathop::+ {*}$heights]}]
+    set channel [expr {max($macro_channel, (floor($spare / ([llength $column] - 1) / $macro_top_grid) - 1) * $macro_top_grid)}]
+  }
   foreach inst $column {
     lassign [macro_size $inst] width height
     if {$side eq "west"} {
@@ -94,7 +102,7 @@ foreach column [list $write_buffers $read_buffers] orient {MY R0} side {west eas
       set x [expr {$core_x1 - $macro_edge_channel - $width}]
     }
     place_at $inst $x [expr {$top - $height}] $orient
-    set top [macro_top [expr {$top - $height - $macro_channel}]]
+    set top [macro_top [expr {$top - $height - $channel}]]
   }
 }
 

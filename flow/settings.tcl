@@ -11,9 +11,10 @@ set core_utilization 0.45
 set core_aspect 1.25
 set core_margin 10.0
 set north_band 200.0
+set south_band 200.0
 set macro_channel 80.0
 set macro_edge_channel 60.0
-set macro_halo 4.0
+set macro_halo 12.0
 set macro_top_grid 6.9
 set macro_top_offset 0.8
 
