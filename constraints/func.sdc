@@ -80,8 +80,13 @@ set_output_delay {*}$host -max 20.0 [get_ports -filter "direction == output" apb
 set_output_delay {*}$host -min 0.0 [get_ports -filter "direction == output" apb_*]
 
 # test
-set_output_delay {*}$phy -max 3.0 [get_ports scan_out*]
-set_output_delay {*}$phy -min 0.0 [get_ports scan_out*]
+# chain 0 ends on the pclk registers behind its lockup latch, so its output follows pclk
+set scan_pclk_output [get_ports {scan_out[0]}]
+set scan_mem_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$host -max 20.0 $scan_pclk_output
+set_output_delay {*}$host -min 0.0 $scan_pclk_output
+set_output_delay {*}$phy -max 3.0 $scan_mem_outputs
+set_output_delay {*}$phy -min 0.0 $scan_mem_outputs
 
 # asynchronous resets
 # max delay: rst_n and presetn assert registers asynchronously and are released through synchronizers,
