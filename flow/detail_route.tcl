@@ -1,10 +1,11 @@
 source flow/common.tcl
 read_db $flow_dir/8_grt.odb
+set_routing_layers -signal $routing_layers -clock $routing_layers
 
 # detailed route
 file mkdir $flow_dir/reports
 set drc_report $flow_dir/reports/route_drc.rpt
-detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route -output_drc $drc_report \
   -droute_end_iter 64 -verbose 1
 
 # antennas
@@ -13,7 +14,7 @@ check_antennas
 if {[ant::antenna_violation_count] > 0} {
   repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
   detailed_placement
-  detailed_route -output_drc $drc_report -bottom_routing_layer met1 -top_routing_layer met4 \
+  detailed_route -output_drc $drc_report \
     -droute_end_iter 64 -verbose 1
   check_antennas
   if {[ant::antenna_violation_count] > 0} {

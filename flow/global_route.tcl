@@ -54,9 +54,18 @@ if {$overflow} {
   error "global route overflow: $message"
 }
 
-# parasitics
-# timing was repaired at both corners after the tree; an incremental repair here reroutes the changed
-# nets by maze routing on one thread, slowly, so this stage only reports
+# repair
+# routed wires detour around the macros and load their drivers well beyond the placement estimate, so
+# slew, capacitance and setup are repaired again on the routed parasitics, and the changed nets rerouted
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 
 # antennas
