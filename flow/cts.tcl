@@ -119,16 +119,97 @@ puts "clock gates after cloning: $gates driving registers"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
-# clock tree
-# the tree is built on the nets of the two root muxes alone, so it ends at the clock gates, which drive
-# their registers and sram pins unbuffered. The divided clocks are removed while it runs: with them
-# defined the tree builder finds no clk_mem path to their registers and pads whole branches with delay
-# buffers
-delete_generated_clock [get_clocks {clk_core clk_fab clk_fab_out}]
-clock_tree_synthesis -clk_nets {clk_mem_root pclk_root} -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -apply_ndr none
-repair_clock_nets
+# pclk tree
+clock_tree_synthesis -clk_nets pclk_root -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -apply_ndr none
+
+# clk_mem tree
+# the tree is placed here rather than by the tree builder, whose seven clkbuf_16 levels alone took
+# 2.3 ns at ss. A clkbuf_16 beside the root mux drives the trunk to the centre of the clock gates, and
+# below it each level halves the gates across the longer side of their box, down to 128 leaves of about
+# 30 gates. The levels are clkinv_16, at about 0.2 ns a level at ss against 0.3 ns for clkbuf_16, so
+# their number must be even.
+set clock_tree_levels 8
+set clock_tree_cell sky130_fd_sc_hd__clkinv_16
+if {$clock_tree_levels % 2} {
+  error "an odd number of inverting levels ($clock_tree_levels) would invert the clock"
+}
+
+set keepout [expr {round(($macro_halo + 2.0) * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+      [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+  }
+}
+
+proc clear_of_macros {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc add_driver {cell name x y input} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst getFirstOutput] connect $net
+  move_to $inst {*}[clear_of_macros $x $y]
+  return $net
+}
+
+proc centroid {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc build_level {sinks input level name} {
+  global clock_tree_levels clock_tree_cell
+  set net [add_driver $clock_tree_cell clock_tree_$name {*}[centroid $sinks] $input]
+  if {$level == $clock_tree_levels - 1} {
+    foreach sink $sinks {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    return
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  build_level [lrange $sinks 0 $half-1] $net [expr {$level + 1}] ${name}_0
+  build_level [lrange $sinks $half end] $net [expr {$level + 1}] ${name}_1
+}
+
+set root_net [$block findNet clk_mem_root]
+set sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend sinks [list $iterm {*}[pin_center $iterm]]
+  }
+}
+lassign [pin_center [[$block findInst u_clocks.u_mem_mux.u_cell] findITerm X]] x y
+set trunk [add_driver sky130_fd_sc_hd__clkbuf_16 clock_trunk $x [expr {$y + 10 * $dbu}] $root_net]
+build_level $sinks $trunk 0 0
+global_connect
+puts "clk_mem tree: [expr {(1 << $clock_tree_levels) - 1}] inverters in $clock_tree_levels levels, [llength $sinks] clock gates"
+
+detailed_placement
 
 # gate enables
 # every clone loads its gate's enable net, which is buffered again here
