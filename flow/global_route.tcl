@@ -56,16 +56,19 @@ if {$overflow} {
 
 # repair
 # routed wires detour around the macros and load their drivers well beyond the placement estimate, so
-# slew, capacitance and setup are repaired again on the routed parasitics, and the changed nets rerouted
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+# slew, capacitance and setup are repaired again on the routed parasitics, and the changed nets
+# rerouted. The reroutes detour as well, so a second round repairs what the first one's estimates missed
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $congestion
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_passes 10
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $congestion
+}
 estimate_parasitics -global_routing
 
 # antennas
