@@ -663,7 +663,7 @@ width x height at 1.25                 2,924 x 2,339 um, taken as 2,920 x 2,340 
      - WB0 to WB3 stacked with 80 um channels
    * - East column
      - x = 2,175 to 2,860 um
-     - RB0 to RB3 stacked with 80 um channels
+     - RB0 to RB3 spread between the north and south bands, with channels of about 115 um
    * - Middle, upper
      - under the north band
      - Q0 and Q1 side by side, enqueue pins facing north
@@ -691,6 +691,12 @@ macro therefore keeps at least 60 um of channel on every side and is placed only
 R180, which keep its met4 pins on horizontal edges. The side with port 0's controls faces the middle.
 Soft blockages keep logic out of the channels' mouths. Signals route on met1 to met4, and met5 carries
 power only.
+
+The port-1 data of RB1 to RB3 all run north past the read buffers above them, so the east column
+takes the height that the west column leaves free, and its three channels are about 115 um rather
+than 80 um. Rows are cut 12 um around every macro, which keeps cells out of the two rows of global
+routing cells along a macro's pins. With 80 um channels and a 4 um halo, buffers in the pin row of
+RB1 made global routing overflow there.
 
 Port budgets
 ------------
