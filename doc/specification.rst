@@ -16,6 +16,9 @@ The block is implemented flat in sky130hd as one level, ``msch``, at about 38,00
 SRAM macros, with an 83.33 MHz core clock. What is seen at the ports and registers is given in the
 *msch port interface*, which this document does not repeat.
 
+The RTL is frozen at commit 45f635f. After it, a change to rtl/ needs a reason from a run report, a
+review finding or a failing test, and its commit message gives that reason.
+
 Memory and throughput
 =====================
 
