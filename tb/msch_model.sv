@@ -41,6 +41,7 @@ package msch_model_pkg;
     int dfi_reads[longint unsigned];
     int delivered[longint unsigned];
     bit seen_columns[int][longint unsigned];
+    longint unsigned read_order[8][8][$];
 
     function automatic bit overwritten(write_record older, write_record list[$], realtime at);
       foreach (list[i]) begin
@@ -133,8 +134,35 @@ package msch_model_pkg;
         if (column != previous) begin
           if (!requested.exists(column)) requested[column] = 0;
           requested[column]++;
+          if (burst.client >= 0 && !burst.ambiguous) read_order[burst.client][column[9:7]].push_back(column);
         end
         previous = column;
+      end
+    endfunction
+
+    // Same-bank order of each client's reads. A column that several clients wait for is taken off
+    // every list that it heads, because the DFI does not show whose read it was.
+    function automatic void read_order_issue(longint unsigned column);
+      int bank = int'(column[9:7]);
+      bit at_head = 0;
+      int behind = -1;
+      for (int c = 0; c < 8; c++) begin
+        if (read_order[c][bank].size() > 0 && read_order[c][bank][0] == column) at_head = 1;
+      end
+      for (int c = 0; c < 8; c++) begin
+        if (at_head) begin
+          if (read_order[c][bank].size() > 0 && read_order[c][bank][0] == column) void'(read_order[c][bank].pop_front());
+        end else if (behind < 0) begin
+          foreach (read_order[c][bank][k]) begin
+            if (read_order[c][bank][k] == column) begin
+              behind = c;
+              fail($sformatf("read of column 0x%0h issued ahead of the older read of column 0x%0h by client %0d to bank %0d",
+                             column << 4, read_order[c][bank][0] << 4, c, bank));
+              read_order[c][bank].delete(k);
+              break;
+            end
+          end
+        end
       end
     endfunction
 
@@ -194,6 +222,7 @@ package msch_model_pkg;
       if (!requested.exists(column) || dfi_reads[column] >= requested[column])
         fail($sformatf("DFI read of column 0x%0h that no accepted AXI read requests", column << 4));
       dfi_reads[column]++;
+      read_order_issue(column);
     endfunction
 
     function automatic void dfi_write(longint unsigned column, logic [127:0] data, logic [15:0] mask,
@@ -258,6 +287,7 @@ package msch_model_pkg;
       dfi_reads.delete();
       delivered.delete();
       seen_columns.delete();
+      foreach (read_order[c, b]) read_order[c][b].delete();
     endfunction
 
     function automatic bit idle();

@@ -388,8 +388,11 @@ module msch_tb;
     .init_complete   (dfi_init_complete)
   );
 
+  // the APB master follows the block's pclk mux, which passes scan_clk in scan mode
+  wire apb_clock = scan_mode ? scan_clk : pclk;
+
   msch_apb_master u_apb (
-    .pclk    (pclk),
+    .pclk    (apb_clock),
     .presetn (presetn),
     .paddr   (apb_paddr),
     .psel    (apb_psel),
@@ -425,8 +428,9 @@ module msch_tb;
     released_once = 1;
   end
 
+  // in scan mode clk_fab_out is scan_clk through its open gate
   always @(posedge clk_fab_out) begin
-    if ($realtime - fab_rise_time < 4.0 * period_ns - 0.01)
+    if (!scan_mode && $realtime - fab_rise_time < 4.0 * period_ns - 0.01)
       fail($sformatf("clk_fab_out rose %0.2f ns after its previous rising edge", $realtime - fab_rise_time));
     if (!rst_n && $realtime - rst_fall_time > 4.0 * period_ns)
       fail($sformatf("clk_fab_out rose %0.1f ns into rst_n", $realtime - rst_fall_time));
@@ -434,7 +438,8 @@ module msch_tb;
   end
 
   always @(negedge clk_fab_out) begin
-    if ($realtime - fab_rise_time < period_ns / 2.0 - 0.01 || $realtime - fab_rise_time > period_ns / 2.0 + 0.01)
+    if (!scan_mode && ($realtime - fab_rise_time < period_ns / 2.0 - 0.01
+                       || $realtime - fab_rise_time > period_ns / 2.0 + 0.01))
       fail($sformatf("clk_fab_out high for %0.2f ns", $realtime - fab_rise_time));
   end
 
@@ -481,7 +486,7 @@ module msch_tb;
       for (int p = 0; p < 4; p++) any_ready |= awready[p] | wready[p] | arready[p];
       if (any_ready && fab_edges_since_release <= 7)
         fail($sformatf("AXI ready %0d clk_fab_out edges after rst_n rose", fab_edges_since_release));
-      if (any_ready && enable_known_off) fail("AXI ready while CTRL.ENABLE is 0");
+      if (any_ready && enable_known_off && !scan_mode) fail("AXI ready while CTRL.ENABLE is 0");
     end
   end
 
@@ -905,19 +910,22 @@ module msch_tb;
     wait_idle(20000.0);
   endtask
 
-  // B responses held back while each class of a port fills its burst records and the other class
-  // follows with distinct IDs, so each client's responses must return in AW order
+  // B responses held back while one class of a port fills its four burst records and the other class
+  // follows with distinct IDs, the first class alternating by round, so each client's responses
+  // must return in AW order with their own IDs
   task automatic responses_per_class();
     axi_burst held[$];
+    bit first;
     bit klass;
     for (int round = 0; round < 4; round++) begin
       held.delete();
+      first = round % 2;
       for (int p = 0; p < 4; p++) begin
         ready_percent[p] = 0;
         for (int n = 0; n < 11 + round % 2; n++) begin
-          klass = n >= 5 && n < 10;
+          klass = n >= 4 && n < 9 ? !first : first;
           held.push_back(make_burst(p, 1, {5'b0, 13'(420 + p), 3'(p), 7'(16 * round + n), 4'b0}, 1, 3, BURST_INCR,
-                                    klass ? 4'(4 + n) : 4'(1 + n % 5), klass ? 4'd15 : 4'd0, 1));
+                                    klass != first ? 4'(5 + n) : 4'(1 + n % 4), klass ? 4'd15 : 4'd0, 1));
           push(held[$]);
         end
       end
@@ -1085,6 +1093,17 @@ module msch_tb;
     wait_idle(40000.0);
     #500;
     expect_register(STATUS, 32'h5, "STATUS when idle");
+
+    // Scan mode with scan_en low clocks every register from scan_clk, the APB bridge through the
+    // pclk mux, so an access clocked by scan_clk completes. The open gates then load the registers
+    // in every cycle, so only the handshake is checked and not the data or the AXI side.
+    apb_write(CTRL, CTRL_CKE | CTRL_INIT_START);
+    @(negedge scan_clk);
+    @(negedge pclk);
+    scan_mode = 1;
+    #200;
+    apb_access(0, STATUS, 0, value, error, aborted);
+    if (aborted) fail("APB access in scan mode not completed");
   endtask
 
   // refresh and age-limit precharges under streaming hits, then REF against a fresh ACT
@@ -1325,6 +1344,64 @@ module msch_tb;
     wait_idle(20000.0);
   endtask
 
+  // Six clients stream reads and writes at once, more than the DRAM can serve, and a reader with a
+  // small quantum Q competes with them on a bank of its own. Its deficit is at most 2 x Q when the
+  // turn reaches it, the turn leaves it below 16, and as a filler it stops at -Q, so it issues at
+  // most 3 x Q / 16 columns between two visits of the turn. The others keep hits waiting, so the
+  // turn passes through them between two such visits and no run of the reader's columns is longer.
+  // Ports 0, 1 and 3 each carry a reader and a writer of equal quanta on banks 2p and 2p + 1, and
+  // with both pending a port enqueues them in turn, so neither direction falls below two thirds of
+  // the other.
+  task automatic quantum_shares();
+    localparam int SMALL = 32;
+    realtime start_ns;
+    int small_columns = 0;
+    int columns = 0;
+    int run = 0;
+    int longest = 0;
+    int bank_columns[8] = '{default: 0};
+    wait_idle(20000.0);
+    for (int c = 0; c < 8; c++) apb_write(QUANTUM + 12'(4 * c), c == 5 ? 32'(SMALL) : 32'd256);
+    u_phy.keep_log = 1;
+    streaming = '{1, 1, 1, 1};
+    fork
+      stream(0, 0, {5'b0, 13'd80, 3'd0, 11'b0}, 2048, 128, 4'd0, 4'd0, 2);
+      stream(0, 1, {5'b0, 13'd81, 3'd1, 11'b0}, 2048, 128, 4'd8, 4'd15, 2);
+      stream(1, 0, {5'b0, 13'd82, 3'd2, 11'b0}, 2048, 128, 4'd1, 4'd0, 2);
+      stream(1, 1, {5'b0, 13'd83, 3'd3, 11'b0}, 2048, 128, 4'd9, 4'd15, 2);
+      stream(2, 0, {5'b0, 13'd85, 3'd5, 11'b0}, 2048, 128, 4'd10, 4'd15, 2);
+      stream(3, 0, {5'b0, 13'd86, 3'd6, 11'b0}, 2048, 128, 4'd3, 4'd0, 2);
+      stream(3, 1, {5'b0, 13'd87, 3'd7, 11'b0}, 2048, 128, 4'd11, 4'd15, 2);
+    join_none
+    #2000;
+    start_ns = $realtime;
+    #8000;
+    foreach (u_phy.log[i]) begin
+      if (u_phy.log[i].time_ns < start_ns || u_phy.log[i].kind < 4) continue;
+      columns++;
+      bank_columns[u_phy.log[i].bank]++;
+      if (u_phy.log[i].bank == 5) begin
+        small_columns++;
+        run++;
+        if (run > longest) longest = run;
+      end else run = 0;
+    end
+    streaming = '{0, 0, 0, 0};
+    $display("quantum %0d against six of 256: %0d of %0d columns, at most %0d in a row", SMALL, small_columns, columns,
+             longest);
+    $display("columns per bank %p", bank_columns);
+    for (int p = 0; p < 4; p++) begin
+      if (p == 2) continue;
+      if (3 * bank_columns[2 * p] < 2 * bank_columns[2 * p + 1] || 3 * bank_columns[2 * p + 1] < 2 * bank_columns[2 * p])
+        fail($sformatf("port %0d issued %0d read and %0d write columns with both streams pending", p, bank_columns[2 * p],
+                       bank_columns[2 * p + 1]));
+    end
+    if (longest > 3 * SMALL / 16)
+      fail($sformatf("%0d columns in a row of a client with quantum %0d, at most %0d", longest, SMALL, 3 * SMALL / 16));
+    wait_idle(40000.0);
+    for (int c = 0; c < 8; c++) apb_write(QUANTUM + 12'(4 * c), 32'd256);
+  endtask
+
   // two streaming writers against one reader, and DIR_LIMIT against a client's own writes
   task automatic test_fill_direction();
     realtime start_ns;
@@ -1377,6 +1454,7 @@ module msch_tb;
     expired_opposite_hits();
     lock_against_filler(16);
     lock_against_filler(256);
+    quantum_shares();
   endtask
 
   // copy on one port with source and destination 16 KB apart in one bank
@@ -1433,6 +1511,61 @@ module msch_tb;
     wait_idle(20000.0);
     read_to_precharge();
     activate_window();
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+    apb_write(AGE, {12'b0, 4'd4, 16'd64});
+    apb_write(DIR, 32'd0);
+    for (int c = 0; c < 8; c++) apb_write(QUANTUM + 12'(4 * c), c == 4 || c == 6 ? 32'd16 : 32'd256);
+    apb_write(CTRL, CTRL_RUN & ~CTRL_REFRESH);
+    u_phy.keep_log = 1;
+    streaming = '{1, 1, 1, 1};
+    fork
+      stream(2, 0, {5'b0, 13'd310, 3'd4, 11'b0}, 2048, 128, 4'd2, 4'd0, 2);
+      stream(3, 0, {5'b0, 13'd300, 3'd5, 11'b0}, 1024, 128, 4'd3, 4'd0, 2);
+      stream(2, 1, {5'b0, 13'd330, 3'd7, 11'b0}, 2048, 128, 4'd10, 4'd15, 2);
+      stream(3, 1, {5'b0, 13'd331, 3'd0, 11'b0}, 2048, 128, 4'd11, 4'd15, 2);
+      stream(0, 0, {5'b0, 13'd332, 3'd1, 11'b0}, 2048, 128, 4'd0, 4'd0, 2);
+      stream(1, 0, {5'b0, 13'd333, 3'd2, 11'b0}, 2048, 128, 4'd1, 4'd0, 2);
+    join_none
+    #2000;
+    for (int gap = 0; gap < 2; gap++) window_order(3, 2, gap);
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE & ~CTRL_REFRESH);
+    apb_write(TIMING0, {2'b0, 6'd63, 2'b0, 6'd44, 2'b0, 6'd5, 2'b0, 6'd40});
+    apb_write(CTRL, CTRL_RUN & ~CTRL_REFRESH);
+    for (int gap = 0; gap < 2; gap++) window_order(1, 4, gap);
+    streaming = '{0, 0, 0, 0};
+    for (int c = 0; c < 8; c++) apb_write(QUANTUM + 12'(4 * c), 32'd256);
+    wait_idle(40000.0);
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+    apb_write(TIMING0, 32'h140F0505);
+    apb_write(AGE, {12'b0, 4'd4, 16'd256});
+    apb_write(DIR, 32'd64);
+    apb_write(CTRL, CTRL_RUN);
+  endtask
+
+  // Same-bank order in a client's window. Helpers keep row 310 of bank 4 and row 300 of bank 5 open
+  // with waiting hits, so the client's misses to rows 311 of both banks wait for AGE_LIMIT. The
+  // client first fills its lowest window slots with such misses, then a column to bank 6 takes the
+  // next slot, and a burst of further misses ends in bank 5 one or more slots higher. For the higher
+  // slots tRCD is raised, so that the bank 6 column is still waiting when that burst arrives. Once it
+  // has issued, a read of the open row of bank 5 takes its slot and must still wait for the older
+  // miss of its bank. The model holds each client's reads of a bank to their AR order.
+  task automatic window_order(input int client, input int slot, input int gap);
+    axi_burst bursts[$];
+    axi_burst behind;
+    realtime start_ns = $realtime;
+    int port = client / 2;
+    logic [3:0] qos = client % 2 ? 4'd15 : 4'd0;
+    logic [3:0] id = 4'(8 * (client % 2) + gap);
+    bursts.push_back(make_burst(port, 0, {5'b0, 13'd311, 3'd4, 7'd0, 4'b0}, 2 * slot, 3, BURST_INCR, id, qos, 1));
+    bursts.push_back(make_burst(port, 0, {5'b0, 13'd320, 3'd6, 7'(gap), 4'b0}, 2, 3, BURST_INCR, id, qos, 1));
+    bursts.push_back(make_burst(port, 0, {5'b0, 13'd311, 3'd5, 11'b0} - 16 * gap, 2 * gap + 2, 3, BURST_INCR, id, qos, 1));
+    foreach (bursts[i]) push(bursts[i]);
+    while (command_time(5, 6, 320, gap, start_ns) < 0.0 && $realtime < start_ns + 5000.0) @(posedge clk_fab_out);
+    behind = make_burst(port, 0, {5'b0, 13'd300, 3'd5, 7'(64 + 8 * slot + gap), 4'b0}, 2, 3, BURST_INCR, id, qos, 1);
+    push(behind);
+    bursts.push_back(behind);
+    foreach (bursts[i]) wait_done(bursts[i], 20000.0);
+    #500;
   endtask
 
   // rows that alternate in one bank with tRTP raised, so each PRE waits for read to PRE alone
@@ -1580,8 +1713,9 @@ module msch_tb;
     apb_write(CTRL, CTRL_RUN);
   endtask
 
-  // a lone miss against a row whose hits never run out, so only AGE_LIMIT can close it
-  task automatic age_against_hits();
+  // a lone miss of one class 0 client against a row whose hits of the other never run out, so only
+  // AGE_LIMIT can close it
+  task automatic age_against_hits(input int hitter, input int prober, input int bank, input int trials);
     localparam int AGE_LIMIT = 8;
     // The miss enters the window at least 3 core cycles after its AR handshake and is overdue
     // exactly AGE_LIMIT cycles later. Its bank is marked closing in that P0, the PRE is granted in a
@@ -1594,16 +1728,16 @@ module msch_tb;
     apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
     apb_write(AGE, {12'b0, 4'd4, 16'(AGE_LIMIT)});
     apb_write(DIR, 32'd0);
-    apb_write(QUANTUM, 32'd16);
+    apb_write(QUANTUM + 12'(8 * hitter), 32'd16);
     apb_write(CTRL, CTRL_RUN & ~CTRL_REFRESH);
     u_phy.keep_log = 1;
 
-    // client 0 keeps issuable hits to row 10 of bank 0 waiting: its quantum of 16 gives it one
-    // column per round, and six more clients stream to their own banks to make each round long
+    // the hitter keeps issuable hits to row 10 waiting: its quantum of 16 gives it one column per
+    // round, and six more clients stream to their own banks to make each round long
     streaming = '{1, 1, 1, 1};
     fork
-      stream(0, 0, {5'b0, 13'd10, 3'd0, 11'b0}, 2048, 128, 4'd0, 4'd0, 2);
-      stream(0, 1, {5'b0, 13'd11, 3'd1, 11'b0}, 2048, 128, 4'd8, 4'd15, 2);
+      stream(hitter, 0, {5'b0, 13'd10, 3'(bank), 11'b0}, 2048, 128, 4'(hitter), 4'd0, 2);
+      stream(0, 1, {5'b0, 13'd11, 3'(bank ^ 1), 11'b0}, 2048, 128, 4'd8, 4'd15, 2);
       stream(1, 1, {5'b0, 13'd12, 3'd2, 11'b0}, 2048, 128, 4'd9, 4'd15, 2);
       stream(2, 0, {5'b0, 13'd13, 3'd5, 11'b0}, 2048, 128, 4'd2, 4'd0, 2);
       stream(2, 1, {5'b0, 13'd14, 3'd6, 11'b0}, 2048, 128, 4'd10, 4'd15, 2);
@@ -1612,15 +1746,16 @@ module msch_tb;
     join_none
     #3000;
 
-    for (int trial = 0; trial < 6; trial++) begin
-      axi_burst probe = make_burst(1, 0, {5'b0, 13'(50 + trial), 3'd0, 7'(trial), 4'b0}, 2, 3, BURST_INCR, 4'd1,
-                                   4'd0, 1);
+    for (int trial = 0; trial < trials; trial++) begin
+      axi_burst probe = make_burst(prober, 0, {5'b0, 13'(50 + trial), 3'(bank), 7'(trial), 4'b0}, 2, 3, BURST_INCR,
+                                   4'd4, 4'd0, 1);
       push(probe);
       wait_done(probe, 8000.0);
-      precharge_ns = command_time(2, 0, 10, 0, probe.request_time);
-      read_ns = command_time(5, 0, 50 + trial, trial, probe.request_time);
+      precharge_ns = command_time(2, bank, 10, 0, probe.request_time);
+      read_ns = command_time(5, bank, 50 + trial, trial, probe.request_time);
       if (precharge_ns < 0.0 || read_ns < 0.0) begin
-        fail($sformatf("miss to bank 0 row %0d not served while row 10 streams hits", 50 + trial));
+        fail($sformatf("miss of port %0d to bank %0d row %0d not served while row 10 streams hits", prober, bank,
+                       50 + trial));
         continue;
       end
       $display("miss against streaming hits: PRE after %0.1f, read after %0.1f core cycles",
@@ -1632,16 +1767,14 @@ module msch_tb;
     end
     streaming = '{0, 0, 0, 0};
     wait_idle(40000.0);
-    apb_write(QUANTUM, 32'd256);
-    rows_taking_turns(0, 3);
-    rows_taking_turns(7, 4);
+    apb_write(QUANTUM + 12'(8 * hitter), 32'd256);
     apb_write(AGE, {12'b0, 4'd4, 16'd256});
     apb_write(DIR, 32'd64);
     apb_write(CTRL, CTRL_RUN);
   endtask
 
-  // two slow clients with full windows on two rows of bank 0: only AGE_LIMIT and HIT_LIMIT move the row
-  task automatic rows_taking_turns(input int first, input int second);
+  // two slow clients with full windows on two rows of one bank: only AGE_LIMIT and HIT_LIMIT move the row
+  task automatic rows_taking_turns(input int first, input int second, input int shared_bank);
     // Each slow client gets one column per round of the eight clients, and a round of six clients
     // with a quantum of 64 lasts at most about 30 core cycles. A row opened by the age limit serves
     // HIT_LIMIT + 1 columns of its client, and the other client's misses are overdue by then, so in
@@ -1656,6 +1789,7 @@ module msch_tb;
 
     apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
     apb_write(AGE, {12'b0, 4'(HIT_LIMIT), 16'd8});
+    apb_write(DIR, 32'd0);
     for (int c = 0; c < 8; c++) apb_write(QUANTUM + 12'(4 * c), c == first || c == second ? 32'd16 : 32'd64);
     apb_write(CTRL, CTRL_RUN & ~CTRL_REFRESH);
     streaming = '{1, 1, 1, 1};
@@ -1665,7 +1799,7 @@ module msch_tb;
       automatic bit partner_slow = (client ^ 1) == first || (client ^ 1) == second;
       automatic bit write = is_slow ? 0 : partner_slow ? 1 : client % 2;
       automatic int row = client == first ? 20 : client == second ? 21 : 30 + client;
-      automatic int bank = is_slow ? 0 : client;
+      automatic int bank = is_slow ? shared_bank : client == shared_bank ? first : client;
       fork
         stream(client / 2, write, {5'b0, 13'(row), 3'(bank), 11'b0}, 2048, 128, 4'(client / 2 + 8 * (client % 2)),
                client % 2 ? 4'd15 : 4'd0, 2);
@@ -1675,9 +1809,9 @@ module msch_tb;
     start_ns = $realtime;
     #8000;
 
-    // reads to each row per ACT of bank 0
+    // reads to each row per ACT of the shared bank
     foreach (u_phy.log[i]) begin
-      if (u_phy.log[i].time_ns < start_ns || u_phy.log[i].bank != 0) continue;
+      if (u_phy.log[i].time_ns < start_ns || u_phy.log[i].bank != shared_bank) continue;
       if (u_phy.log[i].kind == 3) begin
         open_row = u_phy.log[i].address;
         count = 0;
@@ -1688,11 +1822,11 @@ module msch_tb;
         if (count > longest) longest = count;
       end
     end
-    $display("clients %0d and %0d on two rows of bank 0: %0d and %0d ACTs, at most %0d reads per ACT",
-             first, second, opened[0], opened[1], longest);
+    $display("clients %0d and %0d on two rows of bank %0d: %0d and %0d ACTs, at most %0d reads per ACT",
+             first, second, shared_bank, opened[0], opened[1], longest);
     if (opened[0] < 4 || opened[1] < 4)
-      fail($sformatf("clients %0d and %0d on two rows of bank 0 opened them %0d and %0d times in 8 us",
-                     first, second, opened[0], opened[1]));
+      fail($sformatf("clients %0d and %0d on two rows of bank %0d opened them %0d and %0d times in 8 us",
+                     first, second, shared_bank, opened[0], opened[1]));
     if (longest > HIT_LIMIT + 3)
       fail($sformatf("%0d reads to a row opened by the age limit, HIT_LIMIT %0d", longest, HIT_LIMIT));
     streaming = '{0, 0, 0, 0};
@@ -1731,7 +1865,13 @@ module msch_tb;
     streaming = '{0, 0, 0, 0};
     wait_idle(40000.0);
     overdue_misses();
-    age_against_hits();
+    age_against_hits(0, 1, 0, 6);
+    age_against_hits(1, 0, 1, 3);
+    rows_taking_turns(0, 3, 0);
+    rows_taking_turns(7, 4, 5);
+    apb_write(AGE, {12'b0, 4'd4, 16'd256});
+    apb_write(DIR, 32'd64);
+    apb_write(CTRL, CTRL_RUN);
   endtask
 
   // rst_n at every clk_mem phase of a clk_fab_out period, the last four on clk_mem rising edges
