@@ -428,17 +428,18 @@ module msch_tb;
     released_once = 1;
   end
 
-  // in scan mode clk_fab_out is scan_clk through its open gate
+  // in scan mode clk_fab_out is scan_clk through its open gate. Before the first reset the gates hold
+  // whatever state they start in, so the checks begin with the first release of rst_n
   always @(posedge clk_fab_out) begin
-    if (!scan_mode && $realtime - fab_rise_time < 4.0 * period_ns - 0.01)
+    if (released_once && !scan_mode && $realtime - fab_rise_time < 4.0 * period_ns - 0.01)
       fail($sformatf("clk_fab_out rose %0.2f ns after its previous rising edge", $realtime - fab_rise_time));
-    if (!rst_n && $realtime - rst_fall_time > 4.0 * period_ns)
+    if (released_once && !rst_n && $realtime - rst_fall_time > 4.0 * period_ns)
       fail($sformatf("clk_fab_out rose %0.1f ns into rst_n", $realtime - rst_fall_time));
     fab_rise_time = $realtime;
   end
 
   always @(negedge clk_fab_out) begin
-    if (!scan_mode && ($realtime - fab_rise_time < period_ns / 2.0 - 0.01
+    if (released_once && !scan_mode && ($realtime - fab_rise_time < period_ns / 2.0 - 0.01
                        || $realtime - fab_rise_time > period_ns / 2.0 + 0.01))
       fail($sformatf("clk_fab_out high for %0.2f ns", $realtime - fab_rise_time));
   end
