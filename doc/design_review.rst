@@ -83,7 +83,7 @@ commit that the README names.
        generated clocks with -edges {1 2 5} and {1 2 9}.
      - ``make clock-report`` (insertion, skew and crossing alignment at ss and ff after CTS and
        routing)
-     - open: the clock report gives 4.04 ns at ss after the first tree (runs/route-01.rst)
+     - passes at global route: 3.115 ns at ss with the placed tree (runs/route-02.rst); the routed database is not judged yet
    * - DR8
      - The locked cell ceiling of 76,000 lets a synthesized netlist of three times the planned size
        pass the size check.
@@ -102,7 +102,7 @@ commit that the README names.
        ``cg_core_clk1`` in each wrapper), balanced by CTS with the register tree.
      - sign-off clock slew at the typical corner, ``make clock-report`` (SRAM clock pin arrival
        against the registers)
-     - open: each SRAM clock pin has its own gate and arrives within its registers' range, but clk_mem to clk_core alignment at RB2 is 0.473 ns (runs/route-01.rst)
+     - passes at global route: every SRAM clock pin has its own gate, and clk_mem to clk_core arrivals are within 0.221 ns at ss (runs/route-02.rst); sign-off clock-pin slew not judged yet
    * - DR10
      - P0 grants ACT to bank 5 in cycle t while a refresh falls due. In t + 1 the tracker still shows
        every bank closed, so P0 grants REF, which reaches the DRAM 4 tCK after the ACT with bank 5

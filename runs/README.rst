@@ -101,6 +101,19 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 57
      - not routed
      - not read
+   * - route-02 B
+     - RTL of 45f635f, flow of 92f1f85
+     - global route
+     - 7
+     - 67,513
+     - 71,831 before the tree
+     - 46.5% before the tree
+     - -0.994 / -43.88 at global route
+     - -0.021
+     - +0.044 at ff after the tree
+     - 0
+     - running
+     - 3,529,203 with macros
 
-Records: place-01.rst to place-05.rst and route-01.rst. The picture place.png is of place-04,
-grt_congestion.png of route-01.
+Records: place-01.rst to place-05.rst, route-01.rst and route-02.rst. The picture place.png is of
+place-04, grt_congestion.png of route-02 B.
