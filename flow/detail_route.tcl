@@ -8,6 +8,9 @@ set drc_report $flow_dir/reports/route_drc.rpt
 detailed_route -output_drc $drc_report \
   -droute_end_iter 64 -verbose 1
 
+# a copy of the first route, so that a failure in the antenna round keeps it
+write_db $flow_dir/9_route_first.odb
+
 # antennas
 # wires rerouted in the detailed route can break the ratio again, so diodes go in and the router runs
 # once more. What is left is reported below and judged by sign-off
@@ -20,17 +23,9 @@ if {[ant::antenna_violation_count] > 0} {
 }
 set antenna_nets [ant::antenna_violation_count]
 
-# wire length and markers
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr length [$wire getLength]
-  }
-}
+write_db $flow_dir/9_route.odb
+
+# markers
 set markers 0
 if {[file exists $drc_report]} {
   set file [open $drc_report]
@@ -42,10 +37,7 @@ if {[file exists $drc_report]} {
   close $file
 }
 set summary [open $flow_dir/reports/route_summary.txt w]
-puts $summary [format "signal wire length %.0f um" [expr {double($length) / $dbu}]]
 puts $summary "router markers $markers"
 puts $summary "nets breaking the antenna rules $antenna_nets"
 close $summary
 puts [exec cat $flow_dir/reports/route_summary.txt]
-
-write_db $flow_dir/9_route.odb

@@ -80,3 +80,18 @@ Route A reached no router marker after the first detailed route (about 70 minute
 but 273 nets broke the antenna rules. Diodes and a second route, of about 45 minutes, left 53, and
 the stage then stopped with an error and kept no database. The stage now repairs antennas once,
 writes the database and reports what is left; route B was restarted with it.
+
+Route B's first detailed route ended with no marker after 17 iterations (about 65 minutes on 8
+threads), with 263 nets breaking the antenna rules. After diodes the second route also ended with no
+marker, after 79 minutes, and 54 nets still broke the rules. The stage then stopped on its own
+summary, where an odb wire length came back as a pointer rather than a number (``expected integer
+but got "_..._p_uint64_t"``), before the database was written. No routed database, GDS or whole
+sign-off run of this placement exists. The stage now writes the database ahead of the summary,
+which no longer sums wire length, and keeps a copy of the first route as 9_route_first.odb.
+
+The second route takes longer than the first. Each antenna round costs a complete detailed route
+here, so the next pass should cut the antenna breaks at global route (a larger ratio margin there)
+rather than after the detailed route.
+
+Not run on this placement: the detailed-route timing reports, fill and GDS, make views, scan-sim on
+a final netlist, and ``make signoff``.

@@ -10,8 +10,9 @@ the write and read data buffers.
 
 The design is not signed off. On the final RTL (frozen at 45f635f) it has been placed with a new
 floorplan, stitched into eight scan chains, given a placed clock tree that meets its insertion,
-skew and alignment targets, and routed globally with no overflow. The detailed route, GDS and the
-whole sign-off run of that database are the open steps of the first full pass (runs/route-02.rst).
+skew and alignment targets, and routed globally with no overflow. Its detailed route reached no router marker, but the stage
+stopped on its own summary before writing the database, so the GDS and the whole sign-off run of
+the first full pass are still open (runs/route-02.rst).
 
 <img src="runs/grt_congestion.png" width="420" alt="global routing congestion of msch: write buffers west, read buffers east, queues north centre">
 
@@ -47,7 +48,7 @@ Closed:
 - global route with no overflow; make targets for the hand-off views and the whole sign-off run
 
 Open:
-- detailed route, GDS and the whole sign-off run of the routed database (runs/route-02.rst, signoff/pending)
+- a routed database, GDS, hand-off views and the whole sign-off run (`make signoff`): the detailed route of route B ended clean but was not kept (runs/route-02.rst, signoff/pending); 54 nets still broke the antenna rules after one repair round
 - setup at ss after global route: clk_core -0.994 ns, clk_mem -0.021 ns, clk_fab -0.133 ns
 - the pick-pipeline model ends on a starvation counterexample with AGE_LIMIT = DIR_LIMIT = 1 (doc/models.rst, review finding DR19)
 - placed cells are 71,831, about 1.9 times the planned 38,000
