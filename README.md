@@ -42,7 +42,7 @@ typical-only views.
 Closed:
 - specification, port interface and review table (doc/); RTL freeze at 45f635f
 - RTL of every unit at full size, with all ten SRAM macros
-- testbench: all 12 runs pass, with 99.8% of lines and 99.5% of branches covered; mutants 26 of 30 (bar 85%) and 19 of 20 in control logic (bar 70%); the message model passes
+- testbench: all 12 runs pass, with 100% of lines and 99.5% of branches covered; mutants 26 of 30 (bar 85%) and 19 of 20 in control logic (bar 70%); the message model passes
 - constraints for the func and shift modes; the flow from RTL through global route; the floorplan and scan check
 - scan stitching into eight chains with a shift simulation, the placed clock tree and the clock report, each with its check on a bad input
 - global route with no overflow; make targets for the hand-off views and the whole sign-off run
@@ -89,7 +89,8 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/msch.toml --only lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check with its check on a
-bad input. It took 28 minutes on 8 threads on a clean checkout at commit 91d1aac.
+bad input. It took 27 minutes on 7 cores with an empty HOME on a clean checkout at commit e31fb65,
+whose placement repeated route B's exactly (71,831 cells, clk_core +0.030 ns).
 
 | Target | What it does |
 |---|---|
