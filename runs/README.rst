@@ -115,5 +115,5 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - running
      - 3,529,203 with macros
 
-Records: place-01.rst to place-05.rst, route-01.rst and route-02.rst. The picture place.png is of
-place-04, grt_congestion.png of route-02 B.
+Records: place-01.rst to place-05.rst, route-01.rst and route-02.rst. The pictures place.png and
+grt_congestion.png are of route-02 B's placement (place.png from the CI run at e31fb65).
