@@ -96,12 +96,13 @@ SLOW := FLOW_CORNER=$(SLOW_CORNER)
 FAST := FLOW_CORNER=$(FAST_CORNER)
 CLOCK_DB ?= $(FLOW_DIR)/10_final.odb
 
-.PHONY: scan cts grt route final clock-report clock-report-selftest scan-sim scan-sim-selftest
+.PHONY: scan cts grt route eco final clock-report clock-report-selftest scan-sim scan-sim-selftest
 
 scan: $(FLOW_DIR)/6_scan.odb
 cts: $(FLOW_DIR)/7_cts.odb
 grt: $(FLOW_DIR)/8_grt.odb
 route: $(FLOW_DIR)/9_route.odb
+eco: $(FLOW_DIR)/9_eco.odb
 final: $(FLOW_DIR)/10_final.gds
 
 $(FLOW_DIR)/stamps/scan: $(FLOW_DIR)/stamps/place FORCE
@@ -115,6 +116,9 @@ $(FLOW_DIR)/stamps/grt: $(FLOW_DIR)/stamps/cts FORCE
 
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/grt FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/timing_report.tcl)
+
+$(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/stamps/route FORCE
+	$(call stamp,$< $(OPENROAD_SETUP) flow/eco.tcl flow/timing_report.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/stamps/route FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/finish.tcl flow/stream_gds.py)
@@ -138,6 +142,13 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/8_grt.odb
 	$(call run_stage,9_route,$(SLOW) $(OPENROAD) flow/detail_route.tcl)
 	$(call run_stage,9_route_slow,REPORT_DB=$@ REPORT_STAGE=route $(SLOW) $(OPENROAD) flow/timing_report.tcl)
 	$(call run_stage,9_route_fast,REPORT_DB=$@ REPORT_STAGE=route $(FAST) $(OPENROAD) flow/timing_report.tcl)
+
+# timing eco on the extracted routed database, at the slow corner, then both corners' reports. It is
+# not in the chain to the layout: its detailed route stops on wires that the router misreads (DRT-1010)
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/9_route.odb
+	$(call run_stage,9_eco,$(SLOW) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,9_eco_slow,REPORT_DB=$@ REPORT_STAGE=eco $(SLOW) $(OPENROAD) flow/timing_report.tcl)
+	$(call run_stage,9_eco_fast,REPORT_DB=$@ REPORT_STAGE=eco $(FAST) $(OPENROAD) flow/timing_report.tcl)
 
 $(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/stamps/final $(FLOW_DIR)/9_route.odb
 	$(call run_stage,10_final,$(SLOW) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
