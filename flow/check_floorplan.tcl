@@ -264,7 +264,9 @@ result pin_layers [expr {![llength $high]}] \
 set supply_pins [lmap net {VPWR VGND} {expr {[$block findBTerm $net] eq "NULL" ? [continue] : $net}}]
 result supply_pins [expr {[llength $supply_pins] == 2}] "block supply pins: [join $supply_pins {, }]"
 
+# li1 is a routing layer of the kit, so met4 is not the fourth routing level: the limit is read from it
 set high_wires {}
+set top_signal_level [[[ord::get_db_tech] findLayer met4] getRoutingLevel]
 set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -277,7 +279,7 @@ foreach net [$block getNets] {
   while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
       set layer [$decoder getLayer]
-      if {[$layer getRoutingLevel] > 4} {
+      if {[$layer getRoutingLevel] > $top_signal_level} {
         lappend high_wires "[$net getName] on [$layer getName]"
         break
       }

@@ -153,6 +153,11 @@ $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/9_route.odb
 $(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/stamps/final $(FLOW_DIR)/9_route.odb
 	$(call run_stage,10_final,$(SLOW) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
 
+# layout picture of the final database, for runs/
+.PHONY: picture
+picture: $(FLOW_DIR)/10_final.gds
+	$(OPENROAD) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 || { tail $(FLOW_DIR)/logs/picture.log; exit 1; }
+
 # clock targets at both corners in both modes, on the final database unless CLOCK_DB names another
 clock-report:
 	@failed=0; for mode in func shift; do for corner in $(SLOW_CORNER) $(FAST_CORNER); do \
