@@ -14,7 +14,8 @@ read_sdc constraints/$mode.sdc
 
 set block [ord::get_db_block]
 if {[[$block findNet clk_mem_root] getWire] ne "NULL"} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  source flow/extract.tcl
+  extract_routed $flow_dir/reports/clock_${mode}_$corner.spef
 } else {
   set_wire_rc -signal -layer met2
   set_wire_rc -clock -layer met3

@@ -15,7 +15,8 @@ set_wire_rc -clock -layer met3
 # timing eco on the routed database
 # the routed wires are extracted and repaired against; slew, capacitance, setup and hold are repaired,
 # only new and resized cells are legalized, and only the nets whose pins changed are routed again
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+source flow/extract.tcl
+extract_routed $flow_dir/reports/eco_[lindex $corners 0].spef
 puts "eco: before, setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"
 report_tns
 

@@ -9,7 +9,8 @@ set_wire_rc -signal -layer met2
 set_wire_rc -clock -layer met3
 set routed [expr {[[[ord::get_db_block] findNet clk_mem_root] getWire] ne "NULL"}]
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+  source flow/extract.tcl
+  extract_routed $flow_dir/reports/${::env(REPORT_STAGE)}_[lindex $corners 0].spef
 } else {
   estimate_parasitics -placement
 }

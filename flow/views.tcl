@@ -14,8 +14,8 @@ if {$::env(VIEW_MODE) eq "shift"} {
 }
 
 # parasitics at this session's corner
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $flow_dir/views/msch_$corner.spef
+source flow/extract.tcl
+extract_routed $flow_dir/views/msch_$corner.spef
 
 read_sdc constraints/func.sdc
 if {$first} {

@@ -115,10 +115,10 @@ $(FLOW_DIR)/stamps/grt: $(FLOW_DIR)/stamps/cts FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/global_route.tcl flow/stage_report.tcl)
 
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/grt FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/timing_report.tcl)
+	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/timing_report.tcl flow/extract.tcl)
 
 $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/stamps/route FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/eco.tcl flow/timing_report.tcl constraints/func.sdc)
+	$(call stamp,$< $(OPENROAD_SETUP) flow/eco.tcl flow/timing_report.tcl flow/extract.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/stamps/route FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/finish.tcl flow/stream_gds.py)
