@@ -153,6 +153,14 @@ $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/9_route.odb
 $(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/stamps/final $(FLOW_DIR)/9_route.odb
 	$(call run_stage,10_final,$(SLOW) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
 
+# per-layer wire values correlated with sign-off's slow-corner extraction of the final layout; the
+# output is committed with its generator, and the flow does not read it yet
+.PHONY: layer-rc
+layer-rc:
+	python3 flow/correlate_rc.py --def $(FLOW_DIR)/10_final.def --spef build/signoff/msch/parasitics/ss_100C_1v60.spef \
+	  --run $(RC_RUN) --out flow/layer_rc.tcl
+RC_RUN ?= signoff-01
+
 # layout picture of the final database, for runs/
 .PHONY: picture
 picture: $(FLOW_DIR)/10_final.gds
