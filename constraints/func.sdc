@@ -87,6 +87,10 @@ set_output_delay {*}$host -max 20.0 $scan_pclk_output
 set_output_delay {*}$host -min 0.0 $scan_pclk_output
 set_output_delay {*}$phy -max 3.0 $scan_mem_outputs
 set_output_delay {*}$phy -min 0.0 $scan_mem_outputs
+# the tester holds scan_in in functional mode; its inputs take the same budget as the chain outputs
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$phy -max 3.0 $scan_inputs
+set_input_delay {*}$phy -min 0.0 $scan_inputs
 
 # asynchronous resets
 # max delay: rst_n and presetn assert registers asynchronously and are released through synchronizers,

@@ -112,8 +112,22 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - -0.021
      - +0.044 at ff after the tree
      - 0
-     - running
+     - 0 router markers (signoff-01)
      - 3,529,203 with macros
+   * - signoff-01
+     - route-02 B routed and finished, flow of a3c3c7b
+     - whole sign-off
+     - 7
+     - 67,503
+     - 86,052 with fill and taps (sign-off's count)
+     - 48.2% (sign-off's count)
+     - -9.254 over all clocks / -15,980 over all endpoints, sign-off extraction
+     - -3.581 (flow's extraction, corrected)
+     - -0.232 at ff in func; -2.013 at ss in shift
+     - 0
+     - 0 (sign-off drc); 54 antenna nets
+     - 799,960 cells (sign-off's figure)
 
-Records: place-01.rst to place-05.rst, route-01.rst and route-02.rst. The pictures place.png and
+Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst and signoff-01.rst. final.png is
+the routed layout of signoff-01. The pictures place.png and
 grt_congestion.png are of route-02 B's placement (place.png from the CI run at e31fb65).

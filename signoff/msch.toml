@@ -27,6 +27,12 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
+# the kit's sram views limit every input to 0.04 ns of slew, which no driver in the library meets at any
+# corner; their pins are held to the design's own 1.5 ns limit (set_max_transition in both modes' sdc)
+[[timing.macro_pin]]
+name = ["*u_macro/*"]
+reason = "sram input slew limit of 0.04 ns in the kit's typical view is below what any sky130hd driver gives"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

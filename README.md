@@ -8,33 +8,38 @@ and a direct command register for DRAM initialization. The block is one flat lev
 a 83.33 MHz core clock divided from clk_mem by clock gates, and ten SRAM macros hold the queues and
 the write and read data buffers.
 
-The design is not signed off. On the final RTL (frozen at 45f635f) it has been placed with a new
-floorplan, stitched into eight scan chains, given a placed clock tree that meets its insertion,
-skew and alignment targets, and routed globally with no overflow. Its detailed route reached no router marker, but the stage
-stopped on its own summary before writing the database, so the GDS and the whole sign-off run of
-the first full pass are still open (runs/route-02.rst).
+The design is not signed off. The first full pass is done: the final RTL (frozen at 45f635f) is
+placed, stitched into eight scan chains, given a placed clock tree, routed with no router marker,
+streamed to GDS and judged whole by `make signoff` (runs/signoff-01.rst). DRC, LVS, IR drop, power (202.2 mW over
+the workload), equivalence, crossings and the bench pass; setup at ss, hold, clocks, slew, capacitance and 54
+antenna nets miss. The pass found that the flow had built and repaired the block against wire
+loads of about half their extracted size, so closure starts again from placement.
 
-<img src="runs/grt_congestion.png" width="420" alt="global routing congestion of msch: write buffers west, read buffers east, queues north centre">
+<img src="runs/final.png" width="420" alt="routed layout of msch: write buffers west, read buffers east, queues north centre">
 
 ## Targets and results
 
-Placement, clock-tree and global-route figures come from route B of runs/route-02.rst, on the
-flow of commit 92f1f85; bench figures come from the RTL and testbench committed with this README.
-Timing uses global-route parasitics, so it is an estimate, and the SRAM timing rests on their
-typical-only views.
+Layout figures come from the whole sign-off run signoff-01 (runs/signoff-01.rst, runs/signoff.csv)
+on the routed database of route B, built by the flow of commit a3c3c7b; the clock report figures
+come from `make clock-report` on the same database with the extraction of commit a3c3c7b's
+successor (the routed wires read into the timer, runs/signoff-01.rst). Bench figures come from the
+RTL and testbench committed with this README. SRAM timing rests on their typical-only views.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60 | met | after the tree clk_core +0.038 ns, clk_mem +0.003 ns; at global route clk_core -0.994 ns (111 endpoints), clk_mem -0.021 ns, clk_fab -0.133 ns (miss) | runs/route-02.rst |
-| Hold at ss and ff | met | after the tree at ff: clk_core +0.062, clk_mem +0.071, clk_fab +0.044 ns | runs/route-02.rst |
-| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 3.115 ns to registers, 3.031 ns to clk_fab_out at ss | runs/route-02.rst |
-| Skew within each domain | at most 0.6 ns | clk_core 0.446, clk_mem 0.328, clk_fab 0.175, pclk 0.061, scan_clk 0.467 ns at ss | runs/route-02.rst |
-| Crossing flops, clk_mem against divided clocks | within 0.4 ns | 0.221 ns clk_mem to clk_core, 0.218 ns clk_core to clk_fab at ss | runs/route-02.rst |
+| Setup at ss_100C_1v60 | met | func -9.254 ns (6,467 of 30,241 endpoints), recovery -2.435 ns, output -1.128 ns (miss); tt +0.851, ff +1.778; shift +9.389 at ss | signoff-01 |
+| Hold at every corner | met | func -0.193 ss, -0.296 tt, -0.232 ff on scan data pins; shift -2.013 ns at ss, output hold -1.759 ns (miss) | signoff-01 |
+| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 5.094 ns to registers, 4.260 ns to clk_fab_out at ss (miss); 1.960 at ff | clock report on signoff-01 |
+| Skew within each domain | at most 0.6 ns | at ss clk_core 1.636, clk_fab 1.176, scan_clk 1.636 (miss); clk_mem 0.521, pclk 0.141 | clock report on signoff-01 |
+| Crossing flops, clk_mem against divided clocks | within 0.4 ns | up to 1.080 ns at ss (clk_mem to clk_fab) and 0.420 at ff (miss) | clock report on signoff-01 |
+| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 188.8 ps, 524 of 12,880 pins over (miss); SRAM clock pins at most 75.5 ps | signoff-01 |
 | Divider phase after reset | fixed, clk_fab rises with clk_core | fixed, restart 6 clk_mem edges after release in 21 trials | bench `test=reset_pulses` |
 | Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL) | bench `test=read_latency` |
 | Sustained workload | at least 80% of peak | 80.8% (RTL) | bench `test=workload` |
-| Static IR drop per rail | at most 3% | not measured | |
-| Placed standard cells | about 38,000 | 71,831 (miss: the arbiter, window and ports exceed their estimates) | runs/route-02.rst |
+| Static IR drop per rail | at most 3% | 0.070% (1.254 mV), with ideal supplies on the met5 pins | signoff-01 |
+| DRC and LVS (sign-off) | clean | 0 DRC violations, LVS passes (SRAMs as black boxes; density not checked) | signoff-01 |
+| Antenna rules (sign-off) | clean | 54 nets break them, worst ratio 911.55 against 400 (miss) | signoff-01 |
+| Placed standard cells | about 38,000 | 71,831 before fill (miss: the arbiter, window and ports exceed their estimates) | runs/route-02.rst |
 | LOOKAHEAD_DEPTH | 6 to 10, nearest 38,000 cells | 7 (6 gives 77.5% in the sustained workload) | runs/place-04.rst |
 
 ## Status
@@ -43,13 +48,16 @@ Closed:
 - specification, port interface and review table (doc/); RTL freeze at 45f635f
 - RTL of every unit at full size, with all ten SRAM macros
 - testbench: all 12 runs pass, with 100% of lines and 99.5% of branches covered; mutants 26 of 30 (bar 85%) and 19 of 20 in control logic (bar 70%); the message model passes
-- constraints for the func and shift modes; the flow from RTL through global route; the floorplan and scan check
-- scan stitching into eight chains with a shift simulation, the placed clock tree and the clock report, each with its check on a bad input
-- global route with no overflow; make targets for the hand-off views and the whole sign-off run
+- constraints for the func and shift modes; the flow from RTL to GDS; the floorplan and scan check
+- scan stitching into eight chains with a shift simulation (passes on the final netlist), the placed clock tree and the clock report, each with its check on a bad input
+- the first full pass: detailed route with no router marker, GDS, hand-off views (`make views`) and one whole `make signoff` run recorded in runs/signoff.csv; DRC, LVS, IR drop, power, equivalence, crossings, routing and the grid pass there
 
-Open:
-- a routed database, GDS, hand-off views and the whole sign-off run (`make signoff`): the detailed route of route B ended clean but was not kept (runs/route-02.rst, signoff/pending); 54 nets still broke the antenna rules after one repair round
-- setup at ss after global route: clk_core -0.994 ns, clk_mem -0.021 ns, clk_fab -0.133 ns
+Open (signoff/pending, runs/signoff-01.rst):
+- setup at ss (-9.254 ns), hold in both modes, slew and capacitance, clock-pin slew and scan_clk port skew, and 54 antenna nets
+- the clock report on the routed database: insertion 5.094 ns, skew up to 1.636 ns and crossings up to 1.080 ns at ss
+- the flow's wire estimates are about half of the extracted load, so the tree and every repair were sized short; layer values correlated with the kit's extraction come before the next placement
+- `make eco` stops in detailed routing on DRT-1010 and is kept out of the chain to the layout
+- `constrained` failed in the run on scan_in without an input delay in func mode; constraints/func.sdc now gives them one (runs/signoff-01.rst), which makes the next `make` rebuild from the floorplan
 - the pick-pipeline model ends on a starvation counterexample with AGE_LIMIT = DIR_LIMIT = 1 (doc/models.rst, review finding DR19)
 - placed cells are 71,831, about 1.9 times the planned 38,000
 
@@ -68,8 +76,8 @@ Known weaknesses:
 - Some bench checks have not been seen to fail on a bad input: ODT, the write and read enable
   timing, a command on phase 1, AXI RLAST, RRESP and BRESP, ready after reset, APB PSLVERR cases
   and the watchdog.
-- At placement the reset tree of clk_core runs through a serial chain of ten buffers (recovery
-  slack 1.1 ns at ss), 18 SRAM read-data pins of WB0 and WB1 load 0.04 pF against their 0.03 pF
+- The reset tree of clk_core runs through a serial chain of ten buffers (recovery -2.435 ns at ss
+  in signoff-01), 18 SRAM read-data pins of WB0 and WB1 load 0.04 pF against their 0.03 pF
   limit, and the gearbox is placed in the middle rather than the south band.
 - The clk_fab_out pulse checks begin at the first release of rst_n, since gate-level runs start
   from random states, so the clock during the first reset is not judged; `test=reset_pulses`
@@ -101,6 +109,8 @@ whose placement repeated route B's exactly (71,831 cells, clk_core +0.030 ns).
 | `make early` | `signoff run --early` on the placed database |
 | `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree, global and detailed route, fill and GDS |
 | `make scan-sim`, `clock-report` | shift through every chain; clock targets at ss and ff in both modes |
+| `make eco` | timing ECO on the routed database (stops on DRT-1010, outside the chain) |
+| `make picture` | layout picture of the final database |
 | `make views` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, both modes' SDC and the pin order |
 | `make signoff` | the flow to GDS, `signoff run` whole with `--record`, then scan-sim, clock-report, four-state and the floorplan check |
 
