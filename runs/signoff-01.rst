@@ -108,8 +108,11 @@ Constraints (``constrained``)::
   fail input_delay/func: 8 inputs have no set_input_delay: scan_in[0], scan_in[1], scan_in[2],
     scan_in[3], scan_in[4] and 3 more
 
-``constraints/func.sdc`` now gives ``scan_in[7:0]`` the budget of the chain outputs. See the
-constrained check rerun below.
+``constraints/func.sdc`` now gives ``scan_in[7:0]`` the budget of the chain outputs. The two
+constraint checks alone on the same database (``signoff run --only constrained,sdc``) then pass::
+
+  PASS  constrained  19 of 19 items passed, 802 s
+  PASS  sdc          24 of 24 items passed, 803 s
 
 Other figures of the run: placed cells 86,052 with fill and taps counted by sign-off, cell area
 799,960 um2, utilization 48.2%, synthesized cells 67,503, 12,879 registers, bench throughput

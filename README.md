@@ -57,7 +57,7 @@ Open (signoff/pending, runs/signoff-01.rst):
 - the clock report on the routed database: insertion 5.094 ns, skew up to 1.636 ns and crossings up to 1.080 ns at ss
 - the flow's wire estimates are about half of the extracted load, so the tree and every repair were sized short; layer values correlated with the kit's extraction come before the next placement
 - `make eco` stops in detailed routing on DRT-1010 and is kept out of the chain to the layout
-- `constrained` failed in the run on scan_in without an input delay in func mode; constraints/func.sdc now gives them one (runs/signoff-01.rst), which makes the next `make` rebuild from the floorplan
+- `constrained` failed in the run on scan_in without an input delay in func mode; constraints/func.sdc now gives them one, and the check alone then passes on the same database (runs/signoff-01.rst); the changed SDC makes the next `make` rebuild from the floorplan
 - the pick-pipeline model ends on a starvation counterexample with AGE_LIMIT = DIR_LIMIT = 1 (doc/models.rst, review finding DR19)
 - placed cells are 71,831, about 1.9 times the planned 38,000
 
