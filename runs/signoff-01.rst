@@ -172,8 +172,10 @@ Findings
    (flow/correlate_rc.py) fits per-layer values to sign-off's ss extraction over the 17,725 signal
    nets of 50 um or more: met1 2.06e-4, met2 1.63e-4, met3 2.38e-4 and met4 1.92e-4 pF/um, with
    measured over fitted capacitance at a median of 1.040 (0.890 to 1.184 from the 10th to the 90th
-   percentile). Its resistance fit spreads the vias over the layers (median 1.129, 0.883 to 1.477).
-   The values stand in flow/layer_rc.tcl; the flow does not read them yet. Closure starts with them
+   percentile). The resistance fit takes a column for each single-cut via and gives 1.66e-3,
+   1.67e-3, 2.34e-4 and 2.32e-4 kilohm/um (median 0.999, 0.994 to 1.005), with the vias at
+   9.22, 5.05, 3.51 and 3.43 ohm against the technology LEF's 9.3, 4.5, 3.41 and 3.41. The values
+   stand in flow/layer_rc.tcl; the flow does not read them yet. Closure starts with them
    before placement, the clock tree and repair are run again.
 3. The ECO stage (``make eco``) cannot reroute: its detailed route stops on DRT-1010 (a
    non-orthogonal wire) on nets whose wires the router wrote itself; the DEF of the same database
