@@ -97,7 +97,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/msch.toml --only lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check with its check on a
-bad input. It took 27 minutes on 7 cores with an empty HOME on a clean checkout at commit e31fb65,
+bad input. It took 27 minutes (1,643 s) with an empty HOME on a clean checkout at commit 710e14a,
 whose placement repeated route B's exactly (71,831 cells, clk_core +0.030 ns).
 
 | Target | What it does |
@@ -111,6 +111,7 @@ whose placement repeated route B's exactly (71,831 cells, clk_core +0.030 ns).
 | `make scan-sim`, `clock-report` | shift through every chain; clock targets at ss and ff in both modes |
 | `make eco` | timing ECO on the routed database (stops on DRT-1010, outside the chain) |
 | `make picture` | layout picture of the final database |
+| `make layer-rc` | per-layer wire values fitted to sign-off's ss extraction (flow/layer_rc.tcl) |
 | `make views` | GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlist, both modes' SDC and the pin order |
 | `make signoff` | the flow to GDS, `signoff run` whole with `--record`, then scan-sim, clock-report, four-state and the floorplan check |
 
