@@ -17,8 +17,7 @@ if {[[$block findNet clk_mem_root] getWire] ne "NULL"} {
   source flow/extract.tcl
   extract_routed $flow_dir/reports/clock_${mode}_$corner.spef
 } else {
-  set_wire_rc -signal -layer met2
-  set_wire_rc -clock -layer met3
+  estimate_wire_rc
   estimate_parasitics -placement
 }
 

@@ -25,3 +25,13 @@ foreach corner $corners {
     read_liberty -corner $corner $view
   }
 }
+
+# wire estimates
+# per-layer values correlated with sign-off's extraction of a routed run (flow/layer_rc.tcl, made by
+# make layer-rc), then the layers on which signal and clock wires are estimated. The technology LEF's
+# own values gave about half the extracted capacitance (runs/signoff-01.rst)
+proc estimate_wire_rc {} {
+  source flow/layer_rc.tcl
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met3
+}

@@ -5,8 +5,7 @@ unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 
 set_dont_use $dont_use
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+estimate_wire_rc
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -9,8 +9,7 @@ set_routing_layers -signal $routing_layers -clock $routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+estimate_wire_rc
 
 # timing eco on the routed database
 # the routed wires are extracted and repaired against; slew, capacitance, setup and hold are repaired,

@@ -8,8 +8,7 @@ unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 
 set_dont_use $dont_use
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+estimate_wire_rc
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4

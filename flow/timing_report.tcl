@@ -5,8 +5,7 @@ read_sdc constraints/func.sdc
 
 # parasitics
 # a routed database is extracted; before routing the wires are estimated from placement
-set_wire_rc -signal -layer met2
-set_wire_rc -clock -layer met3
+estimate_wire_rc
 set routed [expr {[[[ord::get_db_block] findNet clk_mem_root] getWire] ne "NULL"}]
 if {$routed} {
   source flow/extract.tcl

@@ -2,7 +2,7 @@ FLOW_DIR := build/flow
 LOOKAHEAD_DEPTH ?= 7
 FLOW_CPUS ?= 0-$(shell echo $$(( $(NUM_THREADS) - 1 )))
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-OPENROAD_SETUP := flow/common.tcl flow/settings.tcl
+OPENROAD_SETUP := flow/common.tcl flow/settings.tcl flow/layer_rc.tcl
 
 FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) LOOKAHEAD_DEPTH=$(LOOKAHEAD_DEPTH) \
   QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(CURDIR)/$(FLOW_DIR)/runtime
@@ -154,7 +154,7 @@ $(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/stamps/final $(FLOW_DIR)/9_route.odb
 	$(call run_stage,10_final,$(SLOW) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
 
 # per-layer wire values correlated with sign-off's slow-corner extraction of the final layout; the
-# output is committed with its generator, and the flow does not read it yet
+# output is committed with its generator, and every stage that estimates wires reads it
 .PHONY: layer-rc
 layer-rc:
 	python3 flow/correlate_rc.py --def $(FLOW_DIR)/10_final.def --spef build/signoff/msch/parasitics/ss_100C_1v60.spef \

@@ -127,7 +127,20 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 0
      - 0 (sign-off drc); 54 antenna nets
      - 799,960 cells (sign-off's figure)
+   * - route-03
+     - RTL of 45f635f, flow of c484679 reading flow/layer_rc.tcl
+     - clock tree (global route not finished)
+     - 7
+     - 67,513
+     - 78,411 before the tree
+     - 47.3% before the tree
+     - -1.403 / -272.08 at placement; -0.839 / -31.35 after the tree
+     - -0.631 at placement; -0.437 after the tree
+     - +0.001 at ff after the tree
+     - 0 (first global route)
+     - n/a
+     - 734,708 cells
 
-Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst and signoff-01.rst. final.png is
+Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst and route-03.rst. final.png is
 the routed layout of signoff-01. The pictures place.png and
 grt_congestion.png are of route-02 B's placement (place.png from the CI run at e31fb65).

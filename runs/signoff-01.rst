@@ -175,8 +175,8 @@ Findings
    percentile). The resistance fit takes a column for each single-cut via and gives 1.66e-3,
    1.67e-3, 2.34e-4 and 2.32e-4 kilohm/um (median 0.999, 0.994 to 1.005), with the vias at
    9.22, 5.05, 3.51 and 3.43 ohm against the technology LEF's 9.3, 4.5, 3.41 and 3.41. The values
-   stand in flow/layer_rc.tcl; the flow does not read them yet. Closure starts with them
-   before placement, the clock tree and repair are run again.
+   stand in flow/layer_rc.tcl, which every stage that estimates wires now reads (trial:
+   route-03.rst).
 3. The ECO stage (``make eco``) cannot reroute: its detailed route stops on DRT-1010 (a
    non-orthogonal wire) on nets whose wires the router wrote itself; the DEF of the same database
    has only orthogonal segments. Destroying the named nets' wires and routing again found new nets
