@@ -21,9 +21,11 @@ loads of about half their extracted size, so closure starts again from placement
 
 Layout figures come from the whole sign-off run signoff-01 (runs/signoff-01.rst, runs/signoff.csv)
 on the routed database of route B, built by the flow of commit a3c3c7b; the clock report figures
-come from `make clock-report` on the same database with the extraction of commit a3c3c7b's
-successor (the routed wires read into the timer, runs/signoff-01.rst). Bench figures come from the
-RTL and testbench committed with this README. SRAM timing rests on their typical-only views.
+come from `make clock-report` on the same database with the extraction of commit a7f41b2 (the
+routed wires read into the timer, runs/signoff-01.rst). Bench figures come from the
+RTL and testbench committed with this README. SRAM timing rests on their typical-only views. Later
+commits change the wire estimates and constraints/func.sdc, so `make` now rebuilds a different
+database from the floorplan on (the trial of runs/route-03.rst).
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
