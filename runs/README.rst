@@ -129,13 +129,13 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 799,960 cells (sign-off's figure)
    * - route-03
      - RTL of 45f635f, flow of c484679 reading flow/layer_rc.tcl
-     - clock tree (global route not finished)
+     - global route
      - 7
      - 67,513
      - 78,411 before the tree
      - 47.3% before the tree
-     - -1.403 / -272.08 at placement; -0.839 / -31.35 after the tree
-     - -0.631 at placement; -0.437 after the tree
+     - -1.403 / -272.08 at placement; -0.839 / -31.35 after the tree; -2.381 / -167.58 at global route
+     - -0.631 at placement; -0.437 after the tree; -2.216 at global route
      - +0.001 at ff after the tree
      - 0 (first global route)
      - n/a

@@ -7,7 +7,8 @@ signoff-01's ss extraction, runs/signoff-01.rst) read by every stage that estima
 place of the technology LEF's values. Same RTL (45f635f), floorplan and settings as route B; the
 flow of commit c484679 with the change that reads flow/layer_rc.tcl, on 8 threads (cores 8 to 14).
 It is a trial of the estimates: constraints/func.sdc was still that of a3c3c7b (without the scan_in
-input delay), and the run was judged at the clock tree and global route only.
+input delay), and the run was judged at placement, the clock tree and global route only; it was not routed in
+detail.
 
 The first attempt wrote the resistance in ohm where set_layer_rc reads kilohm. Its placement gave
 255,735 cells and clk_core -293.4 ns, and it was stopped; ``make layer-rc`` now writes kilohm.
@@ -52,10 +53,21 @@ on at the tree stage now, without routing.
 Global route
 ------------
 
-The first global route ends with no overflow (met1 30.60%, met2 30.42%, met3 23.05%, met4 13.43%
-of their resources; 8,071,820 um). The stage's repair rounds were still running at the end of
-the session (2,298 setup endpoints entering the second round), so its timing is not recorded
-here.
+The stage took 1,979 s. Global route ends with no overflow (first route: met1 30.60%, met2 30.42%,
+met3 23.05%, met4 13.43% of their resources; 8,071,820 um). After its two repair rounds, at ss:
+
+=========  ============  ==========  ========  ========
+Clock      setup WNS     TNS         failing   hold WNS
+=========  ============  ==========  ========  ========
+clk_core   -2.381        -167.58     278       +0.054
+clk_fab    -2.117        -11.32      20        +0.006
+clk_mem    -2.216        -170.86     279       +0.325
+pclk       +14.154       0.00        0         +0.347
+=========  ============  ==========  ========  ========
+
+290 pins over the slew limit (worst place22374/A 4.61 ns against 1.5), 32 over capacitance and one
+over fanout. Antenna repair inserted 6,122, 165 and 12 diodes in three rounds (with jumpers), and
+3 nets still break the rules at global route (route B: 7,701 diodes on its first round).
 
 Diagnosis
 ---------
