@@ -57,7 +57,7 @@ Closed:
 Open (signoff/pending, runs/signoff-01.rst):
 - setup at ss (-9.254 ns), hold in both modes, slew and capacitance, clock-pin slew and scan_clk port skew, and 54 antenna nets
 - the clock report on the routed database: insertion 5.094 ns, skew up to 1.636 ns and crossings up to 1.080 ns at ss
-- the flow's wire estimates were about half of the extracted load, so the tree and every repair were sized short; the flow now reads layer values fitted to sign-off's extraction, and a trial with them (runs/route-03.rst) misses at placement (clk_core -1.403 ns, arbiter) and at the tree (insertion 4.862 ns estimated)
+- the flow's wire estimates were about half of the extracted load, so the tree and every repair were sized short; the flow now reads layer values fitted to sign-off's extraction, and a trial with them (runs/route-03.rst) misses at placement (clk_core -1.403 ns, arbiter), at the tree (insertion 4.862 ns estimated) and at global route (clk_core -2.381 ns, clk_mem -2.216 ns, no overflow)
 - `make eco` stops in detailed routing on DRT-1010 and is kept out of the chain to the layout
 - `constrained` failed in the run on scan_in without an input delay in func mode; constraints/func.sdc now gives them one, and the check alone then passes on the same database (runs/signoff-01.rst); the changed SDC makes the next `make` rebuild from the floorplan
 - the pick-pipeline model ends on a starvation counterexample with AGE_LIMIT = DIR_LIMIT = 1 (doc/models.rst, review finding DR19)
