@@ -99,8 +99,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/msch.toml --only lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check with its check on a
-bad input. It took 27 minutes (1,643 s) with an empty HOME on a clean checkout at commit 710e14a,
-whose placement repeated route B's exactly (71,831 cells, clk_core +0.030 ns).
+bad input. On a clean checkout with an empty HOME it passed at commit 4413ee6 in 38 minutes
+(2,278 s, with another flow run on the same cores; 1,643 s alone at 710e14a). Its placement there,
+with the fitted wire values and the scan_in input delay, has 78,345 cells and clk_core -1.487 ns.
 
 | Target | What it does |
 |---|---|
