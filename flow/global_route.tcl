@@ -53,6 +53,12 @@ if {$overflow} {
   error "global route overflow: $message"
 }
 
+# the worst paths on the first route, before any repair, for the run record
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 3 > $flow_dir/reports/grt_first_setup_paths.txt
+report_worst_slack -max -digits 3 >> $flow_dir/reports/grt_first_setup_paths.txt
+report_tns -digits 3 >> $flow_dir/reports/grt_first_setup_paths.txt
+
 # repair
 # routed wires detour around the macros and load their drivers well beyond the placement estimate, so
 # slew, capacitance and setup are repaired again on the routed parasitics, and the changed nets
@@ -66,7 +72,23 @@ foreach round {1 2} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   detailed_placement
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $congestion
+  # the reroute of the changed nets has few congestion passes of its own: an overflow here is left to
+  # the full route below rather than stopping the stage
+  file delete -force $congestion
+  if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
+    if {![string match *GRT-0116* $message]} { error $message }
+  }
+  puts "global route after repair round $round: [expr {[file exists $congestion] && [file size $congestion] > 0 ? {overflow, see the congestion report} : {no overflow}}]"
+}
+# where the reroutes left an overflow, every net is routed again with the full congestion passes; an
+# overflow then still stops the stage
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  file delete -force $congestion
+  set overflow [catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]
+  if {$overflow} {
+    congestion_picture
+    error "global route overflow after repair: $message"
+  }
 }
 estimate_parasitics -global_routing
 
