@@ -32,8 +32,16 @@ foreach net [$block getNets] {
     lappend fanout_loads [list [[$load getInst] getName] [[$load getMTerm] getName]]
   }
 }
+# routability: the first global route of trial E (route-04) was hottest over the arbiter and window
+# cluster and under the north band, with the bottom third of the core nearly empty, and the reroutes
+# after repair overflowed there. The placer's congestion passes inflate cells where its own route
+# estimate is crowded, with the router's layer reserves, so that they spread into the free rows
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set_max_transition 1.5 [current_design]
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
 set_max_transition 0.5 [current_design]
 estimate_parasitics -placement
 
