@@ -68,7 +68,9 @@ foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design
-  repair_timing -setup -repair_tns 100 -max_passes 10
+  # buffer removal is left out: on trial E it took the buffers off the long AXI read-data nets, and
+  # the setup repair went from -2.074 to -6.528 ns in its second round (route-05)
+  repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   detailed_placement
   check_placement -verbose
