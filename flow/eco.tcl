@@ -12,10 +12,15 @@ foreach {layer adjustment} $layer_adjustments {
 estimate_wire_rc
 
 # timing eco on the routed database
-# the routed wires are extracted and repaired against; slew, capacitance, setup and hold are repaired,
-# only new and resized cells are legalized, and only the nets whose pins changed are routed again
-source flow/extract.tcl
-extract_routed $flow_dir/reports/eco_[lindex $corners 0].spef
+# the routed wires' parasitics are read and repaired against; slew, capacitance, setup and hold are
+# repaired, only new and resized cells are legalized, and only the nets whose pins changed are routed
+# again. The parasitics come from the routed report's extraction in a session of its own: extracting in
+# this session rewrote wires that the router then could not read (DRT-1010, non-orthogonal wires),
+# while a routed database read alone and routed again met none
+if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
+  error "eco: the routed extraction (ECO_SPEF) is missing"
+}
+read_spef $::env(ECO_SPEF)
 puts "eco: before, setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"
 report_tns
 
@@ -89,45 +94,16 @@ set new_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
 puts "eco: $changed nets to route again, $locked cells kept in place, cell count change $new_cells"
 global_route -end_incremental
 
-# the router can misread wires of a routed database that it wrote itself and stop on them (DRT-1010,
-# a non-orthogonal wire that the database does not hold); those nets lose their wires as well and are
-# routed again from their guides, at most ten times
+source flow/reroute.tcl
 file mkdir $flow_dir/reports
 set drc_report $flow_dir/reports/eco_drc.rpt
-set misread 0
-proc eco_route {} {
-  global block drc_report misread
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
-    set log ""
-    if {![catch {tee -variable log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}} message]} {
-      return
-    }
-    set names {}
-    foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $log] {
-      lappend names $name
-    }
-    set names [lsort -unique $names]
-    if {$names eq {}} {
-      error "detailed route after the eco: $message"
-    }
-    foreach name $names {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    incr misread [llength $names]
-    puts "eco: attempt $attempt, [llength $names] nets with misread wires routed again"
-  }
-  error "detailed route after the eco still stops on misread wires after ten attempts"
-}
-eco_route
+set misread [reroute_routed $drc_report]
 check_antennas
 set antenna_before [ant::antenna_violation_count]
 if {$antenna_before > 0} {
   # repair_antennas legalizes its own diodes, so no cell of the routed design moves here
   repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
-  eco_route
+  incr misread [reroute_routed $drc_report]
   check_antennas
 }
 set antenna_nets [ant::antenna_violation_count]
@@ -148,7 +124,7 @@ if {[file exists $drc_report]} {
 set summary [open $flow_dir/reports/eco_summary.txt w]
 puts $summary "nets routed again $changed"
 puts $summary "cell count change $new_cells"
-puts $summary "nets with misread wires routed again $misread"
+puts $summary "nets routed again for pin access or misread wires $misread"
 puts $summary "router markers $markers"
 puts $summary "nets breaking the antenna rules $antenna_nets (before the antenna round $antenna_before)"
 close $summary

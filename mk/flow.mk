@@ -8,6 +8,11 @@ FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) LOOKAHEAD_DEPTH=$(LO
   QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_DIR))/runtime
 YOSYS := $(FLOW_ENV) taskset -c $(FLOW_CPUS) yosys -c
 OPENROAD := $(FLOW_ENV) taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit
+# the detailed route runs on a thread count of its own, pinned as well so that a route repeats exactly;
+# it leaves one of the machine's fifteen cores
+ROUTE_THREADS := 14
+ROUTE_OPENROAD := $(subst NUM_THREADS=$(NUM_THREADS),NUM_THREADS=$(ROUTE_THREADS),$(FLOW_ENV)) \
+  taskset -c 0-$(shell echo $$(( $(ROUTE_THREADS) - 1 ))) openroad -no_init -no_splash -exit
 
 .PHONY: synth floorplan tap pdn place early check-floorplan check-floorplan-selftest FORCE
 
@@ -115,10 +120,10 @@ $(FLOW_DIR)/stamps/grt: $(FLOW_DIR)/stamps/cts FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/global_route.tcl flow/stage_report.tcl)
 
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/grt FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/timing_report.tcl flow/extract.tcl)
+	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/timing_report.tcl flow/extract.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/stamps/route FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/eco.tcl flow/timing_report.tcl flow/extract.tcl constraints/func.sdc)
+	$(call stamp,$< $(OPENROAD_SETUP) flow/eco.tcl flow/reroute.tcl flow/timing_report.tcl flow/extract.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/stamps/route FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/finish.tcl flow/stream_gds.py)
@@ -147,14 +152,14 @@ $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/7_cts.odb
 	$(call run_stage,8_grt,$(SLOW) $(OPENROAD) flow/global_route.tcl)
 
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/8_grt.odb
-	$(call run_stage,9_route,$(SLOW) $(OPENROAD) flow/detail_route.tcl)
+	$(call run_stage,9_route,$(SLOW) $(ROUTE_OPENROAD) flow/detail_route.tcl)
 	$(call run_stage,9_route_slow,REPORT_DB=$@ REPORT_STAGE=route $(SLOW) $(OPENROAD) flow/timing_report.tcl)
 	$(call run_stage,9_route_fast,REPORT_DB=$@ REPORT_STAGE=route $(FAST) $(OPENROAD) flow/timing_report.tcl)
 
-# timing eco on the extracted routed database, at the slow corner, then both corners' reports. It is
-# not in the chain to the layout: its detailed route stops on wires that the router misreads (DRT-1010)
+# timing eco on the routed database, at the slow corner, against the slow extraction that the routed
+# report wrote in its own session, then both corners' reports
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/9_route.odb
-	$(call run_stage,9_eco,$(SLOW) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,9_eco,$(SLOW) ECO_SPEF=$(FLOW_DIR)/reports/route_$(SLOW_CORNER).spef $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,9_eco_slow,REPORT_DB=$@ REPORT_STAGE=eco $(SLOW) $(OPENROAD) flow/timing_report.tcl)
 	$(call run_stage,9_eco_fast,REPORT_DB=$@ REPORT_STAGE=eco $(FAST) $(OPENROAD) flow/timing_report.tcl)
 

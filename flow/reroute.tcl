@@ -1,0 +1,58 @@
+# detailed route of a routed database read in this session
+# the router routes the nets that have no wires and keeps the others. It can stop on untouched nets: a
+# pin without an access point (DRT-1231) or a wire that it misreads (DRT-1010, non-orthogonal); those
+# nets lose their wires as well and are routed again from their guides, at most ten times. The count of
+# nets whose wires were taken off on the way is returned
+proc reroute_routed {drc_report} {
+  set block [ord::get_db_block]
+  set misread 0
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    set log ""
+    if {![catch {tee -variable log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}} message]} {
+      return $misread
+    }
+    set names {}
+    foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $log] {
+      lappend names $name
+    }
+    # a pin without an access point is blocked by its neighbours' wires, so the nets of every cell
+    # within 5 um of its cell lose their wires as well
+    foreach {match pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
+      set split [string last / $pin]
+      set name [string range $pin 0 [expr {$split - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "reroute: the router names a pin of a cell that the database does not hold: $pin"
+      }
+      set box [$inst getBBox]
+      set reach [expr {5 * [$block getDbUnitsPerMicron]}]
+      foreach other [$block getInsts] {
+        set near [$other getBBox]
+        if {[$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach ||
+            [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend names [$net getName]
+          }
+        }
+      }
+    }
+    set names [lsort -unique $names]
+    if {$names eq {}} {
+      error "detailed route of the routed database: $message"
+    }
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    incr misread [llength $names]
+    puts "reroute: attempt $attempt, [llength $names] nets without pin access or with misread wires routed again"
+  }
+  error "detailed route of the routed database still stops on pin access or misread wires after ten attempts"
+}
