@@ -35,3 +35,23 @@ proc estimate_wire_rc {} {
   set_wire_rc -signal -layer met2
   set_wire_rc -clock -layer met3
 }
+
+# antenna repair
+# each SRAM output's stub net to its buffer is dont_touch, so that repair leaves it alone, and the antenna
+# repair cannot give such a net a diode (ODB-0373 stopped the global route stage); the hold is lifted
+# around the antenna repair only
+proc repair_antennas_held {args} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  set status [catch {uplevel 1 [list repair_antennas {*}$args]} message options]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  puts "antenna repair: dont_touch lifted from [llength $held] nets and set again"
+  return -options $options $message
+}

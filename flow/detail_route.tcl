@@ -16,7 +16,7 @@ write_db $flow_dir/9_route_first.odb
 # once more. What is left is reported below and judged by sign-off
 check_antennas
 if {[ant::antenna_violation_count] > 0} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+  repair_antennas_held $antenna_diode -iterations 1 -ratio_margin 10
   detailed_placement
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   check_antennas

@@ -102,7 +102,7 @@ check_antennas
 set antenna_before [ant::antenna_violation_count]
 if {$antenna_before > 0} {
   # repair_antennas legalizes its own diodes, so no cell of the routed design moves here
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin 10
+  repair_antennas_held $antenna_diode -iterations 1 -ratio_margin 10
   incr misread [reroute_routed $drc_report]
   check_antennas
 }

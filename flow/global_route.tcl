@@ -93,9 +93,11 @@ if {[file exists $congestion] && [file size $congestion] > 0} {
   }
 }
 estimate_parasitics -global_routing
+# the repaired database, ahead of the antenna repair, to restart from
+write_db $flow_dir/8_grt_repaired.odb
 
 # antennas
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 30
+repair_antennas_held $antenna_diode -iterations 5 -ratio_margin 30
 check_antennas
 estimate_parasitics -global_routing
 
