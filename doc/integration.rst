@@ -10,9 +10,9 @@ provide and what it can expect. The ports and registers are defined in the *msch
 and the design in the *msch specification*.
 
 The block is not signed off. Measured figures below name the run that made them. The current
-figures come from the first routed database (route B, judged whole as signoff-01), whose clock tree
-and timing miss their targets, and they will be replaced by those of the closing run. Rows marked
-"from the closing run" have no figure yet.
+figures come from the routed database of release 1.0 (route-05 G, judged whole as signoff-02),
+whose clock tree and timing still miss some targets; a few figures recorded only for the first
+routed database (route B, signoff-01) are marked with that run.
 
 Pins
 ====
@@ -72,14 +72,14 @@ block, and out of hold for the block's outputs, whose minimum output delay is 0.
      - Run
    * - insertion, ``clk_mem`` pin to the latest register
      - 3.5 ns
-     - 5.094 ns
-     - 1.960 ns
-     - signoff-01, clock report
+     - 4.787 ns
+     - 1.845 ns
+     - signoff-02, clock report
    * - insertion, ``clk_mem`` pin to the ``clk_fab_out`` pin
      - 3.5 ns
-     - 4.260 ns
-     - 1.607 ns
-     - signoff-01, clock report
+     - 4.553 ns
+     - 1.747 ns
+     - signoff-02, clock report
    * - mean arrival at the block's registers: ``clk_mem``, ``clk_core``, ``clk_fab``
      -
      - 3.891, 3.816 and 3.904 ns
@@ -90,16 +90,17 @@ block, and out of hold for the block's outputs, whose minimum output delay is 0.
      - 1.637 ns
      - not recorded
      - signoff-01
-   * - every figure above
+   * - mean arrival at the ``scan_clk`` port registers in shift mode, from the ``scan_clk`` pin
      -
-     - from the closing run
-     - from the closing run
-     - closing run
+     - 5.698 ns
+     - not recorded
+     - signoff-02
 
-In signoff-01 ``clk_fab_out`` reaches its pin at 4.260 ns, later than the mean ``clk_fab`` arrival of
-3.904 ns at the block's registers. A fabric tree of any length after the pin therefore puts the
-fabric's registers later than the block's. The figures of the closing run decide the fabric's and the
-PHY's tree targets.
+The mean arrivals were not recorded for signoff-02. In signoff-01 ``clk_fab_out`` reached its pin
+at 4.260 ns, later than the mean ``clk_fab`` arrival of 3.904 ns at the block's registers, and in
+signoff-02 it reaches it at 4.553 ns against 4.787 ns for the latest register. The fabric's and the
+PHY's tree targets follow from the figures of the database that is finally signed off; until then
+those of signoff-02 stand.
 
 Port budgets
 ============
@@ -154,18 +155,24 @@ delays carry a 5% derate.
      - no hold check
      -
 
-The port results of signoff-01 miss in two places. Output setup misses by 1.128 ns at ss
-(``dfi_wrdata_p1[30]``, 9 of 455 output endpoints), with the DFI registers placed in the middle of
-the block, and output hold in shift mode misses by 1.759 ns (``apb_prdata[4]``, 35 endpoints). The
-DFI registers are planned beside their pins for the next runs.
+The port results of signoff-02 miss in two places. Output setup misses by 0.578 ns at ss on
+``scan_out[4]`` (6 of 455 output endpoints, against its 3.0 ns functional budget), and input hold in
+shift mode misses on port 2's AXI inputs into its skid registers (-0.210 ns at ss, -0.224 ns at tt,
+-0.179 ns at ff). In signoff-01 the DFI output setup missed by 1.128 ns and the shift-mode output
+hold by 1.759 ns; both pass in signoff-02.
 
-==========================================  ====================
-Port check                                  Closing run
-==========================================  ====================
-input and output setup, func, ss            from the closing run
-input and output hold, func, ss, tt, ff     from the closing run
-output hold, shift                          from the closing run
-==========================================  ====================
+==========================================  ==============================================
+Port check                                  signoff-02
+==========================================  ==============================================
+output setup, func, ss                      -0.578 ns at ``scan_out[4]`` (6 endpoints)
+input setup, func, ss                       in the setup check, whose worst path of all is
+                                            -0.818 ns; the flow's own report has the DFI
+                                            read-valid input at -0.88 ns
+hold, func, ss, tt, ff                      met at ss; -0.136 ns (tt) and -0.116 ns (ff) at
+                                            worst, on scan data pins
+input hold, shift, ss, tt, ff               -0.224 ns at worst (port 2's AXI inputs)
+output hold, shift                          met
+==========================================  ==============================================
 
 DFI
 ===
@@ -305,7 +312,7 @@ Power
 =====
 
 The supply pins are the horizontal met5 straps of ``VPWR`` and ``VGND``, 1.6 um wide at a 34 um
-pitch, 71 pin shapes for each rail in signoff-01. The SoC grid must feed them over their length.
+pitch, 71 pin shapes for each rail in signoff-01 and signoff-02. The SoC grid must feed them over their length.
 Inside, met4 straps and met1 rails reach the cells, and over the SRAMs only met5 runs, joined to
 their ``vccd1`` and ``vssd1`` rings.
 
@@ -320,16 +327,16 @@ their ``vccd1`` and ``vssd1`` rings.
      - 3% (54 mV at 1.80 V)
      - specification
    * - static IR drop measured, with ideal supplies on the met5 pins
-     - 1.254 mV (0.070%)
-     - signoff-01
+     - VPWR 1.40 mV (0.08%), VGND 0.785 mV (0.04%)
+     - signoff-02
    * - power over the sustained workload
-     - 202.2 mW (clock 69.5, macros 73.7, leakage 0.16)
+     - 221.88 mW
+     - signoff-02
+   * - power over the sustained workload, by part
+     - clock 69.5, macros 73.7, leakage 0.16 of 202.2 mW
      - signoff-01
-   * - IR drop and power
-     - from the closing run
-     - closing run
 
-The SoC's own drop to the met5 pins adds to the block's. The measured 0.070% is the share the block
+The SoC's own drop to the met5 pins adds to the block's. The measured 0.08% is the share the block
 takes today, and the 3% limit is the most it may take.
 
 Scan
@@ -341,19 +348,19 @@ clock gate is held open and the internal resets are held inactive, so every regi
 possible but is not a timed mode.
 
 The flow stitches eight chains, ``scan_in[n]`` to ``scan_out[n]``, which start and end at the west
-edge beside the scan pins. The 12,879 registers of signoff-01 make chains of at most 1,610 registers,
-and one load takes 1,610 ``scan_clk`` cycles (64.4 us). Chain 0 ends on the ``pclk`` registers of the
+edge beside the scan pins. The 13,159 scan registers of signoff-02 make chains of at most 1,645
+registers, and one load takes 1,645 ``scan_clk`` cycles (65.8 us). Chain 0 ends on the ``pclk`` registers of the
 APB bridge, behind a lockup latch, and ``scan_out[0]`` is therefore timed to ``pclk`` in functional
 mode. No chain ends on the first stage of a synchronizer. The project's shift simulation passes
-through every chain on the final netlist of signoff-01.
+through every chain on the final netlist of signoff-02.
 
-=========================================  ============================  ====================
-Figure                                     signoff-01                    Closing run
-=========================================  ============================  ====================
-length of each chain                       at most 1,610                 from the closing run
-hold in shift mode, ss                     -2.013 ns (591 endpoints)     from the closing run
-``scan_clk`` skew at the port registers    2.822 ns against 1.2 ns       from the closing run
-=========================================  ============================  ====================
+=========================================  ============================  ============================
+Figure                                     signoff-01                    signoff-02
+=========================================  ============================  ============================
+length of each chain                       at most 1,610                 at most 1,645
+hold in shift mode, ss                     -2.013 ns (591 endpoints)     -0.210 ns (75 endpoints)
+``scan_clk`` skew at the port registers    2.822 ns against 1.2 ns       1.432 ns against 1.2 ns
+=========================================  ============================  ============================
 
 SRAM figures
 ============
@@ -370,7 +377,8 @@ figure that rests on them is an estimate:
 What is not signed off
 ======================
 
-The last whole sign-off run, signoff-01, failed. Its open items stand in the sign-off pending list:
+The last whole sign-off run, signoff-02, ends open: 24 checks pass and four stay open on items of
+the sign-off pending list:
 
 .. list-table::
    :header-rows: 1
@@ -380,36 +388,35 @@ The last whole sign-off run, signoff-01, failed. Its open items stand in the sig
      - Miss
      - Run
    * - setup and hold
-     - func setup -9.254 ns at ss, recovery -2.435 ns, DFI output setup -1.128 ns, func hold down
-       to -0.296 ns (tt), shift hold -2.013 ns
-     - signoff-01
+     - func setup -0.818 ns at ss, output setup -0.578 ns at ``scan_out[4]``, func hold -0.136 ns
+       at tt and -0.116 ns at ff on scan data pins, shift hold down to -0.224 ns (tt)
+     - signoff-02
    * - clock tree
-     - insertion 5.094 ns, skew up to 1.636 ns, crossings up to 1.080 ns at ss, clock-pin slew
-       188.8 ps at tt against 150 ps
-     - signoff-01, clock report
+     - insertion 4.787 ns, skew up to 1.365 ns, crossings up to 0.898 ns at ss, clock-pin slew
+       200.76 ps at tt against 150 ps, ``scan_clk`` port skew 1.432 ns
+     - signoff-02, clock report
    * - slew and capacitance
-     - 18,114 pins over the slew limit and 1,924 over capacitance at ss
-     - signoff-01
+     - 2,249 pins over the slew limit at ss, one SRAM output over its load
+     - signoff-02
    * - antennas
-     - 54 nets
-     - signoff-01
+     - 24 nets
+     - signoff-02
    * - ECO stage
-     - stops in detailed routing (DRT-1010)
-     - signoff-01
+     - its reroute of a routed database ends with router markers
+     - route-05
    * - pick-pipeline model
      - ends on a starvation counterexample (review finding DR19)
      - ``make model`` at 1963a61
 
-DRC, LVS, static IR drop, power, equivalence, clock-domain crossings and the testbench pass in
-signoff-01. Its constraint check failed on ``scan_in`` without an input delay in functional mode. The
-constraints now give one, and that check alone passes on the same database. The placed cell count is
-about 1.9 times the first estimate of 38,000.
+DRC, LVS, static IR drop, power, equivalence, clock-domain crossings, gate-level simulation, the
+constraint checks and the testbench pass in signoff-02. The cell count after routing is 98,634
+without fill and taps, about 2.6 times the first estimate of 38,000.
 
 Hand-off views
 ==============
 
 ``make views`` writes the views from the final routed database: GDS, abstract LEF, Liberty timing
 models and SPEF at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the gate-level netlist, the SDC of the
-``func`` and ``shift`` modes, and the pin order. The views of signoff-01's database exist but have
-been checked only for being present and non-empty, and they will be replaced by those of the closing
-run.
+``func`` and ``shift`` modes, and the pin order. Those of release 1.0 were written from signoff-02's
+database; their abstract passed ``make check-abstract``, and the other views were checked for being
+present and non-empty.

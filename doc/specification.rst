@@ -764,6 +764,15 @@ placement worse, -3.628 ns against -1.343 ns without them, because the window is
 queues under the north band (runs/route-04.rst). In route B the placer put the DFI registers in the
 middle with the gearbox (signoff-01), and the DFI output budget is met by repair.
 
+Global placement is both timing-driven and routability-driven, with the global router's layer
+reserves set in the placement session. With timing alone, the first global route was hottest over
+the window and arbiter cluster and along the north band, and its estimate there was far longer
+than placement's: the read data of port 0 crossed 850 um of the band's top row on a net estimated at
+about a fifth of its routed load. The routability passes inflate cells where the placer's own
+route estimate is crowded; in route-05 they halved the total negative slack at the first global
+route (-996.7 ns against -1,967.9 ns) and cut the worst clk_fab path from -2.728 ns to -0.580 ns,
+for 25% more placed wire length (runs/route-05.rst).
+
 Every SRAM has pins on all four sides. Port 0 data are on the bottom edge and its controls on the
 left, and port 1 data are on the top edge with its address spread over the other three sides. Each
 macro therefore keeps at least 60 um of channel on every side and is placed only in R0, MX, MY or

@@ -8,7 +8,7 @@ proc reroute_routed {drc_report} {
   set misread 0
   for {set attempt 1} {$attempt <= 10} {incr attempt} {
     set log ""
-    if {![catch {tee -variable log {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1}} message]} {
+    if {![catch {tee -variable log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]} {
       return $misread
     }
     set names {}

@@ -41,4 +41,10 @@ foreach corner $corners {
   report_checks -path_delay min -corner $corner -group_path_count 5 -format full_clock_expanded \
     > $flow_dir/reports/${stage}_${corner}_hold_paths.txt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_dir/reports/${stage}_electrical.txt
+# a session of one corner names its corner, so that the slow and fast reports of a stage do not
+# overwrite each other (route-05 kept only the fast one)
+set electrical $flow_dir/reports/${stage}_electrical.txt
+if {[llength $corners] == 1} {
+  set electrical $flow_dir/reports/${stage}_[lindex $corners 0]_electrical.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $electrical

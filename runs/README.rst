@@ -206,7 +206,33 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 0 (first global route)
      - n/a
      - 855,412 cells before the tree
+   * - route-05 F
+     - E's placement and tree (route-04); global route of 1529c03 and 1ab9e88
+     - global route (stopped in its second repair round)
+     - 7
+     - 65,804
+     - 80,364 before the tree
+     - 49.0% before the tree
+     - -3.393 / -1967.9 (all clocks) at the first global route; -2.466 after the first repair round
+     - -1.863 at the first global route
+     - +0.055 at ss after the first repair round
+     - 0 (first global route); overflow after the first reroute
+     - n/a
+     - 855,412 cells before the tree
+   * - route-05 G
+     - RTL of 2e1d1d6, routability-driven placement (1198c36), global route of 4abb59c, route and final of b7d2a2b
+     - final (GDS), sign-off run signoff-02
+     - 7
+     - 65,804
+     - 82,349 before the tree
+     - 49.3% before the tree
+     - -0.172 at placement; -0.307 after the tree; -2.016 / -996.7 (all clocks) at the first global route; -1.624 / -213.05 at the end of global route; -0.488 / -14.89 routed (flow extraction)
+     - -0.681 at placement and after the tree; -0.863 at global route; -0.878 routed (flow extraction)
+     - +0.113 at ff routed (flow extraction)
+     - 0
+     - 0 router markers
+     - 878,867 cells before the tree
 
-Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst and route-04.rst. final.png is
-the routed layout of signoff-01. The pictures place.png and
-grt_congestion.png are of route-02 B's placement (place.png from the CI run at e31fb65).
+Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
+route-04.rst, route-05.rst and signoff-02.rst. final.png is the routed layout of route-05 G
+(signoff-02); place.png is G's placement and grt_congestion.png the congestion of G's global route.

@@ -8,44 +8,44 @@ and a direct command register for DRAM initialization. The block is one flat lev
 a 83.33 MHz core clock divided from clk_mem by clock gates, and ten SRAM macros hold the queues and
 the write and read data buffers.
 
-The design is not signed off. The first full pass is done: the RTL frozen at 45f635f was
-placed, stitched into eight scan chains, given a placed clock tree, routed with no router marker,
-streamed to GDS and judged whole by `make signoff` (runs/signoff-01.rst). DRC, LVS, IR drop, power
-(202.2 mW over the workload), equivalence, crossings and the bench pass; setup at ss, hold, clocks,
-slew, capacitance and 54 antenna nets miss. Closure has started from placement with wire values
-fitted to sign-off's extraction (runs/route-03.rst, runs/route-04.rst): the outline is fixed, the
-design is held to 0.5 ns of slew, reset and scan-enable nets get placed trees, the arbiter's pick
-was restructured, and hold is repaired in both modes. No closure run has been routed in detail yet,
-so the layout figures below are still those of signoff-01.
+The design is not signed off. Release 1.0 is declared from the best routed database, route-05 G
+(runs/route-05.rst), judged whole by sign-off run signoff-02 (runs/signoff-02.rst): placed with
+routability-driven global placement, given the placed clock tree, routed with no router marker and
+streamed to GDS. Sign-off ends open: 24 checks pass, among them DRC (0 violations), LVS,
+equivalence, crossings, gate-level simulation, power, IR drop, placement, routing and the bench,
+and four stay open on their pending rows: setup at ss (-0.818 ns), hold at tt and ff and in shift
+mode, slew at 2,249 pins and one SRAM output's load, clock-pin slew and scan_clk port skew, and 24
+antenna nets. The project's clock report misses insertion, skew and crossings at ss. Release 1.0 is
+not signed off for these reasons.
 
 <img src="runs/final.png" width="420" alt="routed layout of msch: write buffers west, read buffers east, queues north centre">
 
 ## Targets and results
 
-Layout figures come from the whole sign-off run signoff-01 (runs/signoff-01.rst, runs/signoff.csv)
-on the routed database of route B, built by the flow of commit a3c3c7b; the clock report figures
-come from `make clock-report` on the same database with the extraction of commit a7f41b2. Figures
-marked route-04 come from the closure trials of runs/route-04.rst, judged before detailed routing.
-Bench figures come from the RTL and testbench committed with this README. SRAM timing rests on
-their typical-only views. `make` at this commit rebuilds a different database from the floorplan on
-than the one signoff-01 judged.
+Layout figures come from the whole sign-off run signoff-02 (runs/signoff-02.rst, runs/signoff.csv)
+on the routed database of route-05 G, whose stages were run by hand with the scripts of commit
+b7d2a2b (placement and tree at 1198c36 on four threads, global route at 4abb59c); the clock report
+figures come from `make clock-report` on the same database. Bench figures come from the RTL and
+testbench committed with this README. SRAM timing rests on their typical-only views. `make` at this
+commit runs placement on eight threads and the global route's newer repair rounds, so it builds a
+different database from the floorplan on than the one signoff-02 judged.
 
 | Target | Requirement | Result | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60 | met | func -9.254 ns (6,467 of 30,241 endpoints), recovery -2.435 ns, output -1.128 ns (miss); tt +0.851, ff +1.778; shift +9.389 at ss | signoff-01 |
-| Hold at every corner | met | func -0.193 ss, -0.296 tt, -0.232 ff on scan data pins; shift -2.013 ns at ss, output hold -1.759 ns (miss) | signoff-01 |
-| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 5.094 ns to registers, 4.260 ns to clk_fab_out at ss (miss); 1.960 at ff. Best of eight tree designs at the tree stage: 4.869 ns at ss (miss), 2.036 at ff | clock report on signoff-01; route-04 |
-| Skew within each domain | at most 0.6 ns | at ss clk_core 1.636, clk_fab 1.176, scan_clk 1.636 (miss); clk_mem 0.521, pclk 0.141 | clock report on signoff-01 |
-| Crossing flops, clk_mem against divided clocks | within 0.4 ns | up to 1.080 ns at ss (clk_mem to clk_fab) and 0.420 at ff (miss) | clock report on signoff-01 |
-| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 188.8 ps, 524 of 12,880 pins over (miss); SRAM clock pins at most 75.5 ps | signoff-01 |
+| Setup at ss_100C_1v60 | met | func -0.818 ns (1,199 of 30,999 endpoints, the window's wait counts), output -0.578 ns at scan_out[4] (miss); met at tt and ff and in shift; recovery met | signoff-02 |
+| Hold at every corner | met | func met at ss, -0.136 tt and -0.116 ff on scan data pins; shift -0.210 ss, -0.224 tt, -0.179 ff on port 2's AXI inputs (miss); output hold met | signoff-02 |
+| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 4.787 ns to registers, 4.553 ns to clk_fab_out at ss (miss); 1.845 at ff. Best of eight tree designs at the tree stage: 4.869 ns at ss | clock report on signoff-02; route-04 |
+| Skew within each domain | at most 0.6 ns | at ss clk_core 1.365, clk_fab 0.889, scan_clk 1.365 (miss); clk_mem 0.447, pclk 0.149; every domain met at ff | clock report on signoff-02 |
+| Crossing flops, clk_mem against divided clocks | within 0.4 ns | up to 0.898 ns at ss (miss); at most 0.334 at ff | clock report on signoff-02 |
+| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 200.76 ps, 643 of 13,160 pins over (miss) | signoff-02 |
 | Divider phase after reset | fixed, clk_fab rises with clk_core | fixed, restart 6 clk_mem edges after release in 21 trials | bench `test=reset_pulses` |
 | Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL) | bench `test=read_latency` |
-| Sustained workload | at least 80% of peak | 80.8% (RTL); 80.8% on route B's routed netlist (sign-off's gate-level run, seeds 1 to 3 and all-ones start) | bench `test=workload`; gatesim of signoff-01 |
-| Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | signoff-01 |
-| Static IR drop per rail | at most 3% | 0.070% (1.254 mV), with ideal supplies on the met5 pins | signoff-01 |
-| DRC and LVS (sign-off) | clean | 0 DRC violations, LVS passes (SRAMs as black boxes; density not checked) | signoff-01 |
-| Antenna rules (sign-off) | clean | 54 nets break them, worst ratio 911.55 against 400 (miss) | signoff-01 |
-| Placed standard cells | about 38,000 | 71,831 before fill (miss: the arbiter, window and ports exceed their estimates) | runs/route-02.rst |
+| Sustained workload | at least 80% of peak | 80.8% (RTL); 80.8% on route-05 G's routed netlist (sign-off's gate-level runs, seeds 1 to 3 and all-ones start) | bench `test=workload`; gatesim of signoff-02 |
+| Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | signoff-02 |
+| Static IR drop per rail | at most 3% | 0.08% on VPWR (1.40 mV) and 0.04% on VGND (0.785 mV), with ideal supplies on the met5 pins | signoff-02 |
+| DRC and LVS (sign-off) | clean | 0 DRC violations (SRAMs as black boxes; density not checked), LVS passes (SRAMs as black boxes) | signoff-02 |
+| Antenna rules (sign-off) | clean | 24 nets break them, worst ratio 631.24 against 400 (miss) | signoff-02 |
+| Placed standard cells | about 38,000 | 98,634 after routing without fill and taps, 4,429 of them antenna diodes; 65,794 synthesized (miss: the arbiter, window and ports exceed their estimates) | signoff-02 |
 | LOOKAHEAD_DEPTH | 6 to 10, nearest 38,000 cells | 7 (6 gives 77.5% in the sustained workload) | runs/place-04.rst |
 
 ## Status
@@ -56,17 +56,21 @@ Closed:
 - testbench: all 12 runs pass, with 100% of lines and 99.5% of branches covered; mutants 28 of 30 (bar 85%) and 19 of 20 in control logic (bar 70%) on the restructured RTL; every bench check that had not been seen to fail fails on its broken input (`make sim-faults`); the message model passes
 - constraints for the func and shift modes; the flow from RTL to GDS with the outline fixed at 7,440,330 um2; the floorplan and scan check
 - scan stitching into eight chains with a shift simulation, the placed clock tree and the clock report, each with its check on a bad input
-- the first full pass: detailed route with no router marker, GDS and one whole `make signoff` run recorded in runs/signoff.csv; DRC, LVS, IR drop, power, equivalence, crossings, routing and the grid pass there
-- hand-off views (`make views`): abstract LEF checked against the database, Liberty with AXI and clk_fab_out arcs at ss, tt and ff, SPEF, both modes' SDC, pin order tables (doc/pin_order_north.rst, doc/pin_order_south.rst) and the arcs table (doc/liberty_arcs.rst), all generated from route B's database
-- the sustained workload on a routed netlist: 80.8% of peak in sign-off's gate-level runs of route B (signoff-01)
+- the routed block: route-05 G routed with no router marker, GDS and a whole sign-off run (signoff-02, recorded in runs/signoff.csv); design, size, structure, bench, equivalence, crossings, coverage, the grid, gate-level simulation, parasitics, corners, placement, mutants, power, macros, rtl, IR drop, exceptions, constraints, sdc, routing and LVS pass there, and DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database
+- hand-off views (`make views`): abstract LEF checked against the database, Liberty with AXI and clk_fab_out arcs at ss, tt and ff, SPEF, both modes' SDC, pin order tables (doc/pin_order_north.rst, doc/pin_order_south.rst) and the arcs table (doc/liberty_arcs.rst), generated from route-05 G's final database
+- the sustained workload on the routed netlist: 80.8% of peak in sign-off's gate-level runs of route-05 G's final netlist (signoff-02), as on the RTL
+- release 1.0 (below), not signed off
 
-Open (signoff/pending, runs/signoff-01.rst, runs/route-04.rst):
-- setup at ss (-9.254 ns), hold in both modes, slew and capacitance, clock-pin slew and scan_clk port skew, and 54 antenna nets in signoff-01; the closure trial route-04 E meets clk_core and clk_fab setup and every hold after the tree (clk_mem -0.356 ns at ss, scan_out[3] and the cloned gates' enables); at global route it misses setup by 2.466 ns after repair (AXI read data under the north band) and its reroute overflowed there, so it was not routed in detail
-- the clock tree: eight designs judged at the tree stage all miss 3.5 ns of insertion at ss (best 4.869 ns), and skew and crossings miss at ss; at ff every item passes
-- `make eco` stops in detailed routing on DRT-1010 and is kept out of the chain to the layout
+Open (signoff/pending, runs/signoff-02.rst, runs/route-05.rst):
+- setup at ss: -0.818 ns (the window's wait counts from the queue's refill stage), output setup -0.578 ns at scan_out[4]; hold -0.136 ns at tt and -0.116 ns at ff on scan data pins, and in shift mode -0.224 ns at worst on port 2's AXI inputs (signoff-02)
+- slew over 0.5 ns at 2,249 pins at ss (worst 1.39 ns) and one SRAM output over its load: the global route's last full route had no repair after it; the stage now repairs after every full route, a script not yet run
+- the clock tree: insertion 4.787 ns at ss against 3.5, clk_core skew 1.365 and clk_fab 0.889 against 0.6, crossings up to 0.898 ns, clock-pin slew 200.76 ps at tt, scan_clk port skew 1.432 ns; eight designs judged at the tree stage all miss 3.5 ns at ss (best 4.869 ns); at ff every item passes
+- 24 antenna nets: repair_antennas skips a net that already has a diode
+- clk_mem input paths from dfi_rddata_valid to the read-buffer write registers (-0.88 ns in the flow's routed report) and the cloned gates' enables
+- `make eco` no longer stops on DRT-1010 (it came from extracting in the eco session), but its reroute of route B ended with 730 router markers, so it is kept out of the chain to the layout
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
-- release 1.0 is not declared: no routed database of the current flow exists yet
-- placed cells are about 80,000, twice the planned 38,000
+- CI takes about 36 minutes against the 20 aimed at: the flow through placement alone takes about 31
+- cells after routing are 98,634 without fill and taps (4,429 of them antenna diodes), 2.6 times the planned 38,000
 
 Known weaknesses:
 - `test=copy_16k` first had a floor of 40% of the port rate, which no rule of the specification
@@ -80,11 +84,11 @@ Known weaknesses:
   load, near the 40 s that sign-off asks for, since gate-level runs and mutants repeat them.
 - Round-robin pointers of the write and read buffer ports and the R class turn are not checked for
   fairness by any bench run.
-- In signoff-01 the reset of clk_core ran through ten buffers in series (recovery -2.435 ns at ss)
-  and 18 SRAM read-data pins loaded 0.04 pF against 0.03 pF; the flow now builds placed trees for
-  reset and scan-enable nets and a buffer beside each SRAM dout pin, not yet judged after routing.
-  The gearbox is placed in the middle, since regions that held it in the south band made timing
-  worse (runs/route-04.rst).
+- The gearbox and the DFI registers are placed in the middle, since regions that held them in the
+  south band made timing worse (runs/route-04.rst), and the bottom fifth of the core is nearly
+  empty; the DFI read-valid input reaches its registers late (clk_mem misses in route-05).
+- The global route's estimate of clk_core was 1.1 ns worse than the flow's extraction of the routed
+  wires in route-05 G, so repair at global route works on pessimistic figures there.
 - Shift-mode hold costs about 2,500 buffers at ff, because chains are stitched by location before
   the tree and neighbouring flops can sit on different branches.
 - The clk_fab_out pulse checks begin at the first release of rst_n, since gate-level runs start
@@ -92,6 +96,18 @@ Known weaknesses:
   judges it in 21 later resets. These checks and the check of AXI ready while ENABLE is 0 are off
   while scan_mode is 1.
 - AGE_LIMIT and DIR_LIMIT above 31 are counted in steps, between 7/8 of the limit and the limit.
+
+## Release 1.0
+
+Release 1.0 is commit RELEASE_COMMIT. It rests on the routed database of route-05 G and its whole
+sign-off run signoff-02 (runs/route-05.rst, runs/signoff-02.rst), which does not pass, so the
+release is not signed off: setup, hold, slew, clock and antenna misses stand as listed above and in
+signoff/pending. `make views` builds the hand-off views from the final database: the GDS, the
+abstract LEF checked against the database (`make check-abstract`), Liberty and SPEF at ss, tt and
+ff, both modes' SDC as an integrator reads them, the final netlist, and the pin order and arcs
+tables; those of signoff-02's database were written by the same scripts, stage by stage, and the
+tables in doc/ come from them. The integration notes are doc/integration.rst. `signoff run
+--release` was not run, since sign-off does not pass.
 
 ## Use
 
@@ -107,11 +123,11 @@ It runs `signoff run signoff/msch.toml --only lock,design,bench,coverage,mutants
 broken-input cases (`make sim-faults`) beside the flow through placement, on the cores above its
 NUM_THREADS, then `signoff run --early` on the placed database and the floorplan and scan check with
 its check on a bad input side by side on the flow's cores. Each step's log is printed whole when it
-ends, with its PASS or FAIL line. The last rehearsal on a clean checkout with an empty HOME ran the
-steps in series and passed at commit 4413ee6 in 2,278 s (1,643 s alone at 710e14a); the side-by-side
-form has not been rehearsed whole. Its pieces at this commit: the function checks pass (on four
-cores, about 15 minutes), placement takes 1,853 s on eight threads (route-04 E, 80,364 cells,
-clk_core +0.378 ns), and the floorplan check passes on that placement.
+ends, with its PASS or FAIL line. A rehearsal on a clean clone of commit b7d2a2b with an empty HOME
+passed all six steps in 36 min 29 s, while a global route ran beside it on the flow's cores. The
+flow through placement is the long step (about 31 minutes, 2,086 s for the routability-driven
+placement on four threads in route-05), against the 20 minutes that the hand-off aims at; every
+other step ends inside it.
 
 | Target | What it does |
 |---|---|
@@ -123,7 +139,7 @@ clk_core +0.378 ns), and the floorplan check passes on that placement.
 | `make early` | `signoff run --early` on the placed database |
 | `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree, global and detailed route, fill and GDS |
 | `make scan-sim`, `clock-report` | shift through every chain; clock targets at ss and ff in both modes |
-| `make eco` | timing ECO on the routed database (stops on DRT-1010, outside the chain) |
+| `make eco` | timing ECO on the routed database against its extraction (ends with router markers, outside the chain) |
 | `make picture` | layout picture of the final database |
 | `make layer-rc` | per-layer wire values fitted to sign-off's ss extraction (flow/layer_rc.tcl) |
 | `make views` | GDS, abstract LEF (checked against the database), Liberty and SPEF at ss, tt and ff, netlist, both modes' SDC, pin order and arcs tables |
