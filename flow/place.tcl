@@ -11,6 +11,11 @@ set_dont_use $dont_use
 estimate_wire_rc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# the time of each step, for the run records (placement is the long step of CI)
+set place_start [clock seconds]
+proc place_step {name} {
+  puts "place: $name done at [expr {[clock seconds] - $::place_start}] s"
+}
 
 # port buffers
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
@@ -42,6 +47,7 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set_max_transition 1.5 [current_design]
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+place_step "global placement"
 set_max_transition 0.5 [current_design]
 estimate_parasitics -placement
 
@@ -159,6 +165,8 @@ add_global_connection -net VGND -pin_pattern {^(VGND|VNB)$} -ground
 global_connect
 estimate_parasitics -placement
 
+place_step "high-fanout trees"
+
 # sram output buffers
 # the macros' dout pins allow 27.56 fF, the top of their own tables, which no routed net to the logic
 # keeps; each pin drives only a buffer just outside the macro's cut rows
@@ -195,7 +203,9 @@ puts "sram output buffers: [llength $sram_buffers]"
 estimate_parasitics -placement
 
 # repair
+place_step "sram output buffers"
 repair_design -verbose
+place_step "repair"
 report_design_area
 
 # detailed placement
@@ -206,5 +216,6 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+place_step "detailed placement"
 write_db $flow_dir/5_place.odb
 source flow/report.tcl
