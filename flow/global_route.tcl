@@ -64,17 +64,7 @@ report_tns -digits 3 >> $flow_dir/reports/grt_first_setup_paths.txt
 # slew, capacitance and setup are repaired again on the routed parasitics, and the changed nets
 # rerouted. The reroutes detour as well, so a second round repairs what the first one's estimates missed
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-proc overflowed {} {
-  global congestion
-  return [expr {[file exists $congestion] && [file size $congestion] > 0}]
-}
-# a reroute that leaves an overflow is followed by a full route with the full congestion passes, and
-# that route by another repair round, so that no route goes unrepaired: in route-05 G the full route
-# after the second round left 1,732 slew misses (up to 1.21 ns) and hold misses for detailed routing.
-# At least two rounds run, at most four, and an overflow after the last still stops the stage
-set round 0
-while {1} {
-  incr round
+foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design
@@ -84,26 +74,22 @@ while {1} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   detailed_placement
   check_placement -verbose
-  # the reroute of the changed nets has few congestion passes of its own
+  # the reroute of the changed nets has few congestion passes of its own: an overflow here is left to
+  # the full route below rather than stopping the stage
   file delete -force $congestion
   if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
     if {![string match *GRT-0116* $message]} { error $message }
   }
-  set rerouted 0
-  if {[overflowed]} {
-    puts "global route after repair round $round: overflow, every net routed again"
-    file delete -force $congestion
-    global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion -verbose
-    set rerouted 1
-  }
-  puts "global route after repair round $round: [expr {[overflowed] ? {overflow} : {no overflow}}]"
-  if {$round >= 2 && ![overflowed] && !$rerouted} break
-  if {$round >= 4} {
-    if {[overflowed]} {
-      congestion_picture
-      error "global route overflow after $round repair rounds"
-    }
-    break
+  puts "global route after repair round $round: [expr {[file exists $congestion] && [file size $congestion] > 0 ? {overflow, see the congestion report} : {no overflow}}]"
+}
+# where the reroutes left an overflow, every net is routed again with the full congestion passes; an
+# overflow then still stops the stage
+if {[file exists $congestion] && [file size $congestion] > 0} {
+  file delete -force $congestion
+  set overflow [catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]
+  if {$overflow} {
+    congestion_picture
+    error "global route overflow after repair: $message"
   }
 }
 estimate_parasitics -global_routing

@@ -125,9 +125,15 @@ these figures at ss::
   pclk             13.696       0.00        0      0.400       0.00        0
 
 and 1,732 pins over the 0.5 ns slew limit (up to 1.21 ns, on the port 0 and port 1 read skid
-registers' inputs and an SRAM din). The global-route stage now repairs after every full route
-(at least two rounds, at most four, a round ending when its reroute needs no full route); that
-script has not yet been run.
+registers' inputs and an SRAM din).
+
+A version of the stage that repairs after every full route (two to four rounds, each overflowed
+reroute followed by a full route with congestion allowed, and that by another round) was run on
+G's tree database (8 threads). Its first two rounds repeated G's figures; the full route after the
+second round, with congestion allowed, still overflowed, where G's full route without that option
+had none. Its third round repaired 341 slew misses and took setup from -1.324 to -1.043 ns (2,076
+endpoints), with 120 hold buffers (+0.051 ns), and its reroute overflowed again. The session ended
+in its next full route, so the version was not adopted: the stage stays as it produced G.
 
 G was routed in detail from this database, against the rule of starting only with timing nearly
 met: the release needs a routed database of the current flow, and no later global route could be
@@ -188,6 +194,12 @@ again. On route B with the eco's hold repair alone (no change was needed), the f
 iteration, then 1,027, 926, 736 and 730, and 730 through iteration 64. So the eco still ends with
 markers and stays out of the chain to the layout; the pending row stands with these figures.
 
+The eco stage was also run on G's routed database (6 threads), against the flow's slow SPEF of the
+route: setup -0.878 ns and hold +0.307 ns at ss before, 104 cells added, 2,092 nets to route again.
+The first reroute stopped on one RESET_B pin without access (u_gearbox.column_column[6]_reg), 38
+nets were freed, and the second went from 50,235 markers after its first iteration to 17,940 after
+its eighth, when the session ended. Its result is not known.
+
 The antenna round was also tried in a session of its own on route B's first route (1,108 diodes, as
 in signoff-01): the same RESET_B pins stopped it twice, and its route then went 25,926, 16,444,
 15,817 and 14,589 markers over four iterations, no faster than the second route inside the routing
@@ -206,9 +218,10 @@ ff only).
 What is next
 ------------
 
-- Repair after every full global route: the stage now runs two to four rounds and ends on a round
-  whose reroute needs no full route, so that no route reaches detailed routing unrepaired (the
-  slew misses of signoff-02 came from the unrepaired last route).
+- Repair after the last full global route, so that no route reaches detailed routing unrepaired
+  (the slew misses of signoff-02 came from the unrepaired last route); the version tried here
+  overflowed in its full routes with congestion allowed, so the full route needs its own passes
+  without that option, and a repair of slew and hold only after it.
 - clk_mem: the DFI read-valid input reaches the enables of the read-buffer write registers through
   eleven cells; a placed tree from the pin, or a register beside the pin, is the next change, the
   latter an RTL change with this report as its reason (the read-hit latency is 7.5 core cycles

@@ -63,7 +63,7 @@ Closed:
 
 Open (signoff/pending, runs/signoff-02.rst, runs/route-05.rst):
 - setup at ss: -0.818 ns (the window's wait counts from the queue's refill stage), output setup -0.578 ns at scan_out[4]; hold -0.136 ns at tt and -0.116 ns at ff on scan data pins, and in shift mode -0.224 ns at worst on port 2's AXI inputs (signoff-02)
-- slew over 0.5 ns at 2,249 pins at ss (worst 1.39 ns) and one SRAM output over its load: the global route's last full route had no repair after it; the stage now repairs after every full route, a script not yet run
+- slew over 0.5 ns at 2,249 pins at ss (worst 1.39 ns) and one SRAM output over its load: the global route's last full route had no repair after it; a version that repairs after every full route overflowed in its full routes and was not adopted (route-05)
 - the clock tree: insertion 4.787 ns at ss against 3.5, clk_core skew 1.365 and clk_fab 0.889 against 0.6, crossings up to 0.898 ns, clock-pin slew 200.76 ps at tt, scan_clk port skew 1.432 ns; eight designs judged at the tree stage all miss 3.5 ns at ss (best 4.869 ns); at ff every item passes
 - 24 antenna nets: repair_antennas skips a net that already has a diode
 - clk_mem input paths from dfi_rddata_valid to the read-buffer write registers (-0.88 ns in the flow's routed report) and the cloned gates' enables
@@ -137,7 +137,7 @@ other step ends inside it.
 | `make synth`, `floorplan`, `tap`, `pdn`, `place` | the flow, one database per stage under build/flow |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree, global and detailed route, fill and GDS |
+| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree, global and detailed route (on 14 pinned threads, ROUTE_THREADS), fill and GDS |
 | `make scan-sim`, `clock-report` | shift through every chain; clock targets at ss and ff in both modes |
 | `make eco` | timing ECO on the routed database against its extraction (ends with router markers, outside the chain) |
 | `make picture` | layout picture of the final database |
