@@ -99,8 +99,8 @@ Known weaknesses:
 
 ## Release 1.0
 
-Release 1.0 is commit 4c551cc (tag v1.0). It rests on the routed database of route-05 G and its whole
-sign-off run signoff-02 (runs/route-05.rst, runs/signoff-02.rst), which does not pass, so the
+Release 1.0 is commit 9742623 (tag v1.0), whose global-route stage is the one that produced its
+database. It rests on the routed database of route-05 G and its whole sign-off run signoff-02 (runs/route-05.rst, runs/signoff-02.rst), which does not pass, so the
 release is not signed off: setup, hold, slew, clock and antenna misses stand as listed above and in
 signoff/pending. `make views` builds the hand-off views from the final database: the GDS, the
 abstract LEF checked against the database (`make check-abstract`), Liberty and SPEF at ss, tt and
