@@ -119,8 +119,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
 # pclk tree
+# the leaves cluster the registers by distance: in signoff-02 two leaf buffers, each driving seven to nine
+# APB registers spread along the edge, left their clock pins at 0.18 ns of slew at tt
 clock_tree_synthesis -clk_nets pclk_root -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -apply_ndr none
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} -apply_ndr none \
+  -sink_clustering_enable -sink_clustering_size 6 -sink_clustering_max_diameter 60
 
 # clk_mem tree
 # placed here rather than by the tree builder. clkbuf_16 repeaters, one for each trunk_segment of length,
@@ -231,6 +234,168 @@ for {set segment 0} {$segment < $segments} {incr segment} {
 build_level $sinks $trunk 0 0
 global_connect
 puts "clk_mem tree: $segments trunk repeaters, levels $clock_tree_cells with fan-outs $clock_tree_fanouts, [llength $sinks] clock gates"
+
+# skew balance
+# every level's driver sits at its sinks' centroid, so a branch whose sinks are spread, or far from its
+# parent, carries more wire and arrives later than its sibling: in route-05 G clk_core's registers spread
+# from 3.422 to 4.787 ns at ss on the routed database, and the latest launch set the worst setup path
+# (signoff-02), the shift mode's input hold (the tester's inputs are timed from the mean arrival) and the
+# scan_clk port skew. Each leaf driver whose latest register is earlier than the tree's latest gets
+# delay cells in series at its input, as many as bring it to the latest; the latest register of the
+# tree, and with it the insertion, does not move. Balancing level by level from the root was tried
+# first: a lower level's cells moved its branch's latest after the level above had been matched, and
+# the spread grew from 0.848 to 1.509 ns (route-06). The arrivals are read at ss with the
+# placement estimate, with the functional mode's case analysis, over the registers, the macros' clock
+# pins and the clk_fab_out port that each branch reaches through its clock gates
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_mode]
+proc tree_children {inst} {
+  set children {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set child [$iterm getInst]
+    if {[string match clock_delay_* [$child getName]]} {
+      lappend children {*}[tree_children $child]
+    } elseif {[string match clock_tree_* [$child getName]]} {
+      lappend children $child
+    }
+  }
+  return $children
+}
+proc leaf_pins {inst} {
+  set pins {}
+  set net [[$inst getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {[string match *sdlclkp* [[$sink getMaster] getName]]} {
+      set gated [[$sink findITerm GCLK] getNet]
+      foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pins [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      foreach bterm [$gated getBTerms] {
+        lappend pins [sta::find_pin [$bterm getName]]
+      }
+      # the clk_fab_out gate drives the port through a buffer
+      foreach load [$gated getITerms] {
+        set buffer [$load getInst]
+        if {[$load isInputSignal] && [[$buffer getMaster] getType] eq "CORE" && [$buffer getFirstOutput] ne "NULL"} {
+          foreach bterm [[[$buffer getFirstOutput] getNet] getBTerms] {
+            lappend pins [sta::find_pin [$bterm getName]]
+          }
+        }
+      }
+    } else {
+      lappend pins [sta::find_pin [$sink getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [lmap pin $pins {expr {$pin eq "" ? [continue] : $pin}}]
+}
+proc latest_arrival {inst} {
+  global leaf_pin_lists latest
+  if {[dict exists $leaf_pin_lists [$inst getName]]} {
+    set value -1.0
+    foreach pin [dict get $leaf_pin_lists [$inst getName]] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && $arrival > $value} {
+        set value $arrival
+      }
+    }
+  } else {
+    set value [tcl::mathfunc::max {*}[lmap child [tree_children $inst] {latest_arrival $child}]]
+  }
+  dict set latest [$inst getName] $value
+  return $value
+}
+proc add_delay {inst master} {
+  global block delay_cells
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  set name clock_delay_$delay_cells
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+  [$cell findITerm A] connect $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$cell getFirstOutput] connect $net
+  $cell setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+  $cell setPlacementStatus PLACED
+  $input connect $net
+  incr delay_cells
+}
+set root [$block findInst clock_tree_0]
+set leaf_pin_lists [dict create]
+set levels [list [list $root]]
+while {1} {
+  set next {}
+  foreach inst [lindex $levels end] {
+    lappend next {*}[tree_children $inst]
+  }
+  if {![llength $next]} break
+  lappend levels $next
+}
+foreach inst [lindex $levels end] {
+  dict set leaf_pin_lists [$inst getName] [leaf_pins $inst]
+}
+set delay_cells 0
+proc leaf_arrivals {} {
+  global root latest leaf_pin_lists
+  set latest [dict create]
+  latest_arrival $root
+  return [dict map {leaf pins} $leaf_pin_lists {dict get $latest $leaf}]
+}
+proc spread {arrivals} {
+  set values [dict values $arrivals]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+# the cells go in at the leaves only, so that no level's residue adds to another's, and one at a time
+# per leaf, each cell's effect measured on the leaf's arrival before the next. The target is the latest
+# leaf before any cell, and a cell goes in only where its expected effect stays within the leaf's gap:
+# a clkbuf_2 (about 0.5 ns at ss behind a branch wire, 0.6 until measured) while the gap is at least
+# 0.8 of its effect, else a clkbuf_16 (the finer step, 0.15 until measured) while the gap is at least
+# 0.7 of its effect. A first form that chased the latest leaf of each round moved it by 1.7 ns, since
+# every cell that overshot became the next round's target (route-06)
+estimate_parasitics -placement
+set arrivals [leaf_arrivals]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+puts [format "skew balance: leaves' latest registers spread over %.3f ns before, latest %.3f ns" [spread $arrivals] $target]
+set effects [dict create]
+for {set iteration 0} {$iteration < 16} {incr iteration} {
+  set before $arrivals
+  set added {}
+  dict for {leaf arrival} $arrivals {
+    set gap [expr {$target - $arrival}]
+    set coarse [expr {[dict exists $effects $leaf clkbuf_2] ? [dict get $effects $leaf clkbuf_2] : 0.6}]
+    set fine [expr {[dict exists $effects $leaf clkbuf_16] ? [dict get $effects $leaf clkbuf_16] : 0.15}]
+    if {$gap >= 0.8 * $coarse} {
+      set master clkbuf_2
+    } elseif {$gap >= 0.7 * $fine} {
+      set master clkbuf_16
+    } else {
+      continue
+    }
+    add_delay [$block findInst $leaf] $master
+    lappend added $leaf $master
+  }
+  if {![llength $added]} break
+  estimate_parasitics -placement
+  set arrivals [leaf_arrivals]
+  foreach {leaf master} $added {
+    set effect [expr {[dict get $arrivals $leaf] - [dict get $before $leaf]}]
+    # a cell that moved its leaf by less than 0.05 ns would be counted as a step it cannot make
+    dict set effects $leaf $master [expr {max($effect, 0.05)}]
+  }
+  puts [format "skew balance: iteration %d, %d cells, spread %.3f ns, latest %.3f ns" $iteration \
+    [expr {[llength $added] / 2}] [spread $arrivals] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+}
+puts [format "skew balance: %d delay cells, leaves' latest registers spread over %.3f ns after, latest %.3f ns" \
+  $delay_cells [spread $arrivals] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+unset_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_mode]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
 
 # pclk balance
 # in the shift mode scan_clk reaches the pclk registers through their own short tree and every other

@@ -21,6 +21,18 @@ if {[ant::antenna_violation_count] > 0} {
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   check_antennas
 }
+# a net that already carries a diode is left by repair_antennas (GRT-0243): route-05 G ended with 24
+# such nets, on met1 to met3. Each gate pin still reported gets a diode beside its cell, and the
+# router runs once more
+set antenna_report $flow_dir/reports/route_antenna.rpt
+check_antennas -report_file $antenna_report
+set gate_diodes 0
+if {[ant::antenna_violation_count] > 0} {
+  set gate_diodes [add_gate_diodes $antenna_report $antenna_diode]
+  detailed_placement
+  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $antenna_report
+}
 set antenna_nets [ant::antenna_violation_count]
 
 write_db $flow_dir/9_route.odb
@@ -38,6 +50,7 @@ if {[file exists $drc_report]} {
 }
 set summary [open $flow_dir/reports/route_summary.txt w]
 puts $summary "router markers $markers"
+puts $summary "diodes added at failing gates $gate_diodes"
 puts $summary "nets breaking the antenna rules $antenna_nets"
 close $summary
 puts [exec cat $flow_dir/reports/route_summary.txt]

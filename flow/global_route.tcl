@@ -1,9 +1,19 @@
 source flow/common.tcl
-read_db $flow_dir/7_cts.odb
+# the stage runs in steps, each a session of its own (mk/flow.mk): "route" routes the tree database and
+# repairs it at ss; "hold" routes it again and repairs hold in one mode at one corner; "final" routes it
+# again, repairs it at ss, repairs the antennas and reports
+set step $::env(GRT_STEP)
+if {$step ni {route hold final}} {
+  error "global route: no step $step"
+}
+set mode [expr {$step eq "hold" ? $::env(REPAIR_MODE) : "func"}]
+read_db [expr {$step eq "route" ? "$flow_dir/7_cts.odb" : $::env(GRT_INPUT)}]
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-unset_case_analysis [get_ports scan_mode]
-unset_case_analysis [get_ports scan_en]
+read_sdc constraints/$mode.sdc
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_mode]
+  unset_case_analysis [get_ports scan_en]
+}
 set_dont_use $dont_use
 estimate_wire_rc
 
@@ -11,20 +21,23 @@ estimate_wire_rc
 # the sram views give their inputs no gate area, so the antenna check cannot see a long wire into them;
 # every input gets a small gate area here, in the database only, and the same in run-time copies of
 # their abstracts for the checks that read the lef
-foreach sram $srams {
-  set master [[ord::get_db] findMaster $sram]
-  foreach mterm [$master getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && ![$mterm hasDefaultAntennaModel]} {
-      [$mterm createDefaultAntennaModel] addGateAreaEntry $sram_antenna_gate_area
+# their gate area is kept in the database that the later steps read
+if {$step eq "route"} {
+  foreach sram $srams {
+    set master [[ord::get_db] findMaster $sram]
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && ![$mterm hasDefaultAntennaModel]} {
+        [$mterm createDefaultAntennaModel] addGateAreaEntry $sram_antenna_gate_area
+      }
     }
+    set source [open $kit/sky130_sram_macros/lef/$sram.lef]
+    set text [read $source]
+    close $source
+    regsub -all {(\n(\s*)DIRECTION INPUT ;)} $text "\\1\n\\2ANTENNAGATEAREA $sram_antenna_gate_area ;" text
+    set copy [open $flow_dir/views/$sram.lef w]
+    puts -nonewline $copy $text
+    close $copy
   }
-  set source [open $kit/sky130_sram_macros/lef/$sram.lef]
-  set text [read $source]
-  close $source
-  regsub -all {(\n(\s*)DIRECTION INPUT ;)} $text "\\1\n\\2ANTENNAGATEAREA $sram_antenna_gate_area ;" text
-  set copy [open $flow_dir/views/$sram.lef w]
-  puts -nonewline $copy $text
-  close $copy
 }
 
 # layers
@@ -47,52 +60,122 @@ proc congestion_picture {} {
     -display_option {Instances/Physical/Welltap false} -display_option {{Heat Maps/Routing Congestion} true} \
     $flow_dir/reports/grt_congestion.png
 }
-set overflow [catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]
-if {$overflow} {
-  congestion_picture
-  error "global route overflow: $message"
+set stage_start [clock seconds]
+proc stage_time {what} {
+  global stage_start
+  puts "grt: $what at [expr {[clock seconds] - $stage_start}] s"
+}
+proc full_route {what} {
+  global congestion
+  file delete -force $congestion
+  if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]} {
+    congestion_picture
+    error "global route overflow $what: $message"
+  }
+  stage_time "full route $what, no overflow"
 }
 
-# the worst paths on the first route, before any repair, for the run record
-estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 3 > $flow_dir/reports/grt_first_setup_paths.txt
-report_worst_slack -max -digits 3 >> $flow_dir/reports/grt_first_setup_paths.txt
-report_tns -digits 3 >> $flow_dir/reports/grt_first_setup_paths.txt
-
-# repair
-# routed wires detour around the macros and load their drivers well beyond the placement estimate, so
-# slew, capacitance and setup are repaired again on the routed parasitics, and the changed nets
-# rerouted. The reroutes detour as well, so a second round repairs what the first one's estimates missed
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-foreach round {1 2} {
+if {$step eq "route"} {
+  set overflow [catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]
+  if {$overflow} {
+    congestion_picture
+    error "global route overflow: $message"
+  }
+  stage_time "first route"
+  # the worst paths on the first route, before any repair, for the run record
   estimate_parasitics -global_routing
+  report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 3 > $flow_dir/reports/grt_first_setup_paths.txt
+  report_worst_slack -max -digits 3 >> $flow_dir/reports/grt_first_setup_paths.txt
+  report_tns -digits 3 >> $flow_dir/reports/grt_first_setup_paths.txt
+} else {
+  # a database read again holds the guides but not the router's own routes, and the parasitics that the
+  # guides give differ from the routes' (hold at tt on route-05 G: -0.536 ns from the guides, -0.167 ns
+  # after routing again in the session, -0.136 ns at sign-off), so each later step routes every net again
+  full_route "of the $step step"
+}
+
+# hold in one mode at one corner
+# the tree stage repairs hold in both modes at ss, tt and ff, but the routed clock wires moved the
+# arrivals: signoff-02 missed hold at tt and ff on scan data pins and in the shift mode at every corner
+# on port 2's AXI inputs. Each step repairs hold on the routed parasitics of its corner and routes the
+# nets it changed
+if {$step eq "hold"} {
+  estimate_parasitics -global_routing
+  report_worst_slack -min -digits 3
   global_route -start_incremental
-  repair_design
-  # buffer removal is left out: on trial E it took the buffers off the long AXI read-data nets, and
-  # the setup repair went from -2.074 to -6.528 ns in its second round (route-05)
-  repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   detailed_placement
   check_placement -verbose
-  # the reroute of the changed nets has few congestion passes of its own: an overflow here is left to
-  # the full route below rather than stopping the stage
+  if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
+    if {![string match *GRT-0116* $message]} { error $message }
+  }
+  if {[file exists $congestion] && [file size $congestion] > 0} {
+    full_route "after the hold repair"
+  }
+  estimate_parasitics -global_routing
+  report_worst_slack -min -digits 3
+  write_db $::env(GRT_OUTPUT)
+  stage_time "hold step, $mode mode"
+  exit
+}
+
+# repair
+# routed wires detour around the macros and load their drivers well beyond the placement estimate, so
+# slew, capacitance, setup and hold are repaired on the routed parasitics, and the changed nets routed
+# again. The reroutes detour as well, so the route step repairs in two rounds, the second for what the
+# first one's estimates missed, and the final step in one. The reroute of the changed nets has few
+# congestion passes of its own; where it leaves an overflow, every net is routed again with the full
+# passes, and since that moves every net's wires, another round repairs after it: in route-05 G the
+# full route after the second round had no repair after it and left 1,732 slew misses (up to 1.21 ns)
+# and hold misses for detailed routing. A full route is judged by its own result, an error when it
+# overflows: with congestion allowed it writes its congestion report even when its extra passes end with
+# no overflow, which the first form of these rounds read as an overflow (route-06). A round after the
+# second full route repairs slew, capacitance and hold only, which adds the fewest cells; should its
+# reroute overflow as well, a last full route stands unrepaired and the stage says so
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set rounds [expr {$step eq "route" ? 2 : 1}]
+set round 0
+set full_routes 0
+set unrepaired 0
+while {1} {
+  incr round
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  if {$full_routes < 2} {
+    # buffer removal is left out: on trial E it took the buffers off the long AXI read-data nets, and
+    # the setup repair went from -2.074 to -6.528 ns in its second round (route-05)
+    repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
+  }
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  detailed_placement
+  check_placement -verbose
   file delete -force $congestion
   if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
     if {![string match *GRT-0116* $message]} { error $message }
   }
-  puts "global route after repair round $round: [expr {[file exists $congestion] && [file size $congestion] > 0 ? {overflow, see the congestion report} : {no overflow}}]"
-}
-# where the reroutes left an overflow, every net is routed again with the full congestion passes; an
-# overflow then still stops the stage
-if {[file exists $congestion] && [file size $congestion] > 0} {
-  file delete -force $congestion
-  set overflow [catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]
-  if {$overflow} {
-    congestion_picture
-    error "global route overflow after repair: $message"
+  set overflow [expr {[file exists $congestion] && [file size $congestion] > 0}]
+  stage_time "repair round $round, reroute [expr {$overflow ? {overflowed} : {with no overflow}}]"
+  if {!$overflow} {
+    if {$round >= $rounds} break
+    continue
+  }
+  incr full_routes
+  full_route "after repair round $round"
+  if {$full_routes == 3} {
+    set unrepaired 1
+    break
   }
 }
+if {$unrepaired} {
+  puts "grt: the last full route has no repair after it"
+}
 estimate_parasitics -global_routing
+if {$step eq "route"} {
+  write_db $::env(GRT_OUTPUT)
+  stage_time "route step"
+  exit
+}
 # the repaired database, ahead of the antenna repair, to restart from
 write_db $flow_dir/8_grt_repaired.odb
 
@@ -100,6 +183,7 @@ write_db $flow_dir/8_grt_repaired.odb
 repair_antennas_held $antenna_diode -iterations 5 -ratio_margin 30
 check_antennas
 estimate_parasitics -global_routing
+stage_time "antenna repair"
 
 write_db $flow_dir/8_grt.odb
 

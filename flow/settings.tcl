@@ -22,7 +22,10 @@ set place_density 0.50
 
 # clock tree and repair
 set clock_cluster_grid 50.0
-set clock_cluster_size 12
+# a clone drives at most eight registers: signoff-02 found the clock-pin slew over 150 ps at tt on 643
+# pins, every one behind a sdlclkp_4 (the largest gate) that drove nine to twelve registers, and no gate
+# of eight or fewer over
+set clock_cluster_size 8
 set trunk_segment 2000.0
 set tree_cells {clkinv_16 clkinv_16 clkinv_16 clkinv_16 clkinv_16 clkinv_16 clkinv_16 clkinv_16}
 set tree_fanouts {2 2 2 2 2 2 2}
