@@ -106,6 +106,9 @@ if {$step eq "hold"} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
   detailed_placement
   check_placement -verbose
+  # a full route writes its congestion report even when its extra passes end with no overflow, so the
+  # report is cleared before the reroute, whose report means an overflow
+  file delete -force $congestion
   if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
     if {![string match *GRT-0116* $message]} { error $message }
   }
@@ -128,8 +131,8 @@ if {$step eq "hold"} {
 # passes, and since that moves every net's wires, another round repairs after it: in route-05 G the
 # full route after the second round had no repair after it and left 1,732 slew misses (up to 1.21 ns)
 # and hold misses for detailed routing. A full route is judged by its own result, an error when it
-# overflows: with congestion allowed it writes its congestion report even when its extra passes end with
-# no overflow, which the first form of these rounds read as an overflow (route-06). A round after the
+# overflows: it writes its congestion report even when its extra passes end with no overflow, which the
+# first form of these rounds read as an overflow (route-06). A round after the
 # second full route repairs slew, capacitance and hold only, which adds the fewest cells; should its
 # reroute overflow as well, a last full route stands unrepaired and the stage says so
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
