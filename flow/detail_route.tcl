@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/antenna.tcl
 read_db $flow_dir/8_grt.odb
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
@@ -21,9 +22,8 @@ if {[ant::antenna_violation_count] > 0} {
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   check_antennas
 }
-# a net that already carries a diode is left by repair_antennas (GRT-0243): route-05 G ended with 24
-# such nets, on met1 to met3. Each gate pin still reported gets a diode beside its cell, and the
-# router runs once more
+# what the antenna round leaves (24 nets on met1 to met3 in route-05 G) gets a diode beside each gate
+# pin still reported (flow/antenna.tcl), and the router runs once more
 set antenna_report $flow_dir/reports/route_antenna.rpt
 check_antennas -report_file $antenna_report
 set gate_diodes 0
