@@ -468,8 +468,11 @@ own gates ``cg_core_clk0`` and ``cg_core_clk1`` beside the macro's clock pins. T
 of the APB bridge are clocked by ``pclk_root`` without a gate. The synthesized netlist holds 236
 gates (synthesis of the frozen RTL at depth 7). The clock tree stage clones each gate once for every
 50 um square of the grid that holds its registers, splits a square's registers so that no clone
-drives more than 12, and places each clone at the centre of its registers. Gates that drive an SRAM
-clock pin or a port are not cloned. The tree then drives 4,071 gates in route-03 and 4,034 in route B (route-02).
+drives more than 8, and places each clone at the centre of its registers. Gates that drive an SRAM
+clock pin or a port are not cloned. The tree then drives 4,071 gates in route-03 and 4,034 in route B
+(route-02) with clones of up to 12 registers, and 4,470 on route-05 G's placement with clones of up to
+8 (route-06): every clock pin over the 150 ps slew limit at tt in signoff-02 sat behind a sdlclkp_4
+driving nine to twelve registers.
 
 A gate passes whole ``clk_mem`` pulses only. ``clk_core`` and ``clk_fab`` are therefore high for 3 ns,
 ``clk_fab`` always rises with ``clk_core``, and no reset can cut a pulse short. In the constraints,
@@ -510,6 +513,20 @@ not met at the slow corner; at the fast corner the same tree takes 2.04 ns.
 
 Skew within each domain is at most 0.6 ns. At each flop on a crossing path, ``clk_mem`` and the
 divided clocks arrive within 0.4 ns of each other at the slow and the fast corner.
+
+Skew balance
+------------
+
+Each level's driver sits at the centroid of its sinks, so a branch whose sinks are spread, or far from
+its parent, carries more wire and arrives later: on route-05 G the tree stage estimated 1.031 ns of
+``clk_core`` skew at ss, and the routed block measured 1.365 ns (signoff-02), which set the worst
+setup path and the shift mode's input hold. The tree stage therefore balances the leaves: each leaf
+inverter whose latest register is earlier than the tree's latest register gets delay cells in series at
+its input, a clkbuf_2 (about 0.5 ns at ss behind a branch wire) or, for the last part of the gap, a
+clkbuf_16 (about 0.15 ns), one at a time and measured, until every leaf is within the finer step of the
+latest. The latest register, and with it the insertion, does not move. On route-05 G's placement this
+took 262 cells and brought the tree stage's ``clk_core`` skew at ss from 1.031 to 0.516 ns and every
+crossing within 0.4 ns at ss and ff, for 0.16 ns more insertion (route-06).
 
 Resets
 ======

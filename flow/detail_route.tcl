@@ -23,12 +23,13 @@ if {[ant::antenna_violation_count] > 0} {
   check_antennas
 }
 # what the antenna round leaves (24 nets on met1 to met3 in route-05 G) gets a diode beside each gate
-# pin still reported (flow/antenna.tcl), and the router runs once more
+# pin still reported (flow/antenna.tcl), and the router runs once more, at most twice: on route-05 G's
+# routed database one such round left 2 of the 24 nets (route-06)
 set antenna_report $flow_dir/reports/route_antenna.rpt
 check_antennas -report_file $antenna_report
 set gate_diodes 0
-if {[ant::antenna_violation_count] > 0} {
-  set gate_diodes [add_gate_diodes $antenna_report $antenna_diode]
+for {set round 0} {$round < 2 && [ant::antenna_violation_count] > 0} {incr round} {
+  incr gate_diodes [add_gate_diodes $antenna_report $antenna_diode]
   detailed_placement
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   check_antennas -report_file $antenna_report
