@@ -1,19 +1,15 @@
 source flow/common.tcl
-# the stage runs in steps, each a session of its own (mk/flow.mk): "route" routes the tree database and
-# repairs it at ss; "hold" routes it again and repairs hold in one mode at one corner; "final" routes it
-# again, repairs it at ss, repairs the antennas and reports
+# the stage runs in two steps, each a session of its own (mk/flow.mk): "route" routes the tree database
+# and repairs it at ss; "final" repairs the antennas on the route step's guides and reports
 set step $::env(GRT_STEP)
-if {$step ni {route hold final}} {
+if {$step ni {route final}} {
   error "global route: no step $step"
 }
-set mode [expr {$step eq "hold" ? $::env(REPAIR_MODE) : "func"}]
 read_db [expr {$step eq "route" ? "$flow_dir/7_cts.odb" : $::env(GRT_INPUT)}]
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-if {$mode eq "func"} {
-  unset_case_analysis [get_ports scan_mode]
-  unset_case_analysis [get_ports scan_en]
-}
+read_sdc constraints/func.sdc
+unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use
 estimate_wire_rc
 
@@ -87,109 +83,80 @@ if {$step eq "route"} {
   report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 3 > $flow_dir/reports/grt_first_setup_paths.txt
   report_worst_slack -max -digits 3 >> $flow_dir/reports/grt_first_setup_paths.txt
   report_tns -digits 3 >> $flow_dir/reports/grt_first_setup_paths.txt
-} else {
-  # a database read again holds the guides but not the router's own routes, and the parasitics that the
-  # guides give differ from the routes' (hold at tt on route-05 G: -0.536 ns from the guides, -0.167 ns
-  # after routing again in the session, -0.136 ns at sign-off), so each later step routes every net again
-  full_route "of the $step step"
-}
 
-# hold in one mode at one corner
-# the tree stage repairs hold in both modes at ss, tt and ff, but the routed clock wires moved the
-# arrivals: signoff-02 missed hold at tt and ff on scan data pins and in the shift mode at every corner
-# on port 2's AXI inputs. Each step repairs hold on the routed parasitics of its corner and routes the
-# nets it changed
-if {$step eq "hold"} {
+  # repair
+  # routed wires detour around the macros and load their drivers well beyond the placement estimate, so
+  # slew, capacitance, setup and hold are repaired on the routed parasitics, and the changed nets routed
+  # again. The reroutes detour as well, so the route step repairs in two rounds, the second for what the
+  # first one's estimates missed. The reroute of the changed nets has few
+  # congestion passes of its own; where it leaves an overflow, every net is routed again with the full
+  # passes, and since that moves every net's wires, another round repairs after it: in route-05 G the
+  # full route after the second round had no repair after it and left 1,732 slew misses (up to 1.21 ns)
+  # and hold misses for detailed routing. A full route is judged by its own result, an error when it
+  # overflows: it writes its congestion report even when its extra passes end with no overflow, which the
+  # first form of these rounds read as an overflow (route-06). A round after the
+  # second full route repairs slew, capacitance and hold only, which adds the fewest cells; should its
+  # reroute overflow as well, a last full route stands unrepaired and the stage says so
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set rounds 2
+  set round 0
+  set full_routes 0
+  set unrepaired 0
+  while {1} {
+    incr round
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    repair_design
+    if {$full_routes < 2} {
+      # buffer removal is left out: on trial E it took the buffers off the long AXI read-data nets, and
+      # the setup repair went from -2.074 to -6.528 ns in its second round (route-05)
+      repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
+    }
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+    detailed_placement
+    check_placement -verbose
+    file delete -force $congestion
+    if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
+      if {![string match *GRT-0116* $message]} { error $message }
+    }
+    set overflow [expr {[file exists $congestion] && [file size $congestion] > 0}]
+    stage_time "repair round $round, reroute [expr {$overflow ? {overflowed} : {with no overflow}}]"
+    if {!$overflow} {
+      if {$round >= $rounds} break
+      continue
+    }
+    incr full_routes
+    full_route "after repair round $round"
+    if {$full_routes == 3} {
+      set unrepaired 1
+      break
+    }
+  }
+  if {$unrepaired} {
+    puts "grt: the last full route has no repair after it"
+  }
   estimate_parasitics -global_routing
-  report_worst_slack -min -digits 3
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-  detailed_placement
-  check_placement -verbose
-  # a full route writes its congestion report even when its extra passes end with no overflow, so the
-  # report is cleared before the reroute, whose report means an overflow
-  file delete -force $congestion
-  if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
-    if {![string match *GRT-0116* $message]} { error $message }
-  }
-  if {[file exists $congestion] && [file size $congestion] > 0} {
-    full_route "after the hold repair"
-  }
-  estimate_parasitics -global_routing
-  report_worst_slack -min -digits 3
-  write_db $::env(GRT_OUTPUT)
-  stage_time "hold step, $mode mode"
-  exit
-}
-
-# repair
-# routed wires detour around the macros and load their drivers well beyond the placement estimate, so
-# slew, capacitance, setup and hold are repaired on the routed parasitics, and the changed nets routed
-# again. The reroutes detour as well, so the route step repairs in two rounds, the second for what the
-# first one's estimates missed, and the final step in one. The reroute of the changed nets has few
-# congestion passes of its own; where it leaves an overflow, every net is routed again with the full
-# passes, and since that moves every net's wires, another round repairs after it: in route-05 G the
-# full route after the second round had no repair after it and left 1,732 slew misses (up to 1.21 ns)
-# and hold misses for detailed routing. A full route is judged by its own result, an error when it
-# overflows: it writes its congestion report even when its extra passes end with no overflow, which the
-# first form of these rounds read as an overflow (route-06). A round after the
-# second full route repairs slew, capacitance and hold only, which adds the fewest cells; should its
-# reroute overflow as well, a last full route stands unrepaired and the stage says so
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-set rounds [expr {$step eq "route" ? 2 : 1}]
-set round 0
-set full_routes 0
-set unrepaired 0
-while {1} {
-  incr round
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_design
-  if {$full_routes < 2} {
-    # buffer removal is left out: on trial E it took the buffers off the long AXI read-data nets, and
-    # the setup repair went from -2.074 to -6.528 ns in its second round (route-05)
-    repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
-  }
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-  detailed_placement
-  check_placement -verbose
-  file delete -force $congestion
-  if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
-    if {![string match *GRT-0116* $message]} { error $message }
-  }
-  set overflow [expr {[file exists $congestion] && [file size $congestion] > 0}]
-  stage_time "repair round $round, reroute [expr {$overflow ? {overflowed} : {with no overflow}}]"
-  if {!$overflow} {
-    if {$round >= $rounds} break
-    continue
-  }
-  incr full_routes
-  full_route "after repair round $round"
-  if {$full_routes == 3} {
-    set unrepaired 1
-    break
-  }
-}
-if {$unrepaired} {
-  puts "grt: the last full route has no repair after it"
-}
-estimate_parasitics -global_routing
-if {$step eq "route"} {
   write_db $::env(GRT_OUTPUT)
   stage_time "route step"
   exit
 }
-# the repaired database, ahead of the antenna repair, to restart from
-write_db $flow_dir/8_grt_repaired.odb
 
 # antennas
+# in a session of its own, on the guides that the route step saved: repair in the route step's session
+# after hold steps in other corners and modes, each of which routed every net again, left setup at ss at
+# -3.483 ns where the route step had ended near -1.1 ns (route-06), so nothing routes again before the
+# antenna repair
 repair_antennas_held $antenna_diode -iterations 5 -ratio_margin 30
 check_antennas
-estimate_parasitics -global_routing
+write_db $flow_dir/8_grt.odb
 stage_time "antenna repair"
 
-write_db $flow_dir/8_grt.odb
-
+# report
+# the guides read back with a database give parasitics unlike the routes' (hold at tt on route-05 G:
+# -0.536 ns from the guides, -0.167 ns after routing again, -0.136 ns at sign-off), so the report
+# routes every net again in this session, after the database is written, and reads those routes
+full_route "for the report"
+estimate_parasitics -global_routing
 congestion_picture
 
 set stage grt

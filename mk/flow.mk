@@ -148,18 +148,12 @@ $(FLOW_DIR)/7_cts.odb: $(FLOW_DIR)/stamps/cts $(FLOW_DIR)/6_scan.odb
 	  REPAIR_CHECKS="setup hold" REPAIR_STAGE=cts $(SLOW) $(OPENROAD) flow/repair.tcl)
 	$(call run_stage,7_cts_report,REPORT_DB=$(FLOW_DIR)/7_cts.odb REPORT_STAGE=cts $(FAST) $(OPENROAD) flow/timing_report.tcl)
 
-# the global route in steps, each a session of its own: the route step routes and repairs at ss; a
-# hold step for each of the tree stage's rounds routes again and repairs hold at its corner in its mode;
-# the final step routes again, repairs at ss, repairs the antennas and reports
+# the global route in two steps, each a session of its own: the route step routes and repairs at ss;
+# the final step repairs the antennas on its guides and reports. Hold steps at the other corners and
+# in the shift mode between them, each routing every net again, left setup at ss far worse (route-06)
 $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/7_cts.odb
 	$(call run_stage,8_grt_route,GRT_STEP=route GRT_OUTPUT=$(FLOW_DIR)/8_grt_route.odb $(SLOW) $(OPENROAD) flow/global_route.tcl)
-	@cp $(FLOW_DIR)/8_grt_route.odb $(FLOW_DIR)/8_grt_hold.odb
-	@for round in $(HOLD_ROUNDS); do mode=$${round%%:*}; corner=$${round##*:}; \
-	  echo "8_grt_hold $$mode $$corner: $(FLOW_DIR)/logs/8_grt_hold_$${mode}_$$corner.log"; \
-	  GRT_STEP=hold GRT_INPUT=$(FLOW_DIR)/8_grt_hold.odb GRT_OUTPUT=$(FLOW_DIR)/8_grt_hold.odb REPAIR_MODE=$$mode \
-	  FLOW_CORNER=$$corner $(OPENROAD) flow/global_route.tcl \
-	    > $(FLOW_DIR)/logs/8_grt_hold_$${mode}_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/8_grt_hold_$${mode}_$$corner.log; exit 1; }; done
-	$(call run_stage,8_grt,GRT_STEP=final GRT_INPUT=$(FLOW_DIR)/8_grt_hold.odb $(SLOW) $(OPENROAD) flow/global_route.tcl)
+	$(call run_stage,8_grt,GRT_STEP=final GRT_INPUT=$(FLOW_DIR)/8_grt_route.odb $(SLOW) $(OPENROAD) flow/global_route.tcl)
 
 $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/8_grt.odb
 	$(call run_stage,9_route,$(SLOW) $(ROUTE_OPENROAD) flow/detail_route.tcl)

@@ -128,5 +128,10 @@ Antennas
 The 24 nets that route-05 G left breaking the antenna rules include ``net24228`` (ratio 631.24 on
 met3 at ``_056382_/A2``), which carries no diode. A trial on G's routed database, in a session of its
 own, put a diode beside each of the 32 failing gate pins and routed again: the count stayed at 24,
-because the router kept the nets' wires and left the new diode pins open. The diode procedure now
-takes the net's wires off as well, so that the net is routed again whole.
+and the check did not list the new diodes on their nets, whose wires the router had kept. With the
+nets' wires taken off as well, so that each is routed again whole, the same trial ended with 2 nets
+(``net1335``, the enable of the ``u_gearbox.cg_mem_read`` clones, ratio 473.89 on met1, and a net at
+1,816.70 on met3). That trial's reroute, in a session of its own, stopped once on pins without access
+(``DRT-1231``, 38 nets routed again) and ended with 267 router markers; the stage itself routes in
+the session of its first route, as the antenna round does. The stage now runs the diode round up to
+twice.
