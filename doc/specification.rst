@@ -790,6 +790,14 @@ route estimate is crowded; in route-05 they halved the total negative slack at t
 route (-996.7 ns against -1,967.9 ns) and cut the worst clk_fab path from -2.728 ns to -0.580 ns,
 for 25% more placed wire length (runs/route-05.rst).
 
+The global route stage routes and repairs in one session: after the first route, two rounds repair
+slew, capacitance, setup and hold at ss on the routed parasitics and route the changed nets again; a
+reroute that leaves an overflow is followed by a full route and another round, so that no full route
+goes to detailed routing unrepaired. A second session repairs the antennas on the saved guides. Hold
+at tt and ff and in the shift mode is repaired at the tree stage only: repairing it again after global
+route, in a session for each corner and mode, needed a full route in each, which moved the clock
+wires, and left setup at ss 2.4 ns worse (runs/route-06.rst).
+
 Every SRAM has pins on all four sides. Port 0 data are on the bottom edge and its controls on the
 left, and port 1 data are on the top edge with its address spread over the other three sides. Each
 macro therefore keeps at least 60 um of channel on every side and is placed only in R0, MX, MY or

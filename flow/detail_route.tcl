@@ -1,5 +1,4 @@
 source flow/common.tcl
-source flow/antenna.tcl
 read_db $flow_dir/8_grt.odb
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 
@@ -22,18 +21,6 @@ if {[ant::antenna_violation_count] > 0} {
   detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
   check_antennas
 }
-# what the antenna round leaves (24 nets on met1 to met3 in route-05 G) gets a diode beside each gate
-# pin still reported (flow/antenna.tcl), and the router runs once more, at most twice: on route-05 G's
-# routed database one such round left 2 of the 24 nets (route-06)
-set antenna_report $flow_dir/reports/route_antenna.rpt
-check_antennas -report_file $antenna_report
-set gate_diodes 0
-for {set round 0} {$round < 2 && [ant::antenna_violation_count] > 0} {incr round} {
-  incr gate_diodes [add_gate_diodes $antenna_report $antenna_diode]
-  detailed_placement
-  detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
-  check_antennas -report_file $antenna_report
-}
 set antenna_nets [ant::antenna_violation_count]
 
 write_db $flow_dir/9_route.odb
@@ -51,7 +38,6 @@ if {[file exists $drc_report]} {
 }
 set summary [open $flow_dir/reports/route_summary.txt w]
 puts $summary "router markers $markers"
-puts $summary "diodes added at failing gates $gate_diodes"
 puts $summary "nets breaking the antenna rules $antenna_nets"
 close $summary
 puts [exec cat $flow_dir/reports/route_summary.txt]

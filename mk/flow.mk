@@ -120,7 +120,7 @@ $(FLOW_DIR)/stamps/grt: $(FLOW_DIR)/stamps/cts FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/global_route.tcl flow/stage_report.tcl)
 
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/grt FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/antenna.tcl flow/timing_report.tcl flow/extract.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/timing_report.tcl flow/extract.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/stamps/route FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/eco.tcl flow/reroute.tcl flow/timing_report.tcl flow/extract.tcl constraints/func.sdc)

@@ -116,11 +116,34 @@ Two findings on G's databases decided the global route's new form:
   -0.320 ns over 488 endpoints and ended at -0.127 ns with 50 buffers (``RSZ-0064``, scan data
   pins of port 1).
 
-So the stage now runs as a route step (the first route and two repair rounds at ss, where a full
-route after an overflowed reroute is followed by another round), a hold step for each of the tree
-stage's five hold rounds (each routes every net again in its session, repairs hold, reroutes what it
-changed), and a final step that routes again, repairs at ss once more, repairs the antennas and
-reports.
+The first form of J's global route therefore ran a route step (the first route and two repair rounds
+at ss), then a hold step for each of the tree stage's five hold rounds, each routing every net again,
+and a final step that routed again and repaired at ss once more. J's route step ended with no
+overflow after its second round (2,133 s); its setup repair ended its rounds at -0.862 and -1.125 ns
+(1,385 and 1,721 endpoints). The hold steps then found, after their own full routes:
+
+=============================  ==========================  =================================  ========
+Step                           before                      after                              cells
+=============================  ==========================  =================================  ========
+func, ff                       -0.400 ns, 280 endpoints    -0.145 ns (``RSZ-0064``)           49
+func, tt                       -1.150 ns, 1,340            -0.414 ns (``RSZ-0064``)           9, 98 resized
+shift, ff                      -0.462 ns                   +0.031 ns; -0.351 after a full     42
+                                                           route for an overflowed reroute
+shift, tt                      -0.096 ns                   +0.056 ns                          11
+shift, ss                      +0.237 ns                   no repair                          0
+=============================  ==========================  =================================  ========
+
+The func tt step's worst path was ``u_cmd_queue.stage_entry[13]_reg`` into the Q0 SRAM's din0[13]:
+launched at 2.372 ns and captured at 3.842 ns at tt, behind a leaf whose branch wire of about 450 um
+the global route had loaded with 0.47 pF. Each full route moves the clock wires as well (the shift ff
+step lost 0.38 ns of hold to its second full route), so hold repaired in one session does not hold in
+the next. The final step then started from setup at -3.483 ns at ss (TNS -2,724.1, 3,923 endpoints,
+``u_port1.write_burst_end_valid[0]_reg``), its reroutes overflowed twice, and its second round's
+setup repair went from -1.815 to -3.920 ns (``u_port1.read_active_reg``). That form was stopped there
+(commit 613e13e): the stage is now the route step and a final step that repairs the antennas on the
+route step's saved guides in a session of its own, writes the database, and only then routes every
+net again for its report. Hold at tt and ff and in the shift mode is repaired at the tree stage only,
+as in route-05.
 
 Antennas
 --------
