@@ -232,7 +232,21 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 0
      - 0 router markers
      - 878,867 cells before the tree
+   * - route-06 J
+     - RTL of 2e1d1d6; placement of e3b1361 (identical to G's); leaf-balanced tree of 582c111; global route of 613e13e; detailed route of 613e13e stopped in its diode round, first route taken on by hand
+     - final (GDS), sign-off run signoff-03
+     - 7
+     - 65,804
+     - 82,349 before the tree
+     - 49.3% before the tree
+     - -0.172 at placement; -0.005 / -0.01 after the tree; -1.910 / -785.8 (all clocks) at the first global route; -0.702 / -49.72 at the end of global route; -0.443 / -1.24 routed (flow extraction)
+     - -0.336 after the tree; -0.881 at global route; -1.162 / -331.62 routed (flow extraction, the clock gates' enables)
+     - hold met at ff after the tree
+     - 0
+     - 0 router markers (first route)
+     - 878,867 cells before the tree
 
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
-route-04.rst, route-05.rst and signoff-02.rst. final.png is the routed layout of route-05 G
-(signoff-02); place.png is G's placement and grt_congestion.png the congestion of G's global route.
+route-04.rst, route-05.rst, signoff-02.rst, route-06.rst and signoff-03.rst. final.png is the routed layout of route-05 G
+(signoff-02); place.png is G's placement (J's is the same) and grt_congestion.png the congestion of G's global route.
+route-06_final.png is the routed layout of route-06 J (signoff-03).

@@ -16,9 +16,17 @@ databases, each in a session of its own on four threads.
      - Source
      - Stages
    * - J
-     - synthesis to placement of e3b1361 (8 threads, 2,492 s for placement); tree of 582c111; global
-       route of 19464de; detailed route and final of 8225a1f
-     - every stage by ``make`` in the checkout of its commit (see the note on stamps below)
+     - synthesis to placement by ``make`` at e3b1361 (8 threads, 2,492 s for placement); tree by
+       ``make`` at 582c111; global route step by ``make`` with the script of 19464de, whose route
+       step is that of 613e13e
+     - global route's final step of 613e13e, its recipe's command run by hand; detailed route by
+       ``make`` at 613e13e (14 threads), which stopped in its diode round; the first route's
+       database taken on by hand to the final stage (see below)
+
+The checkouts changed under the running make (582c111 to 19464de during the tree stage, 613e13e
+before the final global-route step), so the content stamps of the stages were refreshed by hand
+before each later make; every stage output was made by scripts whose content equals that of the
+commit named for it. Later commits change the global route and the route stage (commit ce8360c).
 
 Clock tree: what set the skew
 -----------------------------
@@ -158,3 +166,112 @@ nets' wires taken off as well, so that each is routed again whole, the same tria
 (``DRT-1231``, 38 nets routed again) and ended with 267 router markers; the stage itself routes in
 the session of its first route, as the antenna round does. The stage now runs the diode round up to
 twice.
+
+Route J
+-------
+
+Tree stage, at ss with the placement estimate (``make``'s own report, after hold and setup repair),
+against G:
+
+=========  =====================  ====================
+Clock      J setup WNS / TNS      G setup WNS / TNS
+=========  =====================  ====================
+clk_core   -0.005 / -0.01         -0.307
+clk_fab    +0.006                 -0.084
+clk_mem    -0.336 / -23.08 (305)  -0.681 / -103.1
+=========  =====================  ====================
+
+The clock report on J's tree database passed every item but the insertion at ss: ``clk_core`` skew
+0.501, ``clk_fab`` 0.325, ``clk_mem`` 0.390, pclk 0.140, scan_clk 0.501 ns, crossings 0.181 to
+0.381 ns; insertion 4.974 ns to registers and 4.755 ns to ``clk_fab_out``. At ff every item passed
+(skew 0.200, insertion 2.058 ns). The tree stage's hold rounds added 968 buffers in the functional
+mode at ff and 2,968 in the shift mode at ff (G: 805 and 2,214).
+
+Global route: the route step's first route (178 s) estimated -1.910 ns at ss (``rbuf_tail[0]_reg``
+to the RB3 macro), TNS -785.8 ns, against G's -2.016 and -996.7; its two rounds added 1,536 and 172
+buffers for slew and ended with no overflow (2,133 s). The final step repaired the antennas on the
+saved guides (3,356 diodes in five iterations, 2 nets left) and routed again for its report:
+
+=========  ===================================  ===================================
+Clock      J, end of global route               G, end of global route
+=========  ===================================  ===================================
+clk_core   -0.702 / -49.72 (296); hold -0.079   -1.624 / -213.05 (420); hold -0.384
+clk_fab    -0.911 / -4.69 (20)                  -0.514 / -1.45 (11); hold -0.233
+clk_mem    -0.881 / -499.07 (1,580)             -0.863 / -385.98 (1,338)
+=========  ===================================  ===================================
+
+Detailed route (14 threads): the first route ended with no router marker (107,601 violations at
+the first iteration against G's 92,833, about 50 minutes). The antenna round took the nets that
+break a rule from 308 to 21 (790 diodes). The diode round at failing gates then stopped the stage::
+
+  Error: detail_route.tcl, 36 DRT-0206
+
+(``checkConnectivity error``), so no 9_route.odb was written; the log of that session was then
+overwritten by a ``make views`` that had been queued behind the route and was stopped. The round is
+taken out of the stage (commit ce8360c). The first route's database (9_route_first.odb, no marker,
+before the antenna round) was taken on by hand to the routed report and the final stage with their
+recipes' commands, and judged whole as signoff-03; its antenna nets are those of the first route.
+
+The flow's own routed report at ss, against G's:
+
+=========  =====================  =====================
+Clock      J                      G
+=========  =====================  =====================
+clk_core   -0.443 / -1.24 (9)     -0.488 / -14.89
+clk_fab    +0.061                 +0.164
+clk_mem    -1.162 / -331.62       -0.878
+=========  =====================  =====================
+
+J's clk_mem misses are the clock gates' enables from ``core_phase_reg``: the balance delays the leaf
+of ``core_phase_reg`` with the others, while a gate's enable must arrive before the gate's own clock,
+which comes one gate level before the registers'. The phase registers want an early clock; the
+balance should leave their leaves out, or take the gates' clock pins as its target.
+
+What the balance did on the routed block
+----------------------------------------
+
+The project's clock report on J's final database (signoff-03, extraction read into the timer),
+against G's (signoff-02):
+
+==========================================  ==========  ==============  ==============
+Item                                        Limit       J, ss           G, ss
+==========================================  ==========  ==============  ==============
+insertion to registers                      3.5 ns      5.525           4.787
+insertion to clk_fab_out                    3.5 ns      4.878           4.553
+skew clk_core (min / mean / max)            0.6 ns      1.488 (4.037 /  1.365 (3.422 /
+                                                        4.425 / 5.525)  3.968 / 4.787)
+skew clk_fab                                0.6 ns      0.710           0.889
+skew clk_mem                                0.6 ns      0.346           0.447
+skew pclk                                   0.6 ns      0.158           0.149
+crossing clk_mem to clk_core                0.4 ns      0.702           0.771
+crossing clk_mem to clk_fab                 0.4 ns      0.756           0.775
+crossing clk_core to clk_mem                0.4 ns      0.318           0.331
+crossing clk_core to clk_fab                0.4 ns      0.964           0.854
+crossing clk_fab to clk_core                0.4 ns      0.963           0.898
+skew scan_clk (shift mode)                  1.2 ns      1.488           1.365
+==========================================  ==========  ==============  ==============
+
+At ff every item passes (clk_core skew 0.595, insertion 2.130 ns). The balance narrowed the bulk
+of the spread (J's mean sits 0.388 ns above its earliest register, G's 0.546), but its latest
+register came 0.55 ns later on the routed wires than at the tree stage (4.974 ns): the balance reads
+the placement estimate of the branch wires, while the global route detours the clock branches
+through the congested north band and centre (the func tt path above: 0.47 pF on a 450 um branch).
+The tree stage's figures therefore do not survive routing, and a balance on the global route's
+wires, or clock branches routed ahead of the signal nets, is the next step.
+
+Keeping the phase registers' leaf out of the balance was tried at the tree stage on G's placement:
+``core_phase_reg``'s clock arrived 0.25 ns earlier (4.576 to 4.323 ns) and the gate-enable paths
+gained the same (worst -3.295 to -3.043 ns and TNS -1,185.2 to -847.9 ns before repair), with the
+leaves' spread 0.509 ns instead of 0.320. Hanging the phase registers' gate two levels up the tree,
+where the polarity is the same, would give about two levels more; neither is in the flow yet.
+
+Sign-off of J
+-------------
+
+J was judged whole as signoff-03 (runs/signoff-03.rst): SIGNOFF OPEN with 25 checks passing and the
+same four open as in signoff-02. Against G: hold misses about halved in depth and the shift mode's
+hold passes at ss; clock-pin slew misses 14 pins against 643; setup -0.844 ns against -0.818 ns,
+now led by the clock gates' enables; slew over the limit at 2,090 pins at ss against 2,249, although
+J's global route ended on a repaired route, so the misses come from the detailed route's wires and
+the antenna diodes rather than from an unrepaired full route; the routed clock skew and insertion
+are worse (above); antennas 308 nets, those of the first route. route-06_final.png is J's layout.

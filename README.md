@@ -18,35 +18,46 @@ mode, slew at 2,249 pins and one SRAM output's load, clock-pin slew and scan_clk
 antenna nets. The project's clock report misses insertion, skew and crossings at ss. Release 1.0 is
 not signed off for these reasons.
 
+The latest routed database is route-06 J (runs/route-06.rst), the first built by `make` from
+synthesis through global route (its detailed route stopped in a diode round that is now taken out,
+and its first route was taken on by hand), with a clock tree balanced at its leaves, clock gates of
+at most eight registers and a repaired last global route. Its whole sign-off run signoff-03
+(runs/signoff-03.rst) ends open on the same four checks, with 25 checks passing (the locked limits
+compared and equal): hold and clock-pin slew improve, setup stays near -0.84 ns with a new cause (the
+clock gates' enables), the routed clock skew does not improve, and the antenna nets are the first
+route's 308. J is not a release.
+
 <img src="runs/final.png" width="420" alt="routed layout of msch: write buffers west, read buffers east, queues north centre">
 
 ## Targets and results
 
-Layout figures come from the whole sign-off run signoff-02 (runs/signoff-02.rst, runs/signoff.csv)
-on the routed database of route-05 G, whose stages were run by hand with the scripts of commit
-b7d2a2b (placement and tree at 1198c36 on four threads, global route at 4abb59c); the clock report
-figures come from `make clock-report` on the same database. Bench figures come from the RTL and
-testbench committed with this README. SRAM timing rests on their typical-only views. `make` at this
-commit runs placement on eight threads and the global route's newer repair rounds, so it builds a
-different database from the floorplan on than the one signoff-02 judged.
+Layout figures come from the two whole sign-off runs: signoff-03 (runs/signoff-03.rst) on route-06
+J, run at commit ce8360c on the database whose stages are named in runs/route-06.rst, and signoff-02
+(runs/signoff-02.rst) on route-05 G, the database of release 1.0, whose stages were run by hand with
+the scripts of commit b7d2a2b. Both are recorded in runs/signoff.csv (signoff-03 last). Clock
+report figures come from `make clock-report` on the same databases. Bench figures come from the RTL
+and testbench committed with this README. SRAM timing rests on their typical-only views. `make` at
+this commit places and builds the tree as J did (J's placement is byte for byte G's), and runs the
+global route and route stages of ce8360c, which J did not run whole.
 
-| Target | Requirement | Result | Run |
+| Target | Requirement | Result, J (signoff-03) | Result, G (signoff-02, release 1.0) |
 |---|---|---|---|
-| Setup at ss_100C_1v60 | met | func -0.818 ns (1,199 of 30,999 endpoints, the window's wait counts), output -0.578 ns at scan_out[4] (miss); met at tt and ff and in shift; recovery met | signoff-02 |
-| Hold at every corner | met | func met at ss, -0.136 tt and -0.116 ff on scan data pins; shift -0.210 ss, -0.224 tt, -0.179 ff on port 2's AXI inputs (miss); output hold met | signoff-02 |
-| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 4.787 ns to registers, 4.553 ns to clk_fab_out at ss (miss); 1.845 at ff. Best of eight tree designs at the tree stage: 4.869 ns at ss | clock report on signoff-02; route-04 |
-| Skew within each domain | at most 0.6 ns | at ss clk_core 1.365, clk_fab 0.889, scan_clk 1.365 (miss); clk_mem 0.447, pclk 0.149; every domain met at ff | clock report on signoff-02 |
-| Crossing flops, clk_mem against divided clocks | within 0.4 ns | up to 0.898 ns at ss (miss); at most 0.334 at ff | clock report on signoff-02 |
-| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 200.76 ps, 643 of 13,160 pins over (miss) | signoff-02 |
-| Divider phase after reset | fixed, clk_fab rises with clk_core | fixed, restart 6 clk_mem edges after release in 21 trials | bench `test=reset_pulses` |
-| Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL) | bench `test=read_latency` |
-| Sustained workload | at least 80% of peak | 80.8% (RTL); 80.8% on route-05 G's routed netlist (sign-off's gate-level runs, seeds 1 to 3 and all-ones start) | bench `test=workload`; gatesim of signoff-02 |
-| Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | signoff-02 |
-| Static IR drop per rail | at most 3% | 0.08% on VPWR (1.40 mV) and 0.04% on VGND (0.785 mV), with ideal supplies on the met5 pins | signoff-02 |
-| DRC and LVS (sign-off) | clean | 0 DRC violations (SRAMs as black boxes; density not checked), LVS passes (SRAMs as black boxes) | signoff-02 |
-| Antenna rules (sign-off) | clean | 24 nets break them, worst ratio 631.24 against 400 (miss) | signoff-02 |
-| Placed standard cells | about 38,000 | 98,634 after routing without fill and taps, 4,429 of them antenna diodes; 65,794 synthesized (miss: the arbiter, window and ports exceed their estimates) | signoff-02 |
-| LOOKAHEAD_DEPTH | 6 to 10, nearest 38,000 cells | 7 (6 gives 77.5% in the sustained workload) | runs/place-04.rst |
+| Setup at ss_100C_1v60 | met | func -0.844 ns (1,208 of 31,227 endpoints, 1,049 of them clock-gate enables from core_phase_reg), output -0.390 ns at scan_out[3] (miss); met at tt and ff and in shift; recovery met | func -0.818 ns (1,199 endpoints, the window's wait counts), output -0.578 ns at scan_out[4] (miss) |
+| Hold at every corner | met | func met at ss, -0.073 tt (12) and -0.087 ff (40) on scan data pins; shift met at ss, -0.082 tt (42), -0.087 ff (113) on port 2's AXI inputs (miss) | func -0.136 tt, -0.116 ff; shift -0.210 ss, -0.224 tt, -0.179 ff (miss) |
+| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 5.525 ns to registers, 4.878 to clk_fab_out at ss (miss); 2.130 at ff; 4.974 ns at ss at the tree stage | 4.787 and 4.553 ns at ss (miss); 1.845 at ff |
+| Skew within each domain | at most 0.6 ns | at ss clk_core 1.488, clk_fab 0.710, scan_clk 1.488 (miss); clk_mem 0.346, pclk 0.158; all met at ff; clk_core 0.501 at ss at the tree stage | at ss clk_core 1.365, clk_fab 0.889, scan_clk 1.365 (miss) |
+| Crossing flops, clk_mem against divided clocks | within 0.4 ns | up to 0.964 ns at ss (miss); at most 0.369 at ff; at most 0.381 at ss at the tree stage | up to 0.898 ns at ss (miss) |
+| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 206.9 ps, 14 of 13,160 pins over, all APB registers (miss) | 200.76 ps, 643 pins over (miss) |
+| Divider phase after reset | fixed, clk_fab rises with clk_core | fixed, restart 6 clk_mem edges after release in 21 trials (bench `test=reset_pulses`) | same RTL |
+| Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL, bench `test=read_latency`) | same RTL |
+| Sustained workload | at least 80% of peak | 80.8% (RTL, bench `test=workload`); passes on J's routed netlist in sign-off's gate-level runs (seeds 1 to 3, all-ones start) | 80.8% on G's routed netlist (gatesim of signoff-02) |
+| Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | same |
+| Static IR drop per rail | at most 3% | 0.064% on VPWR (1.15 mV), 0.106% on VGND (1.90 mV), ideal supplies on the met5 pins | 0.08% and 0.04% |
+| DRC and LVS (sign-off) | clean | 0 DRC violations, LVS passes (SRAMs as black boxes; density not checked) | same |
+| Antenna rules (sign-off) | clean | 308 nets, worst ratio 1152.75 against 400: the first route's, before the antenna round (miss) | 24 nets, worst 631.24 (miss) |
+| Slew and capacitance (sign-off) | at most 0.5 ns, SRAM outputs at most 27.56 fF | slew 2,090 pins over at ss (worst 0.887 ns), 19 at tt, met at ff; capacitance met (miss) | slew 2,249 at ss (1.39 ns), one SRAM output at 104 fF (miss) |
+| Placed standard cells | about 38,000 | 98,728 placed cells after routing; 65,794 synthesized (miss: the arbiter, window and ports exceed their estimates) | 98,634 without fill and taps |
+| LOOKAHEAD_DEPTH | 6 to 10, nearest 38,000 cells | 7 (6 gives 77.5% in the sustained workload), runs/place-04.rst | same |
 
 ## Status
 
@@ -57,20 +68,23 @@ Closed:
 - constraints for the func and shift modes; the flow from RTL to GDS with the outline fixed at 7,440,330 um2; the floorplan and scan check
 - scan stitching into eight chains with a shift simulation, the placed clock tree and the clock report, each with its check on a bad input
 - the routed block: route-05 G routed with no router marker, GDS and a whole sign-off run (signoff-02, recorded in runs/signoff.csv); design, size, structure, bench, equivalence, crossings, coverage, the grid, gate-level simulation, parasitics, corners, placement, mutants, power, macros, rtl, IR drop, exceptions, constraints, sdc, routing and LVS pass there, and DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database
+- route-06 J, built by `make` from synthesis through global route, judged whole as signoff-03: the same checks pass and `lock` as well (25), DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database; the placement is independent of the thread count (J's, at eight threads, equals G's, at four, byte for byte)
+- clock-pin slew: gates of at most eight registers took the misses at tt from 643 pins to 14 (signoff-03)
 - hand-off views (`make views`): abstract LEF checked against the database, Liberty with AXI and clk_fab_out arcs at ss, tt and ff, SPEF, both modes' SDC, pin order tables (doc/pin_order_north.rst, doc/pin_order_south.rst) and the arcs table (doc/liberty_arcs.rst), generated from route-05 G's final database
-- the sustained workload on the routed netlist: 80.8% of peak in sign-off's gate-level runs of route-05 G's final netlist (signoff-02), as on the RTL
+- the sustained workload on the routed netlist: 80.8% of peak in sign-off's gate-level runs of route-05 G's final netlist (signoff-02), as on the RTL; the workload passes on J's as well (signoff-03)
 - release 1.0 (below), not signed off
 
-Open (signoff/pending, runs/signoff-02.rst, runs/route-05.rst):
-- setup at ss: -0.818 ns (the window's wait counts from the queue's refill stage), output setup -0.578 ns at scan_out[4]; hold -0.136 ns at tt and -0.116 ns at ff on scan data pins, and in shift mode -0.224 ns at worst on port 2's AXI inputs (signoff-02)
-- slew over 0.5 ns at 2,249 pins at ss (worst 1.39 ns) and one SRAM output over its load: the global route's last full route had no repair after it; a version that repairs after every full route overflowed in its full routes and was not adopted (route-05)
-- the clock tree: insertion 4.787 ns at ss against 3.5, clk_core skew 1.365 and clk_fab 0.889 against 0.6, crossings up to 0.898 ns, clock-pin slew 200.76 ps at tt, scan_clk port skew 1.432 ns; eight designs judged at the tree stage all miss 3.5 ns at ss (best 4.869 ns); at ff every item passes
-- 24 antenna nets: repair_antennas skips a net that already has a diode
-- clk_mem input paths from dfi_rddata_valid to the read-buffer write registers (-0.88 ns in the flow's routed report) and the cloned gates' enables
+Open (signoff/pending, runs/signoff-03.rst, runs/route-06.rst, runs/signoff-02.rst):
+- setup at ss: -0.844 ns in signoff-03, over 1,208 endpoints of which 1,049 are clock-gate enables from core_phase_reg, whose leaf the skew balance delayed (-0.818 ns in signoff-02, the window's wait counts); output setup -0.390 ns at scan_out[3]; the read-buffer write data behind dfi_rddata_valid_w0 (112 endpoints) and port 0's read data
+- hold: -0.073 ns at tt and -0.087 ns at ff on scan data pins, and in shift mode -0.087 ns at worst on port 2's AXI inputs (signoff-03); repairing hold at tt, ff and in shift after global route needed a full route in each session, which moved the clock wires and left setup at ss at -3.483 ns, and was taken out (route-06)
+- slew over 0.5 ns at 2,090 pins at ss (worst 0.887 ns) and 19 at tt, on J's detailed route even though its global route ended repaired
+- the clock tree: on J's routed database insertion 5.525 ns at ss against 3.5, clk_core skew 1.488 and clk_fab 0.710 against 0.6, crossings up to 0.964 ns, scan_clk port skew 1.606 ns, clock-pin slew at 14 APB registers; the leaf balance met skew and crossings at the tree stage on placement estimates (0.501 ns), and the routed branch wires undid it; eight tree designs all miss 3.5 ns at ss; at ff every item passes
+- antennas: 308 nets on J's first route (its antenna round had reached 21 before the diode round stopped the stage on DRT-0206, cause not found, now taken out); 24 nets on G
 - `make eco` no longer stops on DRT-1010 (it came from extracting in the eco session), but its reroute of route B ended with 730 router markers, so it is kept out of the chain to the layout
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
-- CI takes about 36 minutes against the 20 aimed at: the flow through placement alone takes about 31
-- cells after routing are 98,634 without fill and taps (4,429 of them antenna diodes), 2.6 times the planned 38,000
+- CI took 2,558 s (about 43 minutes) on the last landing against the 20 minutes aimed at: the flow through placement alone takes 31 to 41 minutes (2,492 s at eight threads in route-06)
+- `make views` has not been run from a clean checkout; J's views were not written (the `make views` queued behind its route was stopped when the route stage failed)
+- cells after routing: 98,728 placed in J, 2.6 times the planned 38,000
 
 Known weaknesses:
 - `test=copy_16k` first had a floor of 40% of the port rate, which no rule of the specification
@@ -89,7 +103,14 @@ Known weaknesses:
   empty; the DFI read-valid input reaches its registers late (clk_mem misses in route-05).
 - The global route's estimate of clk_core was 1.1 ns worse than the flow's extraction of the routed
   wires in route-05 G, so repair at global route works on pessimistic figures there.
-- Shift-mode hold costs about 2,500 buffers at ff, because chains are stitched by location before
+- The skew balance reads placement estimates of the branch wires; the global route detours clock
+  branches through the congested north band and centre, so the balance does not survive routing
+  (route-06). It also delays the phase registers, whose outputs feed every clock gate's enable.
+- Each full global route moves the clock wires, so hold repaired in one session at one corner does
+  not hold after the next full route (route-06).
+- A full global route writes its congestion report even when it ends with no overflow; the stage
+  reads an overflow from its own error, and clears the report before each reroute it judges.
+- Shift-mode hold costs 2,200 to 3,000 buffers at ff (2,214 in G, 2,968 in J), because chains are stitched by location before
   the tree and neighbouring flops can sit on different branches.
 - The clk_fab_out pulse checks begin at the first release of rst_n, since gate-level runs start
   from random states, so the clock during the first reset is not judged; `test=reset_pulses`
@@ -107,7 +128,9 @@ abstract LEF checked against the database (`make check-abstract`), Liberty and S
 ff, both modes' SDC as an integrator reads them, the final netlist, and the pin order and arcs
 tables; those of signoff-02's database were written by the same scripts, stage by stage, and the
 tables in doc/ come from them. The integration notes are doc/integration.rst. `signoff run
---release` was not run, since sign-off does not pass.
+--release` was not run, since sign-off does not pass. Route-06 J and its run signoff-03 came later
+and are not a release: J is better in hold and clock-pin slew and worse in antennas, routed skew and
+insertion, and its views were not written.
 
 ## Use
 
