@@ -263,7 +263,10 @@ Keeping the phase registers' leaf out of the balance was tried at the tree stage
 ``core_phase_reg``'s clock arrived 0.25 ns earlier (4.576 to 4.323 ns) and the gate-enable paths
 gained the same (worst -3.295 to -3.043 ns and TNS -1,185.2 to -847.9 ns before repair), with the
 leaves' spread 0.509 ns instead of 0.320. Hanging the phase registers' gate two levels up the tree,
-where the polarity is the same, would give about two levels more; neither is in the flow yet.
+where the polarity is the same, would give about two levels more; neither is in the flow yet. An
+early phase register meets the crossing rule badly, though: ``fab_phase_reg`` to the ports'
+``fab_start_reg`` is a crossing whose two flops must see clocks within 0.4 ns, so only
+``core_phase_reg``, which feeds gate enables, can take an early clock.
 
 Sign-off of J
 -------------
