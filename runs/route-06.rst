@@ -265,8 +265,8 @@ gained the same (worst -3.295 to -3.043 ns and TNS -1,185.2 to -847.9 ns before 
 leaves' spread 0.509 ns instead of 0.320. Hanging the phase registers' gate two levels up the tree,
 where the polarity is the same, would give about two levels more; neither is in the flow yet. An
 early phase register meets the crossing rule badly, though: ``fab_phase_reg`` to the ports'
-``fab_start_reg`` is a crossing whose two flops must see clocks within 0.4 ns, so only
-``core_phase_reg``, which feeds gate enables, can take an early clock.
+``fab_start_reg`` is a crossing whose two flops must see clocks within 0.4 ns; whether
+``core_phase_reg``, whose worst paths are gate enables, can take one was not checked.
 
 Sign-off of J
 -------------
