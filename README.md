@@ -147,10 +147,10 @@ broken-input cases (`make sim-faults`) beside the flow through placement, on the
 NUM_THREADS, then `signoff run --early` on the placed database and the floorplan and scan check with
 its check on a bad input side by side on the flow's cores. Each step's log is printed whole when it
 ends, with its PASS or FAIL line. A rehearsal on a clean clone of commit b7d2a2b with an empty HOME
-passed all six steps in 36 min 29 s, while a global route ran beside it on the flow's cores. The
-flow through placement is the long step (about 31 minutes, 2,086 s for the routability-driven
-placement on four threads in route-05), against the 20 minutes that the hand-off aims at; every
-other step ends inside it.
+passed all six steps in 36 min 29 s, while a global route ran beside it on the flow's cores, and CI
+of commit e3b1361 passed in 2,558 s. The flow through placement is the long step (2,086 s for the
+routability-driven placement on four threads in route-05, 2,492 s on eight in route-06, with the
+same result), against the 20 minutes that the hand-off aims at; every other step ends inside it.
 
 | Target | What it does |
 |---|---|
@@ -160,7 +160,7 @@ other step ends inside it.
 | `make synth`, `floorplan`, `tap`, `pdn`, `place` | the flow, one database per stage under build/flow |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree, global and detailed route (on 14 pinned threads, ROUTE_THREADS), fill and GDS |
+| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree with its leaf balance, global route (a route step and an antenna step), detailed route (on 14 pinned threads, ROUTE_THREADS), fill and GDS |
 | `make scan-sim`, `clock-report` | shift through every chain; clock targets at ss and ff in both modes |
 | `make eco` | timing ECO on the routed database against its extraction (ends with router markers, outside the chain) |
 | `make picture` | layout picture of the final database |
