@@ -91,8 +91,9 @@ routing, corners, parasitics, constraints and the bench pass.
 IR drop: ``ir`` passes: VPWR 0.064% (1.15 mV at ``clock_delay_93``), VGND 0.106% (1.90 mV at a leaf
 inverter of the tree), both beside the delay cells of one leaf.
 
-Gate-level simulation: ``gatesim`` passes every item; the workload, read latency and random runs
-pass from seeds 1 to 3 and the all-ones start on the final netlist.
+Gate-level simulation: ``gatesim`` passes every item; every bench run passes from seeds 1 to 3 and
+the all-ones start on the synthesized and the final netlist, and the workload gives 80.8% of peak
+on the final netlist in each of its four runs (``FIGURE throughput_pct 80.8`` in gatesim/final).
 
 Figures of the run (runs/signoff.csv, recorded by this run): synthesized cells 65,794, cell area
 1,111,340 um2, die 7,440,330 um2, wire length 7,276,080 um, power 232.38 mW (clock 83.25 mW),

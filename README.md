@@ -18,9 +18,10 @@ mode, slew at 2,249 pins and one SRAM output's load, clock-pin slew and scan_clk
 antenna nets. The project's clock report misses insertion, skew and crossings at ss. Release 1.0 is
 not signed off for these reasons.
 
-The latest routed database is route-06 J (runs/route-06.rst), the first built by `make` from
-synthesis through global route (its detailed route stopped in a diode round that is now taken out,
-and its first route was taken on by hand), with a clock tree balanced at its leaves, clock gates of
+The latest routed database is route-06 J (runs/route-06.rst), built by `make` from synthesis to
+the global route's route step; the global route's final step, and the stages after its detailed
+route stopped in a diode round that is now taken out, were run with their recipes' commands by hand
+on its first route. It has a clock tree balanced at its leaves, clock gates of
 at most eight registers and a repaired last global route. Its whole sign-off run signoff-03
 (runs/signoff-03.rst) ends open on the same four checks, with 25 checks passing (the locked limits
 compared and equal): hold and clock-pin slew improve, setup stays near -0.84 ns with a new cause (the
@@ -50,7 +51,7 @@ global route and route stages of ce8360c, which J did not run whole.
 | Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 206.9 ps, 14 of 13,160 pins over, all APB registers (miss) | 200.76 ps, 643 pins over (miss) |
 | Divider phase after reset | fixed, clk_fab rises with clk_core | fixed, restart 6 clk_mem edges after release in 21 trials (bench `test=reset_pulses`) | same RTL |
 | Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL, bench `test=read_latency`) | same RTL |
-| Sustained workload | at least 80% of peak | 80.8% (RTL, bench `test=workload`); passes on J's routed netlist in sign-off's gate-level runs (seeds 1 to 3, all-ones start) | 80.8% on G's routed netlist (gatesim of signoff-02) |
+| Sustained workload | at least 80% of peak | 80.8% (RTL, bench `test=workload`); 80.8% on J's routed netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; gatesim/final logs of signoff-03) | 80.8% on G's routed netlist (gatesim of signoff-02) |
 | Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | same |
 | Static IR drop per rail | at most 3% | 0.064% on VPWR (1.15 mV), 0.106% on VGND (1.90 mV), ideal supplies on the met5 pins | 0.08% and 0.04% |
 | DRC and LVS (sign-off) | clean | 0 DRC violations, LVS passes (SRAMs as black boxes; density not checked) | same |
@@ -71,7 +72,7 @@ Closed:
 - route-06 J, built by `make` from synthesis through global route, judged whole as signoff-03: the same checks pass and `lock` as well (25), DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database; the placement is independent of the thread count (J's, at eight threads, equals G's, at four, byte for byte)
 - clock-pin slew: gates of at most eight registers took the misses at tt from 643 pins to 14 (signoff-03)
 - hand-off views (`make views`): abstract LEF checked against the database, Liberty with AXI and clk_fab_out arcs at ss, tt and ff, SPEF, both modes' SDC, pin order tables (doc/pin_order_north.rst, doc/pin_order_south.rst) and the arcs table (doc/liberty_arcs.rst), generated from route-05 G's final database
-- the sustained workload on the routed netlist: 80.8% of peak in sign-off's gate-level runs of route-05 G's final netlist (signoff-02), as on the RTL; the workload passes on J's as well (signoff-03)
+- the sustained workload on the routed netlist: 80.8% of peak in sign-off's gate-level runs of route-05 G's final netlist (signoff-02) and of route-06 J's (signoff-03), as on the RTL
 - release 1.0 (below), not signed off
 
 Open (signoff/pending, runs/signoff-03.rst, runs/route-06.rst, runs/signoff-02.rst):
