@@ -83,7 +83,7 @@ Open (signoff/pending, runs/signoff-03.rst, runs/route-06.rst, runs/signoff-02.r
 - antennas: 308 nets on J's first route (its antenna round had reached 21 before the diode round stopped the stage on DRT-0206, cause not found, now taken out); 24 nets on G
 - `make eco` no longer stops on DRT-1010 (it came from extracting in the eco session), but its reroute of route B ended with 730 router markers, so it is kept out of the chain to the layout
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
-- CI took 2,558 s (about 43 minutes) on the last landing against the 20 minutes aimed at: the flow through placement alone takes 31 to 41 minutes (2,492 s at eight threads in route-06)
+- CI takes 33 to 43 minutes (33 min 12 s in a rehearsal on a clean clone of 970362e, 2,558 s on the landing of e3b1361) against the 20 minutes aimed at: the flow through placement alone takes 31 to 41 minutes (2,492 s at eight threads in route-06)
 - `make views` has not been run from a clean checkout; J's views were not written (the `make views` queued behind its route was stopped when the route stage failed)
 - cells after routing: 98,728 placed in J, 2.6 times the planned 38,000
 
@@ -147,9 +147,8 @@ It runs `signoff run signoff/msch.toml --only lock,design,bench,coverage,mutants
 broken-input cases (`make sim-faults`) beside the flow through placement, on the cores above its
 NUM_THREADS, then `signoff run --early` on the placed database and the floorplan and scan check with
 its check on a bad input side by side on the flow's cores. Each step's log is printed whole when it
-ends, with its PASS or FAIL line. A rehearsal on a clean clone of commit b7d2a2b with an empty HOME
-passed all six steps in 36 min 29 s, while a global route ran beside it on the flow's cores, and CI
-of commit e3b1361 passed in 2,558 s. The flow through placement is the long step (2,086 s for the
+ends, with its PASS or FAIL line. A rehearsal on a clean clone of commit 970362e with an empty HOME,
+alone on the machine, passed all six steps in 33 min 12 s; CI of commit e3b1361 passed in 2,558 s. The flow through placement is the long step (2,086 s for the
 routability-driven placement on four threads in route-05, 2,492 s on eight in route-06, with the
 same result), against the 20 minutes that the hand-off aims at; every other step ends inside it.
 
