@@ -84,6 +84,36 @@ if {$step eq "route"} {
   report_worst_slack -max -digits 3 >> $flow_dir/reports/grt_first_setup_paths.txt
   report_tns -digits 3 >> $flow_dir/reports/grt_first_setup_paths.txt
 
+  # clock balance on the first route
+  # the tree stage balances the leaves on the placement estimate, which takes every branch straight,
+  # while the route takes branches round the macros and through the congested north band: in route-06 J
+  # the latest register came 0.55 ns later on the routed wires than at the tree stage, and clk_core's
+  # skew at ss went from 0.501 to 1.488 ns. The leaves are balanced again on the first route's wires.
+  # Each round's cells are placed and only the nets that they change are routed, so every other clock
+  # net keeps the route that was measured; the repair rounds below reroute changed nets only as well
+  set block [ord::get_db_block]
+  source flow/clock_balance.tcl
+  proc route_new_cells {} {
+    global congestion
+    detailed_placement
+    if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
+      if {![string match *GRT-0116* $message]} { error $message }
+    }
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  }
+  set_case_analysis 0 [get_ports scan_mode]
+  global_route -start_incremental
+  balance_leaves route_new_cells 6 "route balance"
+  if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
+    if {![string match *GRT-0116* $message]} { error $message }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  # the cells were made in the database directly, and the repair that follows stopped on EST-0104
+  # (inconsistent parasitics state) until the parasitics were estimated afresh from the placement once
+  estimate_parasitics -placement
+  stage_time "clock balance"
+
   # repair
   # routed wires detour around the macros and load their drivers well beyond the placement estimate, so
   # slew, capacitance, setup and hold are repaired on the routed parasitics, and the changed nets routed
@@ -97,7 +127,14 @@ if {$step eq "route"} {
   # first form of these rounds read as an overflow (route-06). A round after the
   # second full route repairs slew, capacitance and hold only, which adds the fewest cells; should its
   # reroute overflow as well, a last full route stands unrepaired and the stage says so
+  # the detailed route and the antenna diodes load a net beyond its global-route estimate (routed slew
+  # 1.07 times the estimate at the median and 1.21 times at the 95th percentile in route-06 J), and the
+  # setup and hold repair after a round's design repair went unchecked, so J's sign-off found 2,061 pins
+  # over 0.5 ns at ss, 806 of them over on the global route already. The design repair keeps a 20%
+  # margin on slew and capacitance, repeats wires over 1 mm (17.6% of J's nets of 1.0 to 1.2 mm failed,
+  # 2% of those under 1 mm), and runs again after the timing repair of each round
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set design_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 1000}
   set rounds 2
   set round 0
   set full_routes 0
@@ -106,13 +143,14 @@ if {$step eq "route"} {
     incr round
     estimate_parasitics -global_routing
     global_route -start_incremental
-    repair_design
+    repair_design {*}$design_margins
     if {$full_routes < 2} {
       # buffer removal is left out: on trial E it took the buffers off the long AXI read-data nets, and
       # the setup repair went from -2.074 to -6.528 ns in its second round (route-05)
       repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
     }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+    repair_design {*}$design_margins
     detailed_placement
     check_placement -verbose
     file delete -force $congestion

@@ -114,10 +114,10 @@ $(FLOW_DIR)/stamps/scan: $(FLOW_DIR)/stamps/place FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/scan_stitch.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/stamps/scan FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/cts.tcl flow/repair.tcl flow/stage_report.tcl constraints/func.sdc)
+	$(call stamp,$< $(OPENROAD_SETUP) flow/cts.tcl flow/clock_balance.tcl flow/repair.tcl flow/stage_report.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/stamps/grt: $(FLOW_DIR)/stamps/cts FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/global_route.tcl flow/stage_report.tcl)
+	$(call stamp,$< $(OPENROAD_SETUP) flow/global_route.tcl flow/clock_balance.tcl flow/stage_report.tcl)
 
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/grt FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/timing_report.tcl flow/extract.tcl,ROUTE_THREADS=$(ROUTE_THREADS))

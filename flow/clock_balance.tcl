@@ -1,0 +1,153 @@
+# leaf skew balance
+# shared by the tree stage, on the placement estimate, and the global route, on the first route's wires
+proc tree_children {inst} {
+  set children {}
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set child [$iterm getInst]
+    if {[string match clock_delay_* [$child getName]]} {
+      lappend children {*}[tree_children $child]
+    } elseif {[string match clock_tree_* [$child getName]]} {
+      lappend children $child
+    }
+  }
+  return $children
+}
+proc leaf_pins {inst} {
+  set pins {}
+  set net [[$inst getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {[string match *sdlclkp* [[$sink getMaster] getName]]} {
+      set gated [[$sink findITerm GCLK] getNet]
+      foreach load [$gated getITerms] {
+        if {[$load isInputSignal]} {
+          lappend pins [sta::find_pin [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+      }
+      foreach bterm [$gated getBTerms] {
+        lappend pins [sta::find_pin [$bterm getName]]
+      }
+      # the clk_fab_out gate drives the port through a buffer
+      foreach load [$gated getITerms] {
+        set buffer [$load getInst]
+        if {[$load isInputSignal] && [[$buffer getMaster] getType] eq "CORE" && [$buffer getFirstOutput] ne "NULL"} {
+          foreach bterm [[[$buffer getFirstOutput] getNet] getBTerms] {
+            lappend pins [sta::find_pin [$bterm getName]]
+          }
+        }
+      }
+    } else {
+      lappend pins [sta::find_pin [$sink getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return [lmap pin $pins {expr {$pin eq "" ? [continue] : $pin}}]
+}
+proc latest_arrival {inst} {
+  global leaf_pin_lists latest
+  if {[dict exists $leaf_pin_lists [$inst getName]]} {
+    set value -1.0
+    foreach pin [dict get $leaf_pin_lists [$inst getName]] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && $arrival > $value} {
+        set value $arrival
+      }
+    }
+  } else {
+    set value [tcl::mathfunc::max {*}[lmap child [tree_children $inst] {latest_arrival $child}]]
+  }
+  dict set latest [$inst getName] $value
+  return $value
+}
+proc add_delay {inst master} {
+  global block delay_cells
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  $input disconnect
+  set name clock_delay_$delay_cells
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+  [$cell findITerm A] connect $net
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$cell getFirstOutput] connect $net
+  $cell setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+  $cell setPlacementStatus PLACED
+  $input connect $net
+  incr delay_cells
+}
+
+proc leaf_arrivals {} {
+  global root latest leaf_pin_lists
+  set latest [dict create]
+  latest_arrival $root
+  return [dict map {leaf pins} $leaf_pin_lists {dict get $latest $leaf}]
+}
+
+proc spread {arrivals} {
+  set values [dict values $arrivals]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# the cells go in at the leaves only, so that no level's residue adds to another's, and one at a time
+# per leaf, each cell's effect measured on the leaf's arrival before the next. The target is the latest
+# leaf before any cell, and a cell goes in only where its expected effect stays within the leaf's gap:
+# a clkbuf_2 (about 0.5 ns at ss behind a branch wire, 0.6 until measured) while the gap is at least
+# 0.8 of its effect, else a clkbuf_16 (the finer step, 0.15 until measured) while the gap is at least
+# 0.7 of its effect. A first form that chased the latest leaf of each round moved it by 1.7 ns, since
+# every cell that overshot became the next round's target (route-06). The update command places the
+# new cells and brings the parasitics up to date
+proc balance_leaves {update iterations label} {
+  global block root leaf_pin_lists delay_cells
+  set root [$block findInst clock_tree_0]
+  set leaf_pin_lists [dict create]
+  set levels [list [list $root]]
+  while {1} {
+    set next {}
+    foreach inst [lindex $levels end] {
+      lappend next {*}[tree_children $inst]
+    }
+    if {![llength $next]} break
+    lappend levels $next
+  }
+  foreach inst [lindex $levels end] {
+    dict set leaf_pin_lists [$inst getName] [leaf_pins $inst]
+  }
+  set delay_cells [llength [lmap inst [$block getInsts] {expr {[string match clock_delay_* [$inst getName]] ? 1 : [continue]}}]]
+  set first_cell $delay_cells
+  uplevel #0 $update
+  set arrivals [leaf_arrivals]
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts [format "$label: leaves' latest registers spread over %.3f ns before, latest %.3f ns" [spread $arrivals] $target]
+  set effects [dict create]
+  for {set iteration 0} {$iteration < $iterations} {incr iteration} {
+    set before $arrivals
+    set added {}
+    dict for {leaf arrival} $arrivals {
+      set gap [expr {$target - $arrival}]
+      set coarse [expr {[dict exists $effects $leaf clkbuf_2] ? [dict get $effects $leaf clkbuf_2] : 0.6}]
+      set fine [expr {[dict exists $effects $leaf clkbuf_16] ? [dict get $effects $leaf clkbuf_16] : 0.15}]
+      if {$gap >= 0.8 * $coarse} {
+        set master clkbuf_2
+      } elseif {$gap >= 0.7 * $fine} {
+        set master clkbuf_16
+      } else {
+        continue
+      }
+      add_delay [$block findInst $leaf] $master
+      lappend added $leaf $master
+    }
+    if {![llength $added]} break
+    uplevel #0 $update
+    set arrivals [leaf_arrivals]
+    foreach {leaf master} $added {
+      set effect [expr {[dict get $arrivals $leaf] - [dict get $before $leaf]}]
+      # a cell that moved its leaf by less than 0.05 ns would be counted as a step it cannot make
+      dict set effects $leaf $master [expr {max($effect, 0.05)}]
+    }
+    puts [format "$label: iteration %d, %d cells, spread %.3f ns, latest %.3f ns" $iteration \
+      [expr {[llength $added] / 2}] [spread $arrivals] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+  }
+  puts [format "$label: %d delay cells, leaves' latest registers spread over %.3f ns after, latest %.3f ns" \
+    [expr {$delay_cells - $first_cell}] [spread $arrivals] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+}
