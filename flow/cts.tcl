@@ -193,51 +193,6 @@ proc split_sinks {sinks parts} {
     [split_sinks [lrange $sinks $half end] [expr {$parts / 2}]]]
 }
 
-# the macro wall
-# the top row of macros (the two queues between the top write and read buffers) stands across the core
-# below the north band, open only at three gaps. In route-06 J a branch whose gates lay on both sides of
-# it was split along its longer side, so that its halves still reached over the wall: the estimate took
-# each such net straight across, while the router, with the macros' own layers and straps in the way,
-# went round through a gap. Five nets of levels four to eight ran 1.9 to 3.3 times their pin box (one of
-# 1,692 um over a 520 um box), the latest register came 0.55 ns later than the tree stage's estimate,
-# and its branch's launch cost 1.25 ns on the worst crossing path (signoff-03). A group of gates on both
-# sides of the wall is therefore split at the wall's middle before any other split: the branch to the
-# north band leaves from the root, which sits below the channel between the queues, and no lower net
-# crosses the wall
-set wall_top 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set wall_top [expr {max($wall_top, [[$inst getBBox] yMax])}]
-  }
-}
-set wall_bottom $wall_top
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] >= $wall_top - $dbu} {
-    set wall_bottom [expr {min($wall_bottom, [[$inst getBBox] yMin])}]
-  }
-}
-set wall_middle [expr {($wall_bottom + $wall_top) / 2}]
-puts [format "macro wall: y %.2f to %.2f um" [expr {double($wall_bottom) / $dbu}] [expr {double($wall_top) / $dbu}]]
-
-proc split_level {sinks parts} {
-  global wall_bottom wall_top wall_middle
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  if {[tcl::mathfunc::max {*}$ys] > $wall_top && [tcl::mathfunc::min {*}$ys] < $wall_bottom} {
-    if {$parts != 2} {
-      error "the split at the macro wall makes two parts, not $parts"
-    }
-    set south [lmap sink $sinks {expr {[lindex $sink 2] < $wall_middle ? $sink : [continue]}}]
-    set north [lmap sink $sinks {expr {[lindex $sink 2] >= $wall_middle ? $sink : [continue]}}]
-    puts "macro wall: a group of [llength $sinks] clock gates split into [llength $south] south and [llength $north] north"
-    return [list $south $north]
-  }
-  # a group with fewer gates than parts is not split
-  if {[llength $sinks] < $parts} {
-    return [list $sinks]
-  }
-  return [split_sinks $sinks $parts]
-}
-
 proc build_level {sinks input level name} {
   global clock_tree_fanouts clock_tree_cells
   set net [add_driver [lindex $clock_tree_cells $level] clock_tree_$name {*}[centroid $sinks] $input]
@@ -250,7 +205,7 @@ proc build_level {sinks input level name} {
     return
   }
   set index 0
-  foreach part [split_level $sinks [lindex $clock_tree_fanouts $level]] {
+  foreach part [split_sinks $sinks [lindex $clock_tree_fanouts $level]] {
     build_level $part $net [expr {$level + 1}] ${name}_$index
     incr index
   }
@@ -264,57 +219,6 @@ foreach iterm [$root_net getITerms] {
     lappend sinks [list $iterm {*}[pin_center $iterm]]
   }
 }
-
-# scan clock trunk
-# in the shift mode scan_clk comes in at the west edge and reaches the root mux, 1.9 mm away, through
-# the placement's repair buffers on a signal net. In signoff-03 the clk_mem tree's registers arrived
-# 1.6 ns after the pclk tree's in the shift mode (scan_clk port skew 1.606 ns against 1.2), while the
-# functional mode's means agree. The mux's scan input is taken off that path and driven from the port's
-# input buffer through clkbuf_16 repeaters on clock nets, one for each trunk_segment of length
-set mem_mux [$block findInst u_clocks.u_mem_mux.u_cell]
-set scan_port [$block findBTerm scan_clk]
-set port_buffer [[lindex [[$scan_port getNet] getITerms] 0] getInst]
-set scan_root [[$port_buffer getFirstOutput] getNet]
-set scan_pin ""
-foreach pin_name {A0 A1} {
-  set net [[$mem_mux findITerm $pin_name] getNet]
-  while {$net ne $scan_root && [set driver [$net getFirstOutput]] ne "NULL" && \
-    [regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  if {$net eq $scan_root} {
-    set scan_pin [$mem_mux findITerm $pin_name]
-  }
-}
-if {$scan_pin eq ""} {
-  error "scan clock trunk: no input of [$mem_mux getName] is reached from scan_clk"
-}
-set old_net [$scan_pin getNet]
-$scan_pin disconnect
-while {[llength [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0 && \
-  [llength [$old_net getBTerms]] == 0 && [set driver [$old_net getFirstOutput]] ne "NULL" && $old_net ne $scan_root} {
-  set inst [$driver getInst]
-  set next [[$inst findITerm A] getNet]
-  foreach iterm [$inst getITerms] {
-    $iterm disconnect
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $old_net
-  set old_net $next
-}
-lassign [pin_center [$port_buffer getFirstOutput]] x0 y0
-lassign [pin_center $scan_pin] x1 y1
-set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-set segments [expr {max(1, int(ceil(double($length) / ($trunk_segment * $dbu))))}]
-set trunk $scan_root
-for {set segment 0} {$segment < $segments} {incr segment} {
-  set fraction [expr {double($segment) / $segments}]
-  set trunk [add_driver clkbuf_16 clock_scan_trunk_$segment [expr {round($x0 + ($x1 - $x0) * $fraction)}] \
-    [expr {round($y0 + ($y1 - $y0) * $fraction)}] $trunk]
-}
-$scan_pin connect $trunk
-puts [format "scan clock trunk: %d repeaters over %.0f um to [$mem_mux getName]/[[$scan_pin getMTerm] getName]" \
-  $segments [expr {double($length) / $dbu}]]
 
 # trunk
 lassign [pin_center [[$block findInst u_clocks.u_mem_mux.u_cell] findITerm X]] x0 y0
@@ -399,68 +303,10 @@ unset_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_mode]
 puts [format "pclk balance: %d delay buffers, %.3f ns left" $delay $gap]
 
-# shift pclk balance
-# the cells above delay both modes alike, while in the shift mode scan_clk reaches the two muxes by
-# paths of their own. The shift mode's offset between the trees differs from the functional mode's by
-# what the scan paths to the two muxes add over the functional clocks' own paths, read at the muxes'
-# inputs with a clock on the scan_clk port for these arrivals only; clkbuf_4 cells on the pclk mux's
-# scan input take it up
-proc mux_inputs {mux scan_net} {
-  foreach pin_name {A0 A1} {
-    set net [[$mux findITerm $pin_name] getNet]
-    while {$net ne $scan_net && [set driver [$net getFirstOutput]] ne "NULL" && \
-      [regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    dict set inputs [expr {$net eq $scan_net ? "scan" : "clock"}] [get_pins [$mux getName]/$pin_name]
-  }
-  if {[dict size $inputs] != 2} {
-    error "shift pclk balance: [$mux getName] has no scan input and clock input"
-  }
-  return $inputs
-}
-proc mode_offset {} {
-  global mem_inputs pclk_inputs
-  set mem [expr {[get_property [dict get $mem_inputs scan] arrival_max_rise] - [get_property [dict get $mem_inputs clock] arrival_max_rise]}]
-  set pclk [expr {[get_property [dict get $pclk_inputs scan] arrival_max_rise] - [get_property [dict get $pclk_inputs clock] arrival_max_rise]}]
-  return [expr {$mem - $pclk}]
-}
-create_clock -name scan_clk_balance -period 40.0 [get_ports scan_clk]
-set_propagated_clock [all_clocks]
-set pclk_mux [$block findInst u_clocks.u_pclk_mux.u_cell]
-set mem_inputs [mux_inputs $mem_mux $scan_root]
-set pclk_inputs [mux_inputs $pclk_mux $scan_root]
-lassign [pin_center [$pclk_mux findITerm [get_property [dict get $pclk_inputs scan] lib_pin_name]]] x y
-set shift_delay 0
-set step 0.25
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set gap [mode_offset]
-  if {$round} {
-    set step [expr {max(0.1, ($last_gap - $gap) / $added)}]
-  }
-  set added [expr {int(floor(($gap + 0.05) / $step))}]
-  if {$added < 1} break
-  for {set index 0} {$index < $added} {incr index} {
-    set input [dict get $pclk_inputs scan]
-    insert_buffer -net [get_full_name [get_nets -of_objects $input]] -load_pins [list $input] \
-      -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-      -buffer_name pclk_scan_delay_$shift_delay -net_name pclk_scan_delay_net_$shift_delay
-    incr shift_delay
-  }
-  set last_gap $gap
-}
-unset_propagated_clock [all_clocks]
-delete_clock [get_clocks scan_clk_balance]
-puts [format "shift pclk balance: %d delay buffers, %.3f ns left" $shift_delay $gap]
-
 detailed_placement
 
 # gate enables
 # every clone loads its gate's enable net, which is buffered again here
-global_connect
-detailed_placement
-
 estimate_parasitics -placement
 repair_design
 
