@@ -83,7 +83,7 @@ commit that the README names.
        generated clocks with -edges {1 2 5} and {1 2 9}.
      - ``make clock-report`` (insertion, skew and crossing alignment at ss and ff after CTS and
        routing)
-     - fails on the routed database: 5.525 ns at ss to registers and 4.878 ns to clk_fab_out in signoff-03 (route-06 J, leaf-balanced tree; 4.974 ns at the tree stage), 4.787 ns and 4.553 ns in signoff-02 (runs/signoff-02.rst), 5.094 ns and 4.260 ns in signoff-01, read with extracted wires; the 3.115 ns at global route in route-02 came from wire estimates of about half the extracted load
+     - fails on the routed database: 5.905 ns at ss to registers and 5.541 ns to clk_fab_out in signoff-04 (route-07 L, leaves balanced again on the first global route, 0.38 ns more than J), 5.525 ns and 4.878 ns in signoff-03 (route-06 J, leaf-balanced tree; 4.974 ns at the tree stage), 4.787 ns and 4.553 ns in signoff-02 (runs/signoff-02.rst), 5.094 ns and 4.260 ns in signoff-01, read with extracted wires; the 3.115 ns at global route in route-02 came from wire estimates of about half the extracted load
    * - DR8
      - The locked cell ceiling of 76,000 lets a synthesized netlist of three times the planned size
        pass the size check.
@@ -102,7 +102,7 @@ commit that the README names.
        ``cg_core_clk1`` in each wrapper), balanced by CTS with the register tree.
      - sign-off clock slew at the typical corner, ``make clock-report`` (SRAM clock pin arrival
        against the registers)
-     - slew passed in signoff-01, alignment not: in sign-off's timing at tt the 20 SRAM clock pins saw at most 75.5 ps of slew against 150 (read from its tt timing table; the clock-pin slew item failed at 524 register pins, worst apb_prdata[0]_reg/CLK at 188.8 ps), and the clock report's crossings reached 1.080 ns at ss against 0.4 (runs/signoff-01.rst). In signoff-02 the clock-pin slew item fails at 643 pins (worst apb_prdata[17]_reg/CLK, 200.76 ps), the SRAM clock pins' slew was not read from its table, and the crossings reach 0.898 ns at ss. In signoff-03 (route-06 J, gates of at most eight registers) it fails at 14 pins, all APB registers of the pclk tree (206.9 ps), and the crossings reach 0.964 ns at ss (0.381 ns at the tree stage)
+     - slew passed in signoff-01, alignment not: in sign-off's timing at tt the 20 SRAM clock pins saw at most 75.5 ps of slew against 150 (read from its tt timing table; the clock-pin slew item failed at 524 register pins, worst apb_prdata[0]_reg/CLK at 188.8 ps), and the clock report's crossings reached 1.080 ns at ss against 0.4 (runs/signoff-01.rst). In signoff-02 the clock-pin slew item fails at 643 pins (worst apb_prdata[17]_reg/CLK, 200.76 ps), the SRAM clock pins' slew was not read from its table, and the crossings reach 0.898 ns at ss. In signoff-03 (route-06 J, gates of at most eight registers) it fails at 14 pins, all APB registers of the pclk tree (206.9 ps), and the crossings reach 0.964 ns at ss (0.381 ns at the tree stage). In signoff-04 (route-07 L) the same 14 pins fail at 212.96 ps, and the crossings reach 0.531 ns at ss
    * - DR10
      - P0 grants ACT to bank 5 in cycle t while a refresh falls due. In t + 1 the tracker still shows
        every bank closed, so P0 grants REF, which reaches the DRAM 4 tCK after the ACT with bank 5

@@ -528,6 +528,13 @@ latest. The latest register, and with it the insertion, does not move. On route-
 took 262 cells and brought the tree stage's ``clk_core`` skew at ss from 1.031 to 0.516 ns and every
 crossing within 0.4 ns at ss and ff, for 0.16 ns more insertion (route-06).
 
+The tree stage's balance reads the placement estimate, while the routed branches are longer where the
+route detours. The global route stage balances the leaves again, with the same rules, on the first
+route's wires: each round's delay cells are placed and only the nets that they change are routed, so
+that every other clock net keeps the route that was measured, and the repair rounds that follow route
+changed nets only as well. On route L this took 675 cells and the spread from 1.535 to 0.441 ns at
+ss on the global route's estimate, for 0.18 ns more on the latest leaf (route-07).
+
 Resets
 ======
 
@@ -793,7 +800,12 @@ for 25% more placed wire length (runs/route-05.rst).
 The global route stage routes and repairs in one session: after the first route, two rounds repair
 slew, capacitance, setup and hold at ss on the routed parasitics and route the changed nets again; a
 reroute that leaves an overflow is followed by a full route and another round, so that no full route
-goes to detailed routing unrepaired. A second session repairs the antennas on the saved guides. Hold
+goes to detailed routing unrepaired. The design repair keeps a 20% margin on slew and capacitance,
+repeats wires of more than 1 mm, and runs again after each round's timing repair: in route-06 J the
+routed slew was 1.07 times the global route's estimate at the median and 1.21 times at the 95th
+percentile, the antenna diodes added about 5% of a net's load, and 806 of the 2,061 pins that
+signoff-03 found over 0.5 ns were over on the global route already, left by the setup and hold repair
+that followed the last design repair. A second session repairs the antennas on the saved guides. Hold
 at tt and ff and in the shift mode is repaired at the tree stage only: repairing it again after global
 route, in a session for each corner and mode, needed a full route in each, which moved the clock
 wires, and left setup at ss 2.4 ns worse (runs/route-06.rst).

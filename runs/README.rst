@@ -245,8 +245,35 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 0
      - 0 router markers (first route)
      - 878,867 cells before the tree
+   * - route-07 K
+     - RTL of 2e1d1d6; J's placement; tree split at the macro wall with a scan clock trunk (b3b2043); global route of b3b2043
+     - global route (stopped there)
+     - 7
+     - 65,804
+     - 82,349 before the tree
+     - 49.3% before the tree
+     - -0.287 / -1.08 after the tree; -3.105 / -1,089.5 (all clocks) at the first global route; -3.298 after the route step's second round
+     - -2.153 after the tree (a buf_1 chain on a gearbox gate enable); -3.318 / -3,106.12 at the end of global route
+     - hold met at ff after the tree
+     - 0
+     - n/a
+     - 878,867 cells before the tree
+   * - route-07 L
+     - RTL of 2e1d1d6; J's placement and tree (rebuilt to the same bytes by 736e0e6); global route, detailed route and final stage by make at 736e0e6
+     - final (GDS), sign-off run signoff-04
+     - 7
+     - 65,804
+     - 82,349 before the tree
+     - 49.3% before the tree
+     - -0.005 / -0.01 after the tree; -1.910 / -785.8 (all clocks) at the first global route; -1.146 after the route step's second round; -1.277 / -215.95 on the report's fresh route; -0.930 / -56.24 routed (flow extraction); -1.005 / -749.2 (all clocks) in signoff-04
+     - -0.336 after the tree; -1.431 / -878.20 on the report's fresh route; -1.813 / -637.82 routed (flow extraction, the clock gates' enables)
+     - hold met at ff after the tree; -0.028 func ff and -0.245 shift ff in signoff-04
+     - 0
+     - 0 router markers
+     - 878,867 cells before the tree
 
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
-route-04.rst, route-05.rst, signoff-02.rst, route-06.rst and signoff-03.rst. final.png is the routed layout of route-05 G
+route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, signoff-03.rst, route-07.rst and signoff-04.rst. final.png is the routed layout of route-05 G
 (signoff-02); place.png is G's placement (J's is the same) and grt_congestion.png the congestion of G's global route.
-route-06_final.png is the routed layout of route-06 J (signoff-03).
+route-06_final.png is the routed layout of route-06 J (signoff-03), route-07_final.png that of route-07 L
+(signoff-04).

@@ -18,46 +18,48 @@ mode, slew at 2,249 pins and one SRAM output's load, clock-pin slew and scan_clk
 antenna nets. The project's clock report misses insertion, skew and crossings at ss. Release 1.0 is
 not signed off for these reasons.
 
-The latest routed database is route-06 J (runs/route-06.rst), built by `make` from synthesis to
-the global route's route step; the global route's final step, and the stages after its detailed
-route stopped in a diode round that is now taken out, were run with their recipes' commands by hand
-on its first route. It has a clock tree balanced at its leaves, clock gates of
-at most eight registers and a repaired last global route. Its whole sign-off run signoff-03
-(runs/signoff-03.rst) ends open on the same four checks, with 25 checks passing (the locked limits
-compared and equal): hold and clock-pin slew improve, setup stays near -0.84 ns with a new cause (the
-clock gates' enables), the routed clock skew does not improve, and the antenna nets are the first
-route's 308. J is not a release.
+The latest routed database is route-07 L (runs/route-07.rst), built by `make` at commit 736e0e6
+from J's placement and clock tree (`make` rebuilt that tree from 736e0e6's tree script to the same
+bytes) through the global route, the detailed route with its antenna round, and the final stage. Its
+global route balances the clock leaves again on its first route's wires and repairs slew with
+margins. Its whole sign-off run signoff-04 (runs/signoff-04.rst) ends open on the same four checks,
+with 25 checks passing (the locked limits compared and equal): against J the routed clk_core skew
+drops from 1.488 to 0.672 ns and the worst crossing from 0.964 to 0.531 ns, slew misses at ss from
+2,090 pins to 223, antenna nets from 308 to 17, and functional hold at tt now passes; setup at ss is
+worse (-1.005 ns against -0.844), and so is the shift mode's scan port skew (2.639 ns). L is not a
+release. Route J (route-06, signoff-03) came before it.
 
 <img src="runs/final.png" width="420" alt="routed layout of msch: write buffers west, read buffers east, queues north centre">
 
 ## Targets and results
 
-Layout figures come from the two whole sign-off runs: signoff-03 (runs/signoff-03.rst) on route-06
-J, run at commit ce8360c on the database whose stages are named in runs/route-06.rst, and signoff-02
-(runs/signoff-02.rst) on route-05 G, the database of release 1.0, whose stages were run by hand with
-the scripts of commit b7d2a2b. Both are recorded in runs/signoff.csv (signoff-03 last). Clock
-report figures come from `make clock-report` on the same databases. Bench figures come from the RTL
-and testbench committed with this README. SRAM timing rests on their typical-only views. `make` at
-this commit places and builds the tree as J did (J's placement is byte for byte G's), and runs the
-global route and route stages of ce8360c, which J did not run whole.
+Layout figures come from the two whole sign-off runs: signoff-04 (runs/signoff-04.rst) on route-07
+L, run at commit 736e0e6 in the project's checkout on L's flow directory, whose stages are named in
+runs/route-07.rst, and signoff-02 (runs/signoff-02.rst) on route-05 G, the database of release 1.0,
+whose stages were run by hand with the scripts of commit b7d2a2b. Each was recorded by its run in
+runs/signoff.csv, which now holds signoff-04's figures. Clock report figures come from `make
+clock-report` on the same databases. Bench figures come from the RTL and testbench committed with this README. SRAM timing
+rests on their typical-only views. `make NUM_THREADS=4` at this commit builds L's stages on L's thread counts: its placement is G's
+and J's byte for byte, and its tree J's.
 
-| Target | Requirement | Result, J (signoff-03) | Result, G (signoff-02, release 1.0) |
+| Target | Requirement | Result, L (signoff-04) | Result, G (signoff-02, release 1.0) |
 |---|---|---|---|
-| Setup at ss_100C_1v60 | met | func -0.844 ns (1,208 of 31,227 endpoints, 1,049 of them clock-gate enables from core_phase_reg), output -0.390 ns at scan_out[3] (miss); met at tt and ff and in shift; recovery met | func -0.818 ns (1,199 endpoints, the window's wait counts), output -0.578 ns at scan_out[4] (miss) |
-| Hold at every corner | met | func met at ss, -0.073 tt (12) and -0.087 ff (40) on scan data pins; shift met at ss, -0.082 tt (42), -0.087 ff (113) on port 2's AXI inputs (miss) | func -0.136 tt, -0.116 ff; shift -0.210 ss, -0.224 tt, -0.179 ff (miss) |
-| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 5.525 ns to registers, 4.878 to clk_fab_out at ss (miss); 2.130 at ff; 4.974 ns at ss at the tree stage | 4.787 and 4.553 ns at ss (miss); 1.845 at ff |
-| Skew within each domain | at most 0.6 ns | at ss clk_core 1.488, clk_fab 0.710, scan_clk 1.488 (miss); clk_mem 0.346, pclk 0.158; all met at ff; clk_core 0.501 at ss at the tree stage | at ss clk_core 1.365, clk_fab 0.889, scan_clk 1.365 (miss) |
-| Crossing flops, clk_mem against divided clocks | within 0.4 ns | up to 0.964 ns at ss (miss); at most 0.369 at ff; at most 0.381 at ss at the tree stage | up to 0.898 ns at ss (miss) |
-| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 206.9 ps, 14 of 13,160 pins over, all APB registers (miss) | 200.76 ps, 643 pins over (miss) |
+| Setup at ss_100C_1v60 | met | func -1.005 ns (2,180 of 31,227 endpoints; 1,622 are clock-gate enables from core_phase_reg and 146 from fab_phase_reg, worst -0.922 ns), output -0.613 ns at scan_out[3] (miss); met at tt and ff and in shift; recovery met | func -0.818 ns (1,199 endpoints, the window's wait counts), output -0.578 ns at scan_out[4] (miss) |
+| Hold at every corner | met | func met at ss and tt, -0.028 ns at ff (11); shift -0.060 ss (3), -0.242 tt (69), -0.245 ff (155), APB registers behind the pclk tree (miss) | func -0.136 tt, -0.116 ff; shift -0.210 ss, -0.224 tt, -0.179 ff (miss) |
+| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 5.905 ns to registers, 5.541 to clk_fab_out at ss (miss); 2.227 at ff | 4.787 and 4.553 ns at ss (miss); 1.845 at ff |
+| Skew within each domain | at most 0.6 ns | at ss clk_core 0.672, clk_fab 0.604, scan_clk 0.672 (miss); clk_mem 0.310, pclk 0.168; all met at ff | at ss clk_core 1.365, clk_fab 0.889, scan_clk 1.365 (miss) |
+| Crossing flops, clk_mem against divided clocks | within 0.4 ns | up to 0.531 ns at ss (miss); at most 0.209 at ff | up to 0.898 ns at ss (miss) |
+| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 212.96 ps, 14 of 13,160 pins over, all APB registers (miss) | 200.76 ps, 643 pins over (miss) |
+| Scan port skew, shift mode (sign-off's rule) | at most 1.2 ns | 2.639 ns at ss, 1.542 at tt: the pclk registers below the mean (miss) | 1.432 ns (miss) |
 | Divider phase after reset | fixed, clk_fab rises with clk_core | fixed, restart 6 clk_mem edges after release in 21 trials (bench `test=reset_pulses`) | same RTL |
 | Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL, bench `test=read_latency`) | same RTL |
-| Sustained workload | at least 80% of peak | 80.8% (RTL, bench `test=workload`); 80.8% on J's routed netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; gatesim/final logs of signoff-03) | 80.8% on G's routed netlist (gatesim of signoff-02) |
+| Sustained workload | at least 80% of peak | 80.8% (RTL, bench `test=workload`); 80.8% on L's routed netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; gatesim/final logs of signoff-04) | 80.8% on G's routed netlist (gatesim of signoff-02) |
 | Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | same |
-| Static IR drop per rail | at most 3% | 0.064% on VPWR (1.15 mV), 0.106% on VGND (1.90 mV), ideal supplies on the met5 pins | 0.08% and 0.04% |
-| DRC and LVS (sign-off) | clean | 0 DRC violations, LVS passes (SRAMs as black boxes; density not checked) | same |
-| Antenna rules (sign-off) | clean | 308 nets, worst ratio 1152.75 against 400: the first route's, before the antenna round (miss) | 24 nets, worst 631.24 (miss) |
-| Slew and capacitance (sign-off) | at most 0.5 ns, SRAM outputs at most 27.56 fF | slew 2,090 pins over at ss (worst 0.887 ns), 19 at tt, met at ff; capacitance met (miss) | slew 2,249 at ss (1.39 ns), one SRAM output at 104 fF (miss) |
-| Placed standard cells | about 38,000 | 98,728 placed cells after routing; 65,794 synthesized (miss: the arbiter, window and ports exceed their estimates) | 98,634 without fill and taps |
+| Static IR drop per rail | at most 3% | 0.06% on VPWR (1.12 mV), 0.11% on VGND (1.90 mV), ideal supplies on the met5 pins | 0.08% and 0.04% |
+| DRC and LVS (sign-off) | clean | 0 DRC violations (236 KLayout rules), LVS passes (SRAMs as black boxes; density not checked) | 0 DRC violations, LVS passes |
+| Antenna rules (sign-off) | clean | 17 nets, worst ratio 1937.00 against 400 (net29636 on met3) (miss) | 24 nets, worst 631.24 (miss) |
+| Slew and capacitance (sign-off) | at most 0.5 ns, SRAM outputs at most 27.56 fF | slew 223 pins over at ss (worst 1.655 ns at _060877_/A), 3 at tt, 1 at ff; capacitance met (miss) | slew 2,249 at ss (1.39 ns), one SRAM output at 104 fF (miss) |
+| Placed standard cells | about 38,000 | 102,449 placed cells after routing; 65,794 synthesized (miss: the arbiter, window and ports exceed their estimates) | 98,634 without fill and taps |
 | LOOKAHEAD_DEPTH | 6 to 10, nearest 38,000 cells | 7 (6 gives 77.5% in the sustained workload), runs/place-04.rst | same |
 
 ## Status
@@ -71,21 +73,22 @@ Closed:
 - the routed block: route-05 G routed with no router marker, GDS and a whole sign-off run (signoff-02, recorded in runs/signoff.csv); design, size, structure, bench, equivalence, crossings, coverage, the grid, gate-level simulation, parasitics, corners, placement, mutants, power, macros, rtl, IR drop, exceptions, constraints, sdc, routing and LVS pass there, and DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database
 - route-06 J, built by `make` from synthesis through global route, judged whole as signoff-03: the same checks pass and `lock` as well (25), DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database; the placement is independent of the thread count (J's, at eight threads, equals G's, at four, byte for byte)
 - clock-pin slew: gates of at most eight registers took the misses at tt from 643 pins to 14 (signoff-03)
+- route-07 L, built by `make` at 736e0e6 from J's placement and tree, judged whole as signoff-04: 25 checks pass with `lock`, DRC with 0 violations; the balance on the first global route's wires held through the detailed route (routed clk_core skew 0.672 ns against J's 1.488); the global route's design repair margins took the slew misses at ss from 2,090 pins to 223; the route stage's antenna round ran through and left 17 nets; scan-sim, four-state and the floorplan check pass on its final database
 - hand-off views (`make views`): abstract LEF checked against the database, Liberty with AXI and clk_fab_out arcs at ss, tt and ff, SPEF, both modes' SDC, pin order tables (doc/pin_order_north.rst, doc/pin_order_south.rst) and the arcs table (doc/liberty_arcs.rst), generated from route-05 G's final database
 - the sustained workload on the routed netlist: 80.8% of peak in sign-off's gate-level runs of route-05 G's final netlist (signoff-02) and of route-06 J's (signoff-03), as on the RTL
 - release 1.0 (below), not signed off
 
-Open (signoff/pending, runs/signoff-03.rst, runs/route-06.rst, runs/signoff-02.rst):
-- setup at ss: -0.844 ns in signoff-03, over 1,208 endpoints of which 1,049 are clock-gate enables from core_phase_reg, whose leaf the skew balance delayed (-0.818 ns in signoff-02, the window's wait counts); output setup -0.390 ns at scan_out[3]; the read-buffer write data behind dfi_rddata_valid_w0 (112 endpoints) and port 0's read data
-- hold: -0.073 ns at tt and -0.087 ns at ff on scan data pins, and in shift mode -0.087 ns at worst on port 2's AXI inputs (signoff-03); repairing hold at tt, ff and in shift after global route needed a full route in each session, which moved the clock wires and left setup at ss at -3.483 ns, and was taken out (route-06)
-- slew over 0.5 ns at 2,090 pins at ss (worst 0.887 ns) and 19 at tt, on J's detailed route even though its global route ended repaired
-- the clock tree: on J's routed database insertion 5.525 ns at ss against 3.5, clk_core skew 1.488 and clk_fab 0.710 against 0.6, crossings up to 0.964 ns, scan_clk port skew 1.606 ns, clock-pin slew at 14 APB registers; the leaf balance met skew and crossings at the tree stage on placement estimates (0.501 ns), and the routed branch wires undid it; eight tree designs all miss 3.5 ns at ss; at ff every item passes
-- antennas: 308 nets on J's first route (its antenna round had reached 21 before the diode round stopped the stage on DRT-0206, cause not found, now taken out); 24 nets on G
+Open (signoff/pending, runs/signoff-04.rst, runs/route-07.rst, runs/signoff-02.rst):
+- setup at ss: -1.005 ns in signoff-04 over 2,180 endpoints, of which 1,622 are clock-gate enables from core_phase_reg and 146 from fab_phase_reg (worst -0.922 ns), 151 the window's wait counts from the queue's refill stage (worst -1.005 ns) and 139 the read-buffer write data behind dfi_rddata_valid_w0; output setup -0.613 ns at scan_out[3] (-0.844 ns over 1,208 endpoints in signoff-03)
+- hold: in the functional mode -0.028 ns at ff (11 endpoints); in the shift mode -0.060 ns at ss, -0.242 ns at tt and -0.245 ns at ff on APB register paths, whose pclk tree arrives 2.7 ns before the others in the shift mode (signoff-04)
+- slew over 0.5 ns at 223 pins at ss (worst 1.655 ns at _060877_/A), 3 at tt and 1 at ff (signoff-04)
+- the clock tree: on L's routed database insertion 5.905 ns at ss against 3.5, clk_core skew 0.672 and clk_fab 0.604 against 0.6, crossings up to 0.531 ns against 0.4, scan_clk port skew 2.639 ns at ss against 1.2, clock-pin slew at 14 APB registers; at ff every item passes. The tree split at the macro wall and the scan clock trunk of trial K (route-07) answer the skew and the scan port skew, but their tree stage's setup repair ended at -2.153 ns and they are not in the flow; eight tree designs all miss 3.5 ns at ss
+- antennas: 17 nets on L (worst ratio 1937.00); 24 on G
 - `make eco` no longer stops on DRT-1010 (it came from extracting in the eco session), but its reroute of route B ended with 730 router markers, so it is kept out of the chain to the layout
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
-- CI takes 33 to 43 minutes (33 min 12 s in a rehearsal on a clean clone of 970362e, 2,558 s on the landing of e3b1361) against the 20 minutes aimed at: the flow through placement alone takes 31 to 41 minutes (2,492 s at eight threads in route-06)
-- `make views` has not been run from a clean checkout; J's views were not written (the `make views` queued behind its route was stopped when the route stage failed)
-- cells after routing: 98,728 placed in J, 2.6 times the planned 38,000
+- CI takes 33 to 43 minutes (33 min 12 s in a rehearsal on a clean clone of 970362e, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 28 minutes at eight threads and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
+- `make views` has not been run from a clean checkout; on L's final database it built every view and `make check-abstract` passed, run in the project's checkout on L's flow directory
+- cells after routing: 102,449 placed in L, 2.7 times the planned 38,000
 
 Known weaknesses:
 - `test=copy_16k` first had a floor of 40% of the port rate, which no rule of the specification
@@ -104,9 +107,20 @@ Known weaknesses:
   empty; the DFI read-valid input reaches its registers late (clk_mem misses in route-05).
 - The global route's estimate of clk_core was 1.1 ns worse than the flow's extraction of the routed
   wires in route-05 G, so repair at global route works on pessimistic figures there.
-- The skew balance reads placement estimates of the branch wires; the global route detours clock
-  branches through the congested north band and centre, so the balance does not survive routing
-  (route-06). It also delays the phase registers, whose outputs feed every clock gate's enable.
+- The tree stage's balance reads placement estimates of the branch wires, which the global route
+  detours round the top macro row and through the north band (route-06, route-07). The global
+  route's balance on its first route's wires held through the detailed route, but it raises every
+  leaf to a target that the global route's estimate puts too late (6.130 ns there, 5.905 ns
+  routed), so it added 0.38 ns of insertion and left some leaves late enough for hold misses in the
+  flow's routed report. Both balances delay the phase registers with the others, and their outputs
+  feed every clock gate's enable.
+- The tree stage's setup repair is fragile: each changed tree tried in route-07 (a split at the macro
+  wall, enable trees, a scan clock trunk) ended it at -2.2 to -2.6 ns on clk_mem, once through a
+  26-cell buf_1 chain on a gearbox gate enable, where J's tree ended at -0.336 ns.
+- The global route's design repair with its margins found 17,051 slew misses in its first round
+  (5,424 without them), added 3.4% of cell area and doubled the route step's time (4,610 s), and
+  setup at the end of global route was about 0.3 ns worse than J's. The stage report after the final
+  step routes every net again, so it does not show the balanced clock routes.
 - Each full global route moves the clock wires, so hold repaired in one session at one corner does
   not hold after the next full route (route-06).
 - A full global route writes its congestion report even when it ends with no overflow; the stage
@@ -123,15 +137,17 @@ Known weaknesses:
 
 Release 1.0 is commit 9742623 (tag v1.0), whose global-route stage is the one that produced its
 database. It rests on the routed database of route-05 G and its whole sign-off run signoff-02 (runs/route-05.rst, runs/signoff-02.rst), which does not pass, so the
-release is not signed off: setup, hold, slew, clock and antenna misses stand as listed above and in
-signoff/pending. `make views` builds the hand-off views from the final database: the GDS, the
+release is not signed off: setup, hold, slew, clock and antenna misses stand as in G's column of the
+table above and in runs/signoff-02.rst. `make views` builds the hand-off views from the final database: the GDS, the
 abstract LEF checked against the database (`make check-abstract`), Liberty and SPEF at ss, tt and
 ff, both modes' SDC as an integrator reads them, the final netlist, and the pin order and arcs
 tables; those of signoff-02's database were written by the same scripts, stage by stage, and the
 tables in doc/ come from them. The integration notes are doc/integration.rst. `signoff run
---release` was not run, since sign-off does not pass. Route-06 J and its run signoff-03 came later
-and are not a release: J is better in hold and clock-pin slew and worse in antennas, routed skew and
-insertion, and its views were not written.
+--release` was not run, since sign-off does not pass. Route-06 J (signoff-03) and route-07 L
+(signoff-04) came later and are not releases: L is better than G in routed skew, crossings, slew,
+antennas and functional hold, and worse in setup, insertion and the shift mode's scan port skew and
+hold. `make views` built L's views from its final database, and `make check-abstract` passed on
+them; the pin order and arcs tables in doc/ stay those of G's views, the release's.
 
 ## Use
 
@@ -148,7 +164,8 @@ broken-input cases (`make sim-faults`) beside the flow through placement, on the
 NUM_THREADS, then `signoff run --early` on the placed database and the floorplan and scan check with
 its check on a bad input side by side on the flow's cores. Each step's log is printed whole when it
 ends, with its PASS or FAIL line. A rehearsal on a clean clone of commit 970362e with an empty HOME,
-alone on the machine, passed all six steps in 33 min 12 s; CI of commit e3b1361 passed in 2,558 s. The flow through placement is the long step (2,086 s for the
+alone on the machine, passed all six steps in 33 min 12 s; CI passed in 2,558 s on the landing of
+e3b1361 and in 2,093 s on that of 8a2d072. The flow through placement is the long step (2,086 s for the
 routability-driven placement on four threads in route-05, 2,492 s on eight in route-06, with the
 same result), against the 20 minutes that the hand-off aims at; every other step ends inside it.
 
@@ -160,7 +177,7 @@ same result), against the 20 minutes that the hand-off aims at; every other step
 | `make synth`, `floorplan`, `tap`, `pdn`, `place` | the flow, one database per stage under build/flow |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree with its leaf balance, global route (a route step and an antenna step), detailed route (on 14 pinned threads, ROUTE_THREADS), fill and GDS |
+| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree with its leaf balance, global route (a route step, which balances the leaves again on its first route, and an antenna step), detailed route (on 14 pinned threads, ROUTE_THREADS), fill and GDS |
 | `make scan-sim`, `clock-report` | shift through every chain; clock targets at ss and ff in both modes |
 | `make eco` | timing ECO on the routed database against its extraction (ends with router markers, outside the chain) |
 | `make picture` | layout picture of the final database |
