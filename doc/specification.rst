@@ -533,7 +533,9 @@ route detours. The global route stage balances the leaves again, with the same r
 route's wires: each round's delay cells are placed and only the nets that they change are routed, so
 that every other clock net keeps the route that was measured, and the repair rounds that follow route
 changed nets only as well. On route L this took 675 cells and the spread from 1.535 to 0.441 ns at
-ss on the global route's estimate, for 0.18 ns more on the latest leaf (route-07).
+ss on the global route's estimate, for 0.18 ns more on the latest leaf. The balance held through the
+detailed route: ``clk_core`` skew at ss on L's routed layout is 0.672 ns against J's 1.488, and the
+worst crossing 0.531 ns against 0.964, while the insertion grew by 0.38 ns to 5.905 ns (route-07).
 
 Resets
 ======
