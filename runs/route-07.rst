@@ -226,7 +226,8 @@ What follows
 - The balance on the first route works, but its target is the global route's estimate of the latest
   leaf, which runs about 0.2 ns late against the routed wires on detoured branches; a target
   corrected by that ratio, or a balance that never raises the latest leaf beyond the tree stage's,
-  would keep the insertion.
+  would keep the insertion. The pclk balance must follow the global route's balance, which raised
+  the mean clk_core arrival by 1.09 ns and left the pclk registers behind in the shift mode.
 - The tree split at the macro wall and the scan clock trunk (trial K) answer the largest detours and
   the scan port skew, but need a tree stage whose setup repair does not build buffer chains on the
   gate enables: the gate enables (1,768 of signoff-04's 2,180 setup misses) want their own buffer

@@ -74,9 +74,11 @@ Clocks (open, ``clocks``)::
 
 In the shift mode the mean arrival of the port registers rose from 6.114 ns (signoff-03) to 7.219 ns
 at ss, while the pclk registers stayed near 4.5 ns, so the scan port skew grew from 1.606 to 2.639 ns
-and now misses at tt as well. The functional insertion rose by 0.38 ns with the balance; what added
-the rest in the shift mode, where scan_clk reaches the root mux over 1.9 mm of signal net, was not
-traced. The scan clock trunk and
+and now misses at tt as well. The balance raised every leaf toward the latest: the mean of the
+``clk_core`` registers in the functional mode rose from 4.425 to 5.515 ns at ss (clock report), while
+the pclk tree has no delay cells of the balance. The scan path to the root mux is not the cause: with
+sign-off's extraction in the shift mode, ``scan_clk`` reaches the mux's input at 2.060 ns on L and
+1.970 ns on J. The scan clock trunk and
 the shift pclk balance of trial K (route-07) aim at this miss and are not in L.
 
 Antennas (open, ``antenna``)::

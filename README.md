@@ -111,8 +111,9 @@ Known weaknesses:
   detours round the top macro row and through the north band (route-06, route-07). The global
   route's balance on its first route's wires held through the detailed route, but it raises every
   leaf to a target that the global route's estimate puts too late (6.130 ns there, 5.905 ns
-  routed), so it added 0.38 ns of insertion and left some leaves late enough for hold misses in the
-  flow's routed report. Both balances delay the phase registers with the others, and their outputs
+  routed), so it added 0.38 ns of insertion and 1.09 ns to the mean clk_core arrival, which the pclk
+  tree does not follow (scan port skew 2.639 ns in the shift mode), and left some leaves late enough
+  for hold misses in the flow's routed report. Both balances delay the phase registers with the others, and their outputs
   feed every clock gate's enable.
 - The tree stage's setup repair is fragile: each changed tree tried in route-07 (a split at the macro
   wall, enable trees, a scan clock trunk) ended it at -2.2 to -2.6 ns on clk_mem, once through a
