@@ -86,7 +86,7 @@ Open (signoff/pending, runs/signoff-04.rst, runs/route-07.rst, runs/signoff-02.r
 - antennas: 17 nets on L (worst ratio 1937.00); 24 on G
 - `make eco` no longer stops on DRT-1010 (it came from extracting in the eco session), but its reroute of route B ended with 730 router markers, so it is kept out of the chain to the layout
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
-- CI takes 33 to 43 minutes (33 min 12 s in a rehearsal on a clean clone of 970362e, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 28 minutes at eight threads and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
+- CI takes 32 to 43 minutes (1,933 s in a rehearsal on a clean clone of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 28 minutes at eight threads and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
 - `make views` has not been run from a clean checkout; on L's final database it built every view and `make check-abstract` passed, run in the project's checkout on L's flow directory
 - cells after routing: 102,449 placed in L, 2.7 times the planned 38,000
 
@@ -164,8 +164,9 @@ It runs `signoff run signoff/msch.toml --only lock,design,bench,coverage,mutants
 broken-input cases (`make sim-faults`) beside the flow through placement, on the cores above its
 NUM_THREADS, then `signoff run --early` on the placed database and the floorplan and scan check with
 its check on a bad input side by side on the flow's cores. Each step's log is printed whole when it
-ends, with its PASS or FAIL line. A rehearsal on a clean clone of commit 970362e with an empty HOME,
-alone on the machine, passed all six steps in 33 min 12 s; CI passed in 2,558 s on the landing of
+ends, with its PASS or FAIL line. A rehearsal on a clean clone of commit c43340d with an empty HOME,
+alone on the machine, passed all six steps in 1,933 s (1,755 s of it the flow through placement,
+whose placed database equals J's byte for byte); one of 970362e took 33 min 12 s; CI passed in 2,558 s on the landing of
 e3b1361 and in 2,093 s on that of 8a2d072. The flow through placement is the long step (2,086 s for the
 routability-driven placement on four threads in route-05, 2,492 s on eight in route-06, with the
 same result), against the 20 minutes that the hand-off aims at; every other step ends inside it.
