@@ -12,6 +12,7 @@
     "rtl/msch_clocks.sv",
     "rtl/msch_cmd_queue.sv",
     "rtl/msch_dfi_gearbox.sv",
+    "rtl/msch_phase_copy.sv",
     "rtl/msch_read_buffer.sv",
     "rtl/msch_registers.sv",
     "rtl/msch_sram_256x32.sv",

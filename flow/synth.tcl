@@ -24,8 +24,20 @@ hierarchy -check -top msch
 chformal -remove
 delete {t:$print}
 
+# phase copies
+# the copies of the clk_mem phase (rtl/msch_phase_copy.sv) load the same next state as the phase
+# counter and as each other, and synthesis would merge them back into the one register whose enable
+# fan-out missed setup in signoff-04; keep holds each copy and the counter's own registers apart
+synth -top msch -flatten -noabc -run :coarse
+yosys proc
+yosys flatten
+select -set phase_registers w:*phase_copy* w:u_clocks.phase w:u_clocks.fab_phase %u %u %ci1 {t:$dff} %i
+select -assert-min 200 @phase_registers
+setattr -set keep 1 @phase_registers
+select -count @phase_registers
+
 # generic synthesis, flat
-synth -top msch -flatten -noabc -run :fine
+synth -top msch -flatten -noabc -run coarse:fine
 techmap -map +/choices/kogge-stone.v
 synth -top msch -noabc -run fine:check
 opt_clean -purge

@@ -194,8 +194,9 @@ module msch #(
   logic clk_mem_root;
   logic pclk_root;
   logic test_en;
-  logic core_phase;
-  logic fab_phase;
+  logic mem_clock;
+  logic core_phase_next;
+  logic fab_phase_next;
   logic mem_rst_n;
   logic core_rst_n;
   logic fab_rst_n;
@@ -351,8 +352,9 @@ module msch #(
     .clk_mem_root (clk_mem_root),
     .pclk_root    (pclk_root),
     .test_en      (test_en),
-    .core_phase   (core_phase),
-    .fab_phase    (fab_phase),
+    .mem_clock       (mem_clock),
+    .core_phase_next (core_phase_next),
+    .fab_phase_next  (fab_phase_next),
     .mem_rst_n    (mem_rst_n),
     .core_rst_n   (core_rst_n),
     .fab_rst_n    (fab_rst_n),
@@ -365,8 +367,9 @@ module msch #(
     .PORT (0)
   ) u_port0 (
     .clk_mem_root      (clk_mem_root),
-    .core_phase        (core_phase),
-    .fab_phase         (fab_phase),
+    .mem_clock        (mem_clock),
+    .core_phase_next (core_phase_next),
+    .fab_phase_next (fab_phase_next),
     .test_en           (test_en),
     .core_rst_n        (core_rst_n),
     .fab_rst_n         (fab_rst_n),
@@ -428,8 +431,9 @@ module msch #(
     .PORT (1)
   ) u_port1 (
     .clk_mem_root      (clk_mem_root),
-    .core_phase        (core_phase),
-    .fab_phase         (fab_phase),
+    .mem_clock        (mem_clock),
+    .core_phase_next (core_phase_next),
+    .fab_phase_next (fab_phase_next),
     .test_en           (test_en),
     .core_rst_n        (core_rst_n),
     .fab_rst_n         (fab_rst_n),
@@ -491,8 +495,9 @@ module msch #(
     .PORT (2)
   ) u_port2 (
     .clk_mem_root      (clk_mem_root),
-    .core_phase        (core_phase),
-    .fab_phase         (fab_phase),
+    .mem_clock        (mem_clock),
+    .core_phase_next (core_phase_next),
+    .fab_phase_next (fab_phase_next),
     .test_en           (test_en),
     .core_rst_n        (core_rst_n),
     .fab_rst_n         (fab_rst_n),
@@ -554,8 +559,9 @@ module msch #(
     .PORT (3)
   ) u_port3 (
     .clk_mem_root      (clk_mem_root),
-    .core_phase        (core_phase),
-    .fab_phase         (fab_phase),
+    .mem_clock        (mem_clock),
+    .core_phase_next (core_phase_next),
+    .fab_phase_next (fab_phase_next),
     .test_en           (test_en),
     .core_rst_n        (core_rst_n),
     .fab_rst_n         (fab_rst_n),
@@ -620,7 +626,8 @@ module msch #(
     .LOOKAHEAD_DEPTH (LOOKAHEAD_DEPTH)
   ) u_cmd_queue (
     .clk_mem_root        (clk_mem_root),
-    .core_phase          (core_phase),
+    .mem_clock          (mem_clock),
+    .core_phase_next (core_phase_next),
     .test_en             (test_en),
     .core_rst_n          (core_rst_n),
     .enq_valid           (enq_valid),
@@ -645,7 +652,8 @@ module msch #(
     .LOOKAHEAD_DEPTH (LOOKAHEAD_DEPTH)
   ) u_window (
     .clk_mem_root      (clk_mem_root),
-    .core_phase        (core_phase),
+    .mem_clock        (mem_clock),
+    .core_phase_next (core_phase_next),
     .test_en           (test_en),
     .core_rst_n        (core_rst_n),
     .cfg_enable        (cfg_enable),
@@ -682,7 +690,8 @@ module msch #(
     .LOOKAHEAD_DEPTH (LOOKAHEAD_DEPTH)
   ) u_arbiter (
     .clk_mem_root      (clk_mem_root),
-    .core_phase        (core_phase),
+    .mem_clock        (mem_clock),
+    .core_phase_next (core_phase_next),
     .test_en           (test_en),
     .core_rst_n        (core_rst_n),
     .cfg_enable        (cfg_enable),
@@ -734,7 +743,8 @@ module msch #(
 
   msch_bank_tracker u_bank_tracker (
     .clk_mem_root       (clk_mem_root),
-    .core_phase         (core_phase),
+    .mem_clock         (mem_clock),
+    .core_phase_next (core_phase_next),
     .test_en            (test_en),
     .core_rst_n         (core_rst_n),
     .cfg_enable         (cfg_enable),
@@ -773,7 +783,8 @@ module msch #(
   // data buffers
   msch_write_buffer u_write_buffer (
     .clk_mem_root    (clk_mem_root),
-    .core_phase      (core_phase),
+    .mem_clock      (mem_clock),
+    .core_phase_next (core_phase_next),
     .test_en         (test_en),
     .core_rst_n      (core_rst_n),
     .wbuf_wr_request (wbuf_wr_request),
@@ -793,7 +804,8 @@ module msch #(
 
   msch_read_buffer u_read_buffer (
     .clk_mem_root    (clk_mem_root),
-    .core_phase      (core_phase),
+    .mem_clock      (mem_clock),
+    .core_phase_next (core_phase_next),
     .test_en         (test_en),
     .core_rst_n      (core_rst_n),
     .rbuf_wr_valid   (rbuf_wr_valid),
@@ -812,7 +824,8 @@ module msch #(
   // dfi
   msch_dfi_gearbox u_gearbox (
     .clk_mem_root        (clk_mem_root),
-    .core_phase          (core_phase),
+    .mem_clock          (mem_clock),
+    .core_phase_next (core_phase_next),
     .test_en             (test_en),
     .core_rst_n          (core_rst_n),
     .mem_rst_n           (mem_rst_n),
@@ -902,7 +915,8 @@ module msch #(
 
   msch_registers u_registers (
     .clk_mem_root        (clk_mem_root),
-    .core_phase          (core_phase),
+    .mem_clock          (mem_clock),
+    .core_phase_next (core_phase_next),
     .test_en             (test_en),
     .core_rst_n          (core_rst_n),
     .access_request      (access_request),

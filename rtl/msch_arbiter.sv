@@ -6,7 +6,8 @@ module msch_arbiter
   localparam int ENTRIES         = CLIENTS * LOOKAHEAD_DEPTH
 ) (
   input  logic                          clk_mem_root,
-  input  logic                          core_phase,
+  input  logic                          mem_clock,
+  input  logic                          core_phase_next,
   input  logic                          test_en,
   input  logic                          core_rst_n,
 
@@ -83,9 +84,17 @@ module msch_arbiter
 
   logic core_clock;
 
+  logic cg_core_ctrl_phase;
+
+  msch_phase_copy u_cg_core_ctrl_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_ctrl_phase)
+  );
+
   msch_clock_gate cg_core_ctrl (
     .clk         (clk_mem_root),
-    .enable      (core_phase),
+    .enable      (cg_core_ctrl_phase),
     .test_enable (test_en),
     .gated_clock (core_clock)
   );

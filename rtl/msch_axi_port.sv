@@ -4,8 +4,9 @@ module msch_axi_port
   parameter int PORT = 0
 ) (
   input  logic                          clk_mem_root,
-  input  logic                          core_phase,
-  input  logic                          fab_phase,
+  input  logic                          mem_clock,
+  input  logic                          core_phase_next,
+  input  logic                          fab_phase_next,
   input  logic                          test_en,
   input  logic                          core_rst_n,
   input  logic                          fab_rst_n,
@@ -72,6 +73,15 @@ module msch_axi_port
 
   output logic                          idle
 );
+
+  // phase copy for this unit's data paths
+  logic fab_phase;
+
+  msch_phase_copy u_fab_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (fab_phase_next),
+    .phase      (fab_phase)
+  );
 
   localparam int AW = 0;
   localparam int AR = 1;
@@ -331,79 +341,167 @@ module msch_axi_port
   logic read_load;
 
   // clock gates
+  logic cg_fab_control_phase;
+
+  msch_phase_copy u_cg_fab_control_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (fab_phase_next),
+    .phase      (cg_fab_control_phase)
+  );
+
   msch_clock_gate cg_fab_control (
     .clk         (clk_mem_root),
-    .enable      (fab_phase),
+    .enable      (cg_fab_control_phase),
     .test_enable (test_en),
     .gated_clock (clk_fab)
   );
 
+  logic [2-1:0] cg_fab_request_skid_phase;
+
+  msch_phase_copy #(.WIDTH (2)) u_cg_fab_request_skid_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (fab_phase_next),
+    .phase      (cg_fab_request_skid_phase)
+  );
+
   msch_clock_gate cg_fab_request_skid [1:0] (
     .clk         (clk_mem_root),
-    .enable      ({2{fab_phase}} & ~request_skid_valid),
+    .enable      (cg_fab_request_skid_phase & ~request_skid_valid),
     .test_enable (test_en),
     .gated_clock (clk_request_skid)
   );
 
+  logic cg_fab_beat_skid_phase;
+
+  msch_phase_copy u_cg_fab_beat_skid_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (fab_phase_next),
+    .phase      (cg_fab_beat_skid_phase)
+  );
+
   msch_clock_gate cg_fab_beat_skid (
     .clk         (clk_mem_root),
-    .enable      (fab_phase & !beat_skid_valid),
+    .enable      (cg_fab_beat_skid_phase & !beat_skid_valid),
     .test_enable (test_en),
     .gated_clock (clk_beat_skid)
   );
 
+  logic cg_fab_response_skid_phase;
+
+  msch_phase_copy u_cg_fab_response_skid_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (fab_phase_next),
+    .phase      (cg_fab_response_skid_phase)
+  );
+
   msch_clock_gate cg_fab_response_skid (
     .clk         (clk_mem_root),
-    .enable      (fab_phase & !response_skid_valid),
+    .enable      (cg_fab_response_skid_phase & !response_skid_valid),
     .test_enable (test_en),
     .gated_clock (clk_response_skid)
   );
 
+  logic cg_fab_read_skid_phase;
+
+  msch_phase_copy u_cg_fab_read_skid_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (fab_phase_next),
+    .phase      (cg_fab_read_skid_phase)
+  );
+
   msch_clock_gate cg_fab_read_skid (
     .clk         (clk_mem_root),
-    .enable      (fab_phase & !read_skid_valid),
+    .enable      (cg_fab_read_skid_phase & !read_skid_valid),
     .test_enable (test_en),
     .gated_clock (clk_read_skid)
   );
 
+  logic cg_core_control_phase;
+
+  msch_phase_copy u_cg_core_control_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_control_phase)
+  );
+
   msch_clock_gate cg_core_control (
     .clk         (clk_mem_root),
-    .enable      (core_phase),
+    .enable      (cg_core_control_phase),
     .test_enable (test_en),
     .gated_clock (clk_core)
   );
 
+  logic cg_core_write_phase;
+
+  msch_phase_copy u_cg_core_write_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_write_phase)
+  );
+
   msch_clock_gate cg_core_write (
     .clk         (clk_mem_root),
-    .enable      (core_phase),
+    .enable      (cg_core_write_phase),
     .test_enable (test_en),
     .gated_clock (clk_write)
   );
 
+  logic cg_core_read_phase;
+
+  msch_phase_copy u_cg_core_read_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_read_phase)
+  );
+
   msch_clock_gate cg_core_read (
     .clk         (clk_mem_root),
-    .enable      (core_phase),
+    .enable      (cg_core_read_phase),
     .test_enable (test_en),
     .gated_clock (clk_read)
   );
 
+  logic cg_core_enq_phase;
+
+  msch_phase_copy u_cg_core_enq_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_enq_phase)
+  );
+
   msch_clock_gate cg_core_enq (
     .clk         (clk_mem_root),
-    .enable      (core_phase & !enq_valid),
+    .enable      (cg_core_enq_phase & !enq_valid),
     .test_enable (test_en),
     .gated_clock (clk_enq)
   );
 
+  logic [2-1:0] cg_core_column_phase;
+
+  msch_phase_copy #(.WIDTH (2)) u_cg_core_column_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_column_phase)
+  );
+
   msch_clock_gate cg_core_column [1:0] (
     .clk         (clk_mem_root),
-    .enable      ({2{core_phase}} & ~column_valid),
+    .enable      (cg_core_column_phase & ~column_valid),
     .test_enable (test_en),
     .gated_clock (clk_column)
   );
 
+  logic [2*BURSTS-1:0] cg_core_read_burst_phase;
+
+  msch_phase_copy #(.WIDTH (2*BURSTS)) u_cg_core_read_burst_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_read_burst_phase)
+  );
+
   msch_clock_gate cg_core_read_burst [2*BURSTS-1:0] (
     .clk         (clk_mem_root),
-    .enable      ({2*BURSTS{core_phase}} & ~read_burst_valid),
+    .enable      (cg_core_read_burst_phase & ~read_burst_valid),
     .test_enable (test_en),
     .gated_clock (clk_read_burst)
   );

@@ -2,7 +2,8 @@ module msch_bank_tracker
   import msch_pkg::*;
 (
   input  logic                   clk_mem_root,
-  input  logic                   core_phase,
+  input  logic                   mem_clock,
+  input  logic                   core_phase_next,
   input  logic                   test_en,
   input  logic                   core_rst_n,
 
@@ -231,9 +232,17 @@ module msch_bank_tracker
     end
   end
 
+  logic cg_core_ctrl_phase;
+
+  msch_phase_copy u_cg_core_ctrl_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_ctrl_phase)
+  );
+
   msch_clock_gate cg_core_ctrl (
     .clk         (clk_mem_root),
-    .enable      (core_phase),
+    .enable      (cg_core_ctrl_phase),
     .test_enable (test_en),
     .gated_clock (core_clock)
   );
@@ -278,8 +287,16 @@ module msch_bank_tracker
   end
 
   // open rows, loaded by ACT
+  logic [BANKS-1:0] cg_core_row_phase;
+
+  msch_phase_copy #(.WIDTH (BANKS)) u_cg_core_row_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_row_phase)
+  );
+
   for (genvar b = 0; b < BANKS; b++) begin : g_row
-    assign row_load[b] = core_phase && grant_act_select[b];
+    assign row_load[b] = cg_core_row_phase[b] && grant_act_select[b];
   end
 
   msch_clock_gate cg_core_row [BANKS-1:0] (

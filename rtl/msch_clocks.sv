@@ -8,8 +8,9 @@ module msch_clocks (
   output logic clk_mem_root,
   output logic pclk_root,
   output logic test_en,
-  output logic core_phase,
-  output logic fab_phase,
+  output logic mem_clock,
+  output logic core_phase_next,
+  output logic fab_phase_next,
   output logic mem_rst_n,
   output logic core_rst_n,
   output logic fab_rst_n,
@@ -17,7 +18,8 @@ module msch_clocks (
   output logic clk_fab_out
 );
 
-  logic mem_clock;
+  logic core_phase;
+  logic fab_phase;
   logic core_clock;
   logic fab_clock;
   logic phase_run;
@@ -102,6 +104,10 @@ module msch_clocks (
   end
 
   assign core_phase = phase[0];
+
+  // next phases, loaded by the copies in the units (msch_phase_copy) on the counter's own edges
+  assign core_phase_next = phase_run && !phase[0];
+  assign fab_phase_next = phase_run && phase == 2'd2;
 
   // reset synchronizers
   assign reset_clear_n = rst_n | scan_mode;

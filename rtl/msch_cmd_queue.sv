@@ -4,7 +4,8 @@ module msch_cmd_queue
   parameter int LOOKAHEAD_DEPTH = 8
 ) (
   input  logic                           clk_mem_root,
-  input  logic                           core_phase,
+  input  logic                           mem_clock,
+  input  logic                           core_phase_next,
   input  logic                           test_en,
   input  logic                           core_rst_n,
 
@@ -36,9 +37,17 @@ module msch_cmd_queue
   logic stage_clock;
   logic stage_load;
 
+  logic cg_core_ctrl_phase;
+
+  msch_phase_copy u_cg_core_ctrl_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_ctrl_phase)
+  );
+
   msch_clock_gate cg_core_ctrl (
     .clk         (clk_mem_root),
-    .enable      (core_phase),
+    .enable      (cg_core_ctrl_phase),
     .test_enable (test_en),
     .gated_clock (core_clock)
   );
@@ -121,7 +130,15 @@ module msch_cmd_queue
   assign accept_direct = ring_empty[accept_client] && window_space[accept_client] && !refill_stage1_valid
                          && !(stage_ring_write && stage_client == accept_client);
 
-  assign stage_load = core_phase && enq_valid != '0;
+  logic cg_core_stage_phase;
+
+  msch_phase_copy u_cg_core_stage_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_stage_phase)
+  );
+
+  assign stage_load = cg_core_stage_phase && enq_valid != '0;
 
   msch_clock_gate cg_core_stage (
     .clk         (clk_mem_root),
@@ -201,9 +218,17 @@ module msch_cmd_queue
   // only reads rows written in earlier cycles.
   assert property (@(posedge core_clock) !(stage_ring_write && refill_read && write_address == read_address));
 
+  logic q0_phase;
+
+  msch_phase_copy u_q0_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (q0_phase)
+  );
+
   msch_sram_256x32 u_q0 (
     .clk_mem_root (clk_mem_root),
-    .core_phase   (core_phase),
+    .core_phase   (q0_phase),
     .test_en      (test_en),
     .cs0          (stage_ring_write),
     .we0          (1'b1),
@@ -216,9 +241,17 @@ module msch_cmd_queue
     .rdata1       (ring_low)
   );
 
+  logic q1_phase;
+
+  msch_phase_copy u_q1_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (q1_phase)
+  );
+
   msch_sram_256x32 u_q1 (
     .clk_mem_root (clk_mem_root),
-    .core_phase   (core_phase),
+    .core_phase   (q1_phase),
     .test_en      (test_en),
     .cs0          (stage_ring_write),
     .we0          (1'b1),
@@ -243,7 +276,16 @@ module msch_cmd_queue
   logic        refill_load;
 
   assign ring_entry = {ring_high, ring_low};
-  assign refill_load = core_phase && refill_stage1_valid;
+
+  logic cg_core_refill_phase;
+
+  msch_phase_copy u_cg_core_refill_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_refill_phase)
+  );
+
+  assign refill_load = cg_core_refill_phase && refill_stage1_valid;
 
   msch_clock_gate cg_core_refill (
     .clk         (clk_mem_root),

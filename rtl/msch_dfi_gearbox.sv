@@ -1,6 +1,7 @@
 module msch_dfi_gearbox (
   input  logic         clk_mem_root,
-  input  logic         core_phase,
+  input  logic         mem_clock,
+  input  logic         core_phase_next,
   input  logic         test_en,
   input  logic         core_rst_n,
   input  logic         mem_rst_n,
@@ -73,6 +74,15 @@ module msch_dfi_gearbox (
   input  logic         dfi_init_complete
 );
 
+  // phase copy for this unit's data paths
+  logic core_phase;
+
+  msch_phase_copy u_core_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (core_phase)
+  );
+
   import msch_pkg::*;
 
   localparam int READ_ORDER_DEPTH = 16;
@@ -87,18 +97,34 @@ module msch_dfi_gearbox (
   logic mem_read_clock;
 
   // clk_core side
+  logic cg_core_command_phase;
+
+  msch_phase_copy u_cg_core_command_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_command_phase)
+  );
+
   msch_clock_gate cg_core_command (
     .clk         (clk_mem_root),
-    .enable      (core_phase),
+    .enable      (cg_core_command_phase),
     .test_enable (test_en),
     .gated_clock (command_clock)
   );
 
   // This gate also opens in reset, so that its registers are cleared even when
   // a simulation starts with the reset already low.
+  logic cg_core_column_phase;
+
+  msch_phase_copy u_cg_core_column_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_column_phase)
+  );
+
   msch_clock_gate cg_core_column (
     .clk         (clk_mem_root),
-    .enable      (core_phase & (cmd_col_valid | !core_rst_n)),
+    .enable      (cg_core_column_phase & (cmd_col_valid | !core_rst_n)),
     .test_enable (test_en),
     .gated_clock (column_clock)
   );
@@ -189,23 +215,47 @@ module msch_dfi_gearbox (
   logic [127:0] late_data;
   logic [15:0]  late_mask;
 
+  logic cg_core_write_mask_phase;
+
+  msch_phase_copy u_cg_core_write_mask_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_write_mask_phase)
+  );
+
   msch_clock_gate cg_core_write_mask (
     .clk         (clk_mem_root),
-    .enable      (core_phase & column_write),
+    .enable      (cg_core_write_mask_phase & column_write),
     .test_enable (test_en),
     .gated_clock (mask_clock)
   );
 
+  logic cg_core_late_high_phase;
+
+  msch_phase_copy u_cg_core_late_high_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_late_high_phase)
+  );
+
   msch_clock_gate cg_core_late_high (
     .clk         (clk_mem_root),
-    .enable      (core_phase & wbuf_rd_valid & late_high_needed),
+    .enable      (cg_core_late_high_phase & wbuf_rd_valid & late_high_needed),
     .test_enable (test_en),
     .gated_clock (late_high_clock)
   );
 
+  logic cg_core_late_low_phase;
+
+  msch_phase_copy u_cg_core_late_low_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_late_low_phase)
+  );
+
   msch_clock_gate cg_core_late_low (
     .clk         (clk_mem_root),
-    .enable      (core_phase & wbuf_rd_valid & late_low_needed),
+    .enable      (cg_core_late_low_phase & wbuf_rd_valid & late_low_needed),
     .test_enable (test_en),
     .gated_clock (late_low_clock)
   );
@@ -231,9 +281,17 @@ module msch_dfi_gearbox (
   logic [READ_ORDER_DEPTH-1:0][8:0] order_entry;
 
   for (genvar k = 0; k < READ_ORDER_DEPTH; k++) begin : order
+    logic cg_core_entry_phase;
+
+    msch_phase_copy u_cg_core_entry_phase (
+      .mem_clock  (mem_clock),
+      .phase_next (core_phase_next),
+      .phase      (cg_core_entry_phase)
+    );
+
     msch_clock_gate cg_core_entry (
       .clk         (clk_mem_root),
-      .enable      (core_phase & column_read & order_select[k]),
+      .enable      (cg_core_entry_phase & column_read & order_select[k]),
       .test_enable (test_en),
       .gated_clock (order_clock[k])
     );

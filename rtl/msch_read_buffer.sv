@@ -2,7 +2,8 @@ module msch_read_buffer
   import msch_pkg::*;
 (
   input  logic                          clk_mem_root,
-  input  logic                          core_phase,
+  input  logic                          mem_clock,
+  input  logic                          core_phase_next,
   input  logic                          test_en,
   input  logic                          core_rst_n,
 
@@ -41,25 +42,49 @@ module msch_read_buffer
   logic [3:0][31:0] read_word;
 
   // clock gates
+  logic cg_core_control_phase;
+
+  msch_phase_copy u_cg_core_control_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_control_phase)
+  );
+
   msch_clock_gate cg_core_control (
     .clk         (clk_mem_root),
-    .enable      (core_phase),
+    .enable      (cg_core_control_phase),
     .test_enable (test_en),
     .gated_clock (clk_core)
   );
 
+  logic cg_core_data_phase;
+
+  msch_phase_copy u_cg_core_data_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_data_phase)
+  );
+
   msch_clock_gate cg_core_data (
     .clk         (clk_mem_root),
-    .enable      (core_phase & return_valid),
+    .enable      (cg_core_data_phase & return_valid),
     .test_enable (test_en),
     .gated_clock (clk_data)
   );
 
   // The lap gates also open while core_rst_n is low. A simulation that starts
   // in reset has no falling edge to clear the lap bits, so they need a clock.
+  logic [CLIENTS-1:0] cg_core_lap_phase;
+
+  msch_phase_copy #(.WIDTH (CLIENTS)) u_cg_core_lap_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_lap_phase)
+  );
+
   msch_clock_gate cg_core_lap [CLIENTS-1:0] (
     .clk         (clk_mem_root),
-    .enable      ({CLIENTS{core_phase}} & (fill_lap | {CLIENTS{!core_rst_n}})),
+    .enable      (cg_core_lap_phase & (fill_lap | {CLIENTS{!core_rst_n}})),
     .test_enable (test_en),
     .gated_clock (clk_lap)
   );
@@ -131,9 +156,17 @@ module msch_read_buffer
   assign read_tail = rbuf_tail[read_client];
   assign read_address = {read_client, read_tail[5:0]};
 
+  logic rb0_phase;
+
+  msch_phase_copy u_rb0_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (rb0_phase)
+  );
+
   msch_sram_512x32 u_rb0 (
     .clk_mem_root (clk_mem_root),
-    .core_phase   (core_phase),
+    .core_phase   (rb0_phase),
     .test_en      (test_en),
     .cs0          (rbuf_wr_valid),
     .we0          (1'b1),
@@ -146,9 +179,17 @@ module msch_read_buffer
     .rdata1       (read_word[0])
   );
 
+  logic rb1_phase;
+
+  msch_phase_copy u_rb1_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (rb1_phase)
+  );
+
   msch_sram_512x32 u_rb1 (
     .clk_mem_root (clk_mem_root),
-    .core_phase   (core_phase),
+    .core_phase   (rb1_phase),
     .test_en      (test_en),
     .cs0          (rbuf_wr_valid),
     .we0          (1'b1),
@@ -161,9 +202,17 @@ module msch_read_buffer
     .rdata1       (read_word[1])
   );
 
+  logic rb2_phase;
+
+  msch_phase_copy u_rb2_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (rb2_phase)
+  );
+
   msch_sram_512x32 u_rb2 (
     .clk_mem_root (clk_mem_root),
-    .core_phase   (core_phase),
+    .core_phase   (rb2_phase),
     .test_en      (test_en),
     .cs0          (rbuf_wr_valid),
     .we0          (1'b1),
@@ -176,9 +225,17 @@ module msch_read_buffer
     .rdata1       (read_word[2])
   );
 
+  logic rb3_phase;
+
+  msch_phase_copy u_rb3_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (rb3_phase)
+  );
+
   msch_sram_512x32 u_rb3 (
     .clk_mem_root (clk_mem_root),
-    .core_phase   (core_phase),
+    .core_phase   (rb3_phase),
     .test_en      (test_en),
     .cs0          (rbuf_wr_valid),
     .we0          (1'b1),

@@ -1,6 +1,7 @@
 module msch_registers (
   input  logic              clk_mem_root,
-  input  logic              core_phase,
+  input  logic              mem_clock,
+  input  logic              core_phase_next,
   input  logic              test_en,
   input  logic              core_rst_n,
 
@@ -88,9 +89,17 @@ module msch_registers (
   logic [GROUPS-1:0] write_select;
   logic [GROUPS-1:0] group_clock;
 
+  logic cg_core_handshake_phase;
+
+  msch_phase_copy u_cg_core_handshake_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_handshake_phase)
+  );
+
   msch_clock_gate cg_core_handshake (
     .clk         (clk_mem_root),
-    .enable      (core_phase),
+    .enable      (cg_core_handshake_phase),
     .test_enable (test_en),
     .gated_clock (handshake_clock)
   );
@@ -202,9 +211,17 @@ module msch_registers (
   // clock edge in reset. Simulation starts with the reset already low, and an
   // asynchronous clear that sees no falling edge would otherwise never act.
   for (genvar g = 0; g < GROUPS; g++) begin : group_gates
+    logic cg_core_write_phase;
+
+    msch_phase_copy u_cg_core_write_phase (
+      .mem_clock  (mem_clock),
+      .phase_next (core_phase_next),
+      .phase      (cg_core_write_phase)
+    );
+
     msch_clock_gate cg_core_write (
       .clk         (clk_mem_root),
-      .enable      (core_phase & (write_select[g] | !core_rst_n)),
+      .enable      (cg_core_write_phase & (write_select[g] | !core_rst_n)),
       .test_enable (test_en),
       .gated_clock (group_clock[g])
     );

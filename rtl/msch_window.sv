@@ -6,7 +6,8 @@ module msch_window
   localparam int ENTRIES         = CLIENTS * LOOKAHEAD_DEPTH
 ) (
   input  logic                          clk_mem_root,
-  input  logic                          core_phase,
+  input  logic                          mem_clock,
+  input  logic                          core_phase_next,
   input  logic                          test_en,
   input  logic                          core_rst_n,
 
@@ -51,18 +52,34 @@ module msch_window
   logic [CLIENTS-1:0][DEPTH-1:0] free_slot;
   logic [ENTRIES-1:0] insert_here;
 
+  logic [ENTRIES-1:0] cg_core_entry_phase;
+
+  msch_phase_copy #(.WIDTH (ENTRIES)) u_cg_core_entry_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_entry_phase)
+  );
+
   // An insert goes to the lowest free slot, chosen a cycle ahead so that
   // every entry gate gets an enable one gate level from registers.
   for (genvar c = 0; c < CLIENTS; c++) begin : g_insert
     for (genvar i = 0; i < DEPTH; i++) begin : g_slot
       assign insert_here[c * DEPTH + i] = insert_client[c] && free_slot[c][i];
-      assign entry_load[c * DEPTH + i] = core_phase && insert_here[c * DEPTH + i];
+      assign entry_load[c * DEPTH + i] = cg_core_entry_phase[c * DEPTH + i] && insert_here[c * DEPTH + i];
     end
   end
 
+  logic cg_core_ctrl_phase;
+
+  msch_phase_copy u_cg_core_ctrl_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_ctrl_phase)
+  );
+
   msch_clock_gate cg_core_ctrl (
     .clk         (clk_mem_root),
-    .enable      (core_phase),
+    .enable      (cg_core_ctrl_phase),
     .test_enable (test_en),
     .gated_clock (core_clock)
   );

@@ -2,7 +2,8 @@ module msch_write_buffer
   import msch_pkg::*;
 (
   input  logic                          clk_mem_root,
-  input  logic                          core_phase,
+  input  logic                          mem_clock,
+  input  logic                          core_phase_next,
   input  logic                          test_en,
   input  logic                          core_rst_n,
 
@@ -43,25 +44,49 @@ module msch_write_buffer
   logic [3:0][31:0] read_word;
 
   // clock gates
+  logic cg_core_control_phase;
+
+  msch_phase_copy u_cg_core_control_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_control_phase)
+  );
+
   msch_clock_gate cg_core_control (
     .clk         (clk_mem_root),
-    .enable      (core_phase),
+    .enable      (cg_core_control_phase),
     .test_enable (test_en),
     .gated_clock (clk_core)
   );
 
+  logic cg_core_data_phase;
+
+  msch_phase_copy u_cg_core_data_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_data_phase)
+  );
+
   msch_clock_gate cg_core_data (
     .clk         (clk_mem_root),
-    .enable      (core_phase & release_valid),
+    .enable      (cg_core_data_phase & release_valid),
     .test_enable (test_en),
     .gated_clock (clk_data)
   );
 
   // The lap gates also open while core_rst_n is low. A simulation that starts
   // in reset has no falling edge to clear the lap bits, so they need a clock.
+  logic [CLIENTS-1:0] cg_core_lap_phase;
+
+  msch_phase_copy #(.WIDTH (CLIENTS)) u_cg_core_lap_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (cg_core_lap_phase)
+  );
+
   msch_clock_gate cg_core_lap [CLIENTS-1:0] (
     .clk         (clk_mem_root),
-    .enable      ({CLIENTS{core_phase}} & (release_lap | {CLIENTS{!core_rst_n}})),
+    .enable      (cg_core_lap_phase & (release_lap | {CLIENTS{!core_rst_n}})),
     .test_enable (test_en),
     .gated_clock (clk_lap)
   );
@@ -91,9 +116,17 @@ module msch_write_buffer
   assign read_issue = cmd_col_valid && cmd_col_write;
   assign read_address = {cmd_col_client, cmd_col_slot};
 
+  logic wb0_phase;
+
+  msch_phase_copy u_wb0_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (wb0_phase)
+  );
+
   msch_sram_512x32 u_wb0 (
     .clk_mem_root (clk_mem_root),
-    .core_phase   (core_phase),
+    .core_phase   (wb0_phase),
     .test_en      (test_en),
     .cs0          (write_any),
     .we0          (1'b1),
@@ -106,9 +139,17 @@ module msch_write_buffer
     .rdata1       (read_word[0])
   );
 
+  logic wb1_phase;
+
+  msch_phase_copy u_wb1_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (wb1_phase)
+  );
+
   msch_sram_512x32 u_wb1 (
     .clk_mem_root (clk_mem_root),
-    .core_phase   (core_phase),
+    .core_phase   (wb1_phase),
     .test_en      (test_en),
     .cs0          (write_any),
     .we0          (1'b1),
@@ -121,9 +162,17 @@ module msch_write_buffer
     .rdata1       (read_word[1])
   );
 
+  logic wb2_phase;
+
+  msch_phase_copy u_wb2_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (wb2_phase)
+  );
+
   msch_sram_512x32 u_wb2 (
     .clk_mem_root (clk_mem_root),
-    .core_phase   (core_phase),
+    .core_phase   (wb2_phase),
     .test_en      (test_en),
     .cs0          (write_any),
     .we0          (1'b1),
@@ -136,9 +185,17 @@ module msch_write_buffer
     .rdata1       (read_word[2])
   );
 
+  logic wb3_phase;
+
+  msch_phase_copy u_wb3_phase (
+    .mem_clock  (mem_clock),
+    .phase_next (core_phase_next),
+    .phase      (wb3_phase)
+  );
+
   msch_sram_512x32 u_wb3 (
     .clk_mem_root (clk_mem_root),
-    .core_phase   (core_phase),
+    .core_phase   (wb3_phase),
     .test_en      (test_en),
     .cs0          (write_any),
     .we0          (1'b1),
