@@ -151,3 +151,59 @@ proc balance_leaves {update iterations label} {
   puts [format "$label: %d delay cells, leaves' latest registers spread over %.3f ns after, latest %.3f ns" \
     [expr {$delay_cells - $first_cell}] [spread $arrivals] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 }
+
+# pclk balance
+# in the shift mode scan_clk reaches the pclk registers through their own short tree and every other
+# register through the clk_mem tree; clkbuf_4 cells between the pclk mux and its tree bring the pclk
+# registers' mean arrival to that of the clk_core registers. The arrivals are read with the functional
+# mode's case analysis: with scan_mode free, the pclk registers showed clk_mem's later arrival through
+# the mux's other input. The clocks must be propagated. Each round's cells are placed and the
+# parasitics brought up to date by the update command; the cells are numbered on from those already in
+# the database
+proc mean_arrival {pins} {
+  set total 0.0
+  set count 0
+  set index 0
+  foreach pin [lmap pin $pins {expr {[incr index] % 10 ? [continue] : $pin}}] {
+    set value [get_property $pin arrival_max_rise]
+    if {[string is double -strict $value]} {
+      set total [expr {$total + $value}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "pclk balance: no clock arrival"
+  }
+  return [expr {$total / $count}]
+}
+proc balance_pclk {update label} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set_case_analysis 0 [get_ports scan_mode]
+  set core_pins [all_registers -clock clk_core -clock_pins]
+  set pclk_pins [all_registers -clock pclk -clock_pins]
+  set box [[[$block findInst u_clocks.u_pclk_mux.u_cell] findITerm X] getBBox]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2) / $dbu}]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2) / $dbu}]
+  set delay [llength [lmap inst [$block getInsts] {expr {[string match pclk_delay_* [$inst getName]] ? 1 : [continue]}}]]
+  set first $delay
+  set step 0.25
+  set gap 0.0
+  for {set round 0} {$round < 4} {incr round} {
+    uplevel #0 $update
+    set gap [expr {[mean_arrival $core_pins] - [mean_arrival $pclk_pins]}]
+    if {$round} {
+      set step [expr {max(0.1, ($last_gap - $gap) / $added)}]
+    }
+    set added [expr {int(floor(($gap + 0.05) / $step))}]
+    if {$added < 1} break
+    for {set index 0} {$index < $added} {incr index} {
+      insert_buffer -net pclk_root -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location [list $x $y] \
+        -buffer_name pclk_delay_$delay -net_name pclk_delay_net_$delay
+      incr delay
+    }
+    set last_gap $gap
+  }
+  unset_case_analysis [get_ports scan_mode]
+  puts [format "$label: %d delay buffers, %.3f ns left" [expr {$delay - $first}] $gap]
+}

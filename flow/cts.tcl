@@ -259,49 +259,11 @@ detailed_placement
 # pclk balance
 # in the shift mode scan_clk reaches the pclk registers through their own short tree and every other
 # register through the clk_mem tree, which made a port skew of 2.8 ns; clkbuf_4 cells between the pclk
-# mux and its tree bring the pclk registers to the mean arrival of the clk_core registers. The arrivals
-# are read with the functional mode's case analysis: with scan_mode free, the pclk registers showed
-# clk_mem's later arrival through the mux's other input
+# mux and its tree bring the pclk registers to the mean arrival of the clk_core registers
+# (balance_pclk in flow/clock_balance.tcl)
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports scan_mode]
-proc mean_arrival {pins} {
-  set total 0.0
-  set count 0
-  foreach pin [lmap pin $pins {expr {[incr index] % 10 ? [continue] : $pin}}] {
-    set value [get_property $pin arrival_max_rise]
-    if {[string is double -strict $value]} {
-      set total [expr {$total + $value}]
-      incr count
-    }
-  }
-  if {!$count} {
-    error "pclk balance: no clock arrival"
-  }
-  return [expr {$total / $count}]
-}
-set core_pins [all_registers -clock clk_core -clock_pins]
-set pclk_pins [all_registers -clock pclk -clock_pins]
-lassign [pin_center [[$block findInst u_clocks.u_pclk_mux.u_cell] findITerm X]] x y
-set delay 0
-set step 0.25
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set gap [expr {[mean_arrival $core_pins] - [mean_arrival $pclk_pins]}]
-  if {$round} {
-    set step [expr {max(0.1, ($last_gap - $gap) / $added)}]
-  }
-  set added [expr {int(floor(($gap + 0.05) / $step))}]
-  if {$added < 1} break
-  for {set index 0} {$index < $added} {incr index} {
-    insert_buffer -net pclk_root -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
-      -buffer_name pclk_delay_$delay -net_name pclk_delay_net_$delay
-    incr delay
-  }
-  set last_gap $gap
-}
+balance_pclk {estimate_parasitics -placement} "pclk balance"
 unset_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_mode]
-puts [format "pclk balance: %d delay buffers, %.3f ns left" $delay $gap]
 
 detailed_placement
 

@@ -105,6 +105,11 @@ if {$step eq "route"} {
   set_case_analysis 0 [get_ports scan_mode]
   global_route -start_incremental
   balance_leaves route_new_cells 6 "route balance"
+  # the leaf balance raised clk_core's mean arrival by 1.09 ns on L and the pclk tree has no cells of
+  # its own, so the shift mode's scan_clk port skew went from 1.606 to 2.639 ns (signoff-04) and the
+  # APB registers' shift hold missed at tt and ff: the pclk registers follow the clk_core mean again
+  balance_pclk route_new_cells "route pclk balance"
+  set_case_analysis 0 [get_ports scan_mode]
   if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
     if {![string match *GRT-0116* $message]} { error $message }
   }
