@@ -280,6 +280,9 @@ module msch #(
   logic                           insert_write;
   logic [15:0]                    insert_strobe;
   logic [5:0]                     insert_slot;
+  logic                           insert_from_refill;
+  logic [1:0][12:0]               insert_source_row;
+  logic [1:0][2:0]                insert_source_bank;
 
   // window entries
   logic [ENTRIES-1:0]                      entry_valid;
@@ -343,23 +346,23 @@ module msch #(
   assign scan_out = 8'd0;
 
   msch_clocks u_clocks (
-    .clk_mem      (clk_mem),
-    .pclk         (pclk),
-    .scan_clk     (scan_clk),
-    .scan_mode    (scan_mode),
-    .rst_n        (rst_n),
-    .presetn      (presetn),
-    .clk_mem_root (clk_mem_root),
-    .pclk_root    (pclk_root),
-    .test_en      (test_en),
+    .clk_mem         (clk_mem),
+    .pclk            (pclk),
+    .scan_clk        (scan_clk),
+    .scan_mode       (scan_mode),
+    .rst_n           (rst_n),
+    .presetn         (presetn),
+    .clk_mem_root    (clk_mem_root),
+    .pclk_root       (pclk_root),
+    .test_en         (test_en),
     .mem_clock       (mem_clock),
     .core_phase_next (core_phase_next),
     .fab_phase_next  (fab_phase_next),
-    .mem_rst_n    (mem_rst_n),
-    .core_rst_n   (core_rst_n),
-    .fab_rst_n    (fab_rst_n),
-    .pclk_rst_n   (pclk_rst_n),
-    .clk_fab_out  (clk_fab_out)
+    .mem_rst_n       (mem_rst_n),
+    .core_rst_n      (core_rst_n),
+    .fab_rst_n       (fab_rst_n),
+    .pclk_rst_n      (pclk_rst_n),
+    .clk_fab_out     (clk_fab_out)
   );
 
   // axi ports
@@ -367,9 +370,9 @@ module msch #(
     .PORT (0)
   ) u_port0 (
     .clk_mem_root      (clk_mem_root),
-    .mem_clock        (mem_clock),
-    .core_phase_next (core_phase_next),
-    .fab_phase_next (fab_phase_next),
+    .mem_clock         (mem_clock),
+    .core_phase_next   (core_phase_next),
+    .fab_phase_next    (fab_phase_next),
     .test_en           (test_en),
     .core_rst_n        (core_rst_n),
     .fab_rst_n         (fab_rst_n),
@@ -431,9 +434,9 @@ module msch #(
     .PORT (1)
   ) u_port1 (
     .clk_mem_root      (clk_mem_root),
-    .mem_clock        (mem_clock),
-    .core_phase_next (core_phase_next),
-    .fab_phase_next (fab_phase_next),
+    .mem_clock         (mem_clock),
+    .core_phase_next   (core_phase_next),
+    .fab_phase_next    (fab_phase_next),
     .test_en           (test_en),
     .core_rst_n        (core_rst_n),
     .fab_rst_n         (fab_rst_n),
@@ -495,9 +498,9 @@ module msch #(
     .PORT (2)
   ) u_port2 (
     .clk_mem_root      (clk_mem_root),
-    .mem_clock        (mem_clock),
-    .core_phase_next (core_phase_next),
-    .fab_phase_next (fab_phase_next),
+    .mem_clock         (mem_clock),
+    .core_phase_next   (core_phase_next),
+    .fab_phase_next    (fab_phase_next),
     .test_en           (test_en),
     .core_rst_n        (core_rst_n),
     .fab_rst_n         (fab_rst_n),
@@ -559,9 +562,9 @@ module msch #(
     .PORT (3)
   ) u_port3 (
     .clk_mem_root      (clk_mem_root),
-    .mem_clock        (mem_clock),
-    .core_phase_next (core_phase_next),
-    .fab_phase_next (fab_phase_next),
+    .mem_clock         (mem_clock),
+    .core_phase_next   (core_phase_next),
+    .fab_phase_next    (fab_phase_next),
     .test_en           (test_en),
     .core_rst_n        (core_rst_n),
     .fab_rst_n         (fab_rst_n),
@@ -626,8 +629,8 @@ module msch #(
     .LOOKAHEAD_DEPTH (LOOKAHEAD_DEPTH)
   ) u_cmd_queue (
     .clk_mem_root        (clk_mem_root),
-    .mem_clock          (mem_clock),
-    .core_phase_next (core_phase_next),
+    .mem_clock           (mem_clock),
+    .core_phase_next     (core_phase_next),
     .test_en             (test_en),
     .core_rst_n          (core_rst_n),
     .enq_valid           (enq_valid),
@@ -644,6 +647,9 @@ module msch #(
     .insert_write        (insert_write),
     .insert_strobe       (insert_strobe),
     .insert_slot         (insert_slot),
+    .insert_from_refill  (insert_from_refill),
+    .insert_source_row   (insert_source_row),
+    .insert_source_bank  (insert_source_bank),
     .stat_queue_nonempty (stat_queue_nonempty),
     .stat_sched_idle     (stat_sched_idle)
   );
@@ -651,47 +657,50 @@ module msch #(
   msch_window #(
     .LOOKAHEAD_DEPTH (LOOKAHEAD_DEPTH)
   ) u_window (
-    .clk_mem_root      (clk_mem_root),
-    .mem_clock        (mem_clock),
-    .core_phase_next (core_phase_next),
-    .test_en           (test_en),
-    .core_rst_n        (core_rst_n),
-    .cfg_enable        (cfg_enable),
-    .cfg_age_limit     (cfg_age_limit),
-    .cfg_dir_limit     (cfg_dir_limit),
-    .insert_client     (insert_client),
-    .insert_row        (insert_row),
-    .insert_bank       (insert_bank),
-    .insert_column     (insert_column),
-    .insert_write      (insert_write),
-    .insert_strobe     (insert_strobe),
-    .insert_slot       (insert_slot),
-    .bank_open         (bank_open),
-    .bank_row          (bank_row),
-    .issue_entry       (issue_entry),
-    .grant_act_select  (grant_act_select),
-    .grant_pre_select  (grant_pre_select),
-    .grant_row_address (grant_row_address),
-    .entry_valid       (entry_valid),
-    .entry_hit         (entry_hit),
-    .entry_head        (entry_head),
-    .entry_age_overdue (entry_age_overdue),
-    .entry_dir_overdue (entry_dir_overdue),
-    .entry_older       (entry_older),
-    .entry_row         (entry_row),
-    .entry_bank_select (entry_bank_select),
-    .entry_column      (entry_column),
-    .entry_write       (entry_write),
-    .entry_strobe      (entry_strobe),
-    .entry_slot        (entry_slot)
+    .clk_mem_root       (clk_mem_root),
+    .mem_clock          (mem_clock),
+    .core_phase_next    (core_phase_next),
+    .test_en            (test_en),
+    .core_rst_n         (core_rst_n),
+    .cfg_enable         (cfg_enable),
+    .cfg_age_limit      (cfg_age_limit),
+    .cfg_dir_limit      (cfg_dir_limit),
+    .insert_client      (insert_client),
+    .insert_row         (insert_row),
+    .insert_bank        (insert_bank),
+    .insert_column      (insert_column),
+    .insert_write       (insert_write),
+    .insert_strobe      (insert_strobe),
+    .insert_slot        (insert_slot),
+    .insert_from_refill (insert_from_refill),
+    .insert_source_row  (insert_source_row),
+    .insert_source_bank (insert_source_bank),
+    .bank_open          (bank_open),
+    .bank_row           (bank_row),
+    .issue_entry        (issue_entry),
+    .grant_act_select   (grant_act_select),
+    .grant_pre_select   (grant_pre_select),
+    .grant_row_address  (grant_row_address),
+    .entry_valid        (entry_valid),
+    .entry_hit          (entry_hit),
+    .entry_head         (entry_head),
+    .entry_age_overdue  (entry_age_overdue),
+    .entry_dir_overdue  (entry_dir_overdue),
+    .entry_older        (entry_older),
+    .entry_row          (entry_row),
+    .entry_bank_select  (entry_bank_select),
+    .entry_column       (entry_column),
+    .entry_write        (entry_write),
+    .entry_strobe       (entry_strobe),
+    .entry_slot         (entry_slot)
   );
 
   msch_arbiter #(
     .LOOKAHEAD_DEPTH (LOOKAHEAD_DEPTH)
   ) u_arbiter (
     .clk_mem_root      (clk_mem_root),
-    .mem_clock        (mem_clock),
-    .core_phase_next (core_phase_next),
+    .mem_clock         (mem_clock),
+    .core_phase_next   (core_phase_next),
     .test_en           (test_en),
     .core_rst_n        (core_rst_n),
     .cfg_enable        (cfg_enable),
@@ -743,8 +752,8 @@ module msch #(
 
   msch_bank_tracker u_bank_tracker (
     .clk_mem_root       (clk_mem_root),
-    .mem_clock         (mem_clock),
-    .core_phase_next (core_phase_next),
+    .mem_clock          (mem_clock),
+    .core_phase_next    (core_phase_next),
     .test_en            (test_en),
     .core_rst_n         (core_rst_n),
     .cfg_enable         (cfg_enable),
@@ -783,7 +792,7 @@ module msch #(
   // data buffers
   msch_write_buffer u_write_buffer (
     .clk_mem_root    (clk_mem_root),
-    .mem_clock      (mem_clock),
+    .mem_clock       (mem_clock),
     .core_phase_next (core_phase_next),
     .test_en         (test_en),
     .core_rst_n      (core_rst_n),
@@ -804,7 +813,7 @@ module msch #(
 
   msch_read_buffer u_read_buffer (
     .clk_mem_root    (clk_mem_root),
-    .mem_clock      (mem_clock),
+    .mem_clock       (mem_clock),
     .core_phase_next (core_phase_next),
     .test_en         (test_en),
     .core_rst_n      (core_rst_n),
@@ -824,8 +833,8 @@ module msch #(
   // dfi
   msch_dfi_gearbox u_gearbox (
     .clk_mem_root        (clk_mem_root),
-    .mem_clock          (mem_clock),
-    .core_phase_next (core_phase_next),
+    .mem_clock           (mem_clock),
+    .core_phase_next     (core_phase_next),
     .test_en             (test_en),
     .core_rst_n          (core_rst_n),
     .mem_rst_n           (mem_rst_n),
@@ -915,8 +924,8 @@ module msch #(
 
   msch_registers u_registers (
     .clk_mem_root        (clk_mem_root),
-    .mem_clock          (mem_clock),
-    .core_phase_next (core_phase_next),
+    .mem_clock           (mem_clock),
+    .core_phase_next     (core_phase_next),
     .test_en             (test_en),
     .core_rst_n          (core_rst_n),
     .access_request      (access_request),

@@ -25,6 +25,9 @@ module msch_cmd_queue
   output logic                           insert_write,
   output logic [15:0]                    insert_strobe,
   output logic [5:0]                     insert_slot,
+  output logic                           insert_from_refill,
+  output logic [1:0][12:0]               insert_source_row,
+  output logic [1:0][2:0]                insert_source_bank,
 
   output logic [CLIENTS-1:0]             stat_queue_nonempty,
   output logic                           stat_sched_idle
@@ -310,6 +313,11 @@ module msch_cmd_queue
   assign insert_write = refill_stage2_valid ? refill_write : stage_entry.write;
   assign insert_strobe = refill_stage2_valid ? refill_strobe : stage_entry.strobe;
   assign insert_slot = refill_stage2_valid ? refill_slot : stage_entry.slot;
+
+  // both sources' rows and banks, for the window's insert hit (source 1 the refill, 0 the stage)
+  assign insert_from_refill = refill_stage2_valid;
+  assign insert_source_row = {refill_row, stage_entry.row};
+  assign insert_source_bank = {refill_bank, stage_entry.bank};
 
   // counts
   logic [CLIENTS-1:0] issue;

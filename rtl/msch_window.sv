@@ -22,6 +22,9 @@ module msch_window
   input  logic                          insert_write,
   input  logic [15:0]                   insert_strobe,
   input  logic [5:0]                    insert_slot,
+  input  logic                          insert_from_refill,
+  input  logic [1:0][12:0]              insert_source_row,
+  input  logic [1:0][2:0]               insert_source_bank,
 
   input  logic [BANKS-1:0]              bank_open,
   input  logic [BANKS-1:0][12:0]        bank_row,
@@ -178,21 +181,37 @@ module msch_window
 
   // An inserted entry compares against an ACT or PRE in P1, which the
   // tracker applies only at the end of that cycle. Its row is compared with
-  // every bank's open row while its bank is decoded.
+  // every bank's open row while its bank is decoded. The compare is made for
+  // both of the queue's sources, the refill (1) and the stage (0), and the
+  // insert's source selects the result, so that the select does not lead the
+  // row compares: in signoff-04 its path through them to the entries' waits
+  // was the worst at ss (-1.005 ns over 146 endpoints).
   logic             insert_hit;
-  logic             insert_act;
-  logic             insert_pre;
-  logic [BANKS-1:0] insert_row_open;
+  logic [1:0]       source_hit;
   logic [4:0]       insert_wait;
 
-  for (genvar b = 0; b < BANKS; b++) begin : g_insert_row
-    assign insert_row_open[b] = bank_open[b] && bank_row[b] == insert_row;
+  for (genvar s = 0; s < 2; s++) begin : g_source
+    logic [BANKS-1:0] bank_select;
+    logic [BANKS-1:0] row_open;
+    logic             act;
+    logic             pre;
+
+    always_comb begin
+      bank_select = '0;
+      bank_select[insert_source_bank[s]] = 1'b1;
+    end
+
+    for (genvar b = 0; b < BANKS; b++) begin : g_insert_row
+      assign row_open[b] = bank_open[b] && bank_row[b] == insert_source_row[s];
+    end
+
+    assign act = (bank_select & grant_act_select) != '0;
+    assign pre = (bank_select & grant_pre_select) != '0;
+    assign source_hit[s] = cfg_enable && (act ? grant_row_address == insert_source_row[s]
+                                          : !pre && (bank_select & row_open) != '0);
   end
 
-  assign insert_act = (insert_bank_select & grant_act_select) != '0;
-  assign insert_pre = (insert_bank_select & grant_pre_select) != '0;
-  assign insert_hit = cfg_enable && (insert_act ? grant_row_address == insert_row
-                                     : !insert_pre && (insert_bank_select & insert_row_open) != '0);
+  assign insert_hit = insert_from_refill ? source_hit[1] : source_hit[0];
   assign insert_wait = insert_hit ? dir_threshold : age_threshold;
 
   // entry state
