@@ -114,7 +114,9 @@ ports never meet on one address.
 
 Each window entry holds its fields, a row-hit bit, a same-bank mask of the older entries of its client
 that target its bank, and a wait counter. The row-hit bit is set on entry from the tracker's open row
-and is updated by each ACT and PRE to the entry's bank. The wait counter counts core cycles since the
+and is updated by each ACT and PRE to the entry's bank. The insert's hit is compared for both of the
+queue's sources, the refill and the direct stage, and the source that inserts selects the result, so
+that the select does not lead the row compares. The wait counter counts core cycles since the
 entry entered the window or since its row-hit bit last changed. It counts against AGE_LIMIT while the
 entry is a miss and against DIR_LIMIT while it is a hit, in steps of 2^k core cycles with a five-bit
 count, where k is chosen from the limit. A limit below 32 is therefore exact, and a larger one is
@@ -450,6 +452,19 @@ true for every second ``clk_mem`` edge, and ``fab_phase``, true for every fourth
 with ``core_phase``. They are registers rather than decodes, so no gate enable is more than one gate
 level from a register.
 
+The counter also gives the next value of each phase (``core_phase_next``, ``fab_phase_next``), and
+every gate or gate array of the divided domains reads a phase register of its own, a
+``msch_phase_copy`` that loads the next value on the same ``clk_mem`` edge as the counter. A copy
+therefore equals its phase at every edge after the first, and placement puts it beside the clones of
+the one gate that it feeds. The window's entries, the ports' read bursts, columns and request skids,
+the bank rows, the buffers' laps, the read order entries and the register groups each have one copy
+per gate of the array, and the gearbox and each AXI port keep one more for their data paths: 224
+copies at depth 7. Synthesis would merge registers that load the same value, so flow/synth.tcl marks
+the copies and the counter's own registers to be kept. Before the copies, the counter's two registers
+fed every enable of about 4,000 cloned gates, and signoff-04 missed setup on 1,768 of them (worst
+-0.922 ns at ss) through chains of about 20 buffers, half of the path lying between the register and
+the gate's own enable logic.
+
 Every register of the block sits behind exactly one ``msch_clock_gate``, a wrapper of
 sky130_fd_sc_hd__sdlclkp clocked by ``clk_mem_root``, with ``scan_mode`` on its test enable:
 
@@ -536,6 +551,13 @@ changed nets only as well. On route L this took 675 cells and the spread from 1.
 ss on the global route's estimate, for 0.18 ns more on the latest leaf. The balance held through the
 detailed route: ``clk_core`` skew at ss on L's routed layout is 0.672 ns against J's 1.488, and the
 worst crossing 0.531 ns against 0.964, while the insertion grew by 0.38 ns to 5.905 ns (route-07).
+
+The leaf balance raises the mean arrival of the ``clk_core`` registers, 1.09 ns on L, while the
+``pclk`` tree has no delay cells of its own, so in the shift mode the ``pclk`` registers received
+``scan_clk`` earlier than the rest by that much more: the ``scan_clk`` port skew went from 1.606 to
+2.639 ns (signoff-04). The global route stage therefore repeats the tree stage's ``pclk`` balance
+after its leaf balance, on the first route's wires, adding clkbuf_4 cells after the ``pclk`` mux until
+the mean arrival of the ``pclk`` registers is within 0.05 ns of that of the ``clk_core`` registers.
 
 Resets
 ======
