@@ -3,7 +3,7 @@ SIM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SIM_RTL := rtl/msch_pkg.sv $(filter-out rtl/msch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODELS := $(sort $(wildcard tb/models/*.v))
 SIM_BENCH := tb/msch_tb_pkg.sv tb/msch_model.sv tb/msch_axi_master.sv tb/msch_apb_master.sv \
-             tb/msch_dfi_phy.sv tb/msch_tb.sv
+             tb/msch_dfi_phy.sv tb/msch_gate_phase_check.sv tb/msch_tb.sv
 
 TEST ?= workload
 SEED ?= 1

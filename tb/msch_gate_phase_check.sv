@@ -1,0 +1,40 @@
+`timescale 1ns/1ps
+
+// clk_core gate enables against the phase
+// Every cg_core gate's enable is its phase copy and its load enable, so at a clk_mem edge on which
+// clk_core does not rise the enable is low whatever the load enable does. The functional constraints
+// rest on that: a load enable launched by clk_core is timed to the second clk_mem edge after it
+// (constraints/func.sdc). The reset gate, open while the counter is held, is not one of them.
+module msch_gate_phase_check (
+  input logic clk,
+  input logic enable
+);
+
+  import msch_tb_pkg::*;
+
+  string name;
+  bit divided;
+
+  initial begin
+    name = $sformatf("%m");
+    divided = 0;
+    for (int i = 0; i + 8 <= name.len(); i++) begin
+      if (name.substr(i, i + 7) == "cg_core_") divided = 1;
+    end
+    for (int i = 0; i + 13 <= name.len(); i++) begin
+      if (name.substr(i, i + 12) == "cg_core_reset") divided = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (divided && enable === 1'b1 && msch_tb.dut.u_clocks.core_phase === 1'b0) begin
+      fail($sformatf("clock gate enable high on a clk_mem edge without clk_core: %s", name));
+    end
+  end
+
+endmodule
+
+bind msch_clock_gate msch_gate_phase_check u_phase_check (
+  .clk    (clk),
+  .enable (enable)
+);
