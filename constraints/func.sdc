@@ -102,6 +102,16 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # false path: the release is synchronized, so no hold relation exists at the port
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# clk_core load enables
+set core_gate_enables [get_pins -hierarchical *cg_core_*u_cell/GATE]
+# multicycle: every cg_core gate's enable is its phase copy and its load enable, and the copy is low on
+# the clk_mem edge between two clk_core edges, so a load enable launched by clk_core is first sampled
+# by its gate two clk_mem periods after its launch; tb/msch_gate_phase_check.sv checks that enable is
+# low on each such edge in every bench run
+set_multicycle_path 2 -setup -from [get_clocks clk_core] -to $core_gate_enables
+# multicycle: the hold check stays on the launching edge
+set_multicycle_path 1 -hold -from [get_clocks clk_core] -to $core_gate_enables
+
 # pclk and clk_core crossings
 # max delay: the apb bridge and the register file exchange a four-phase request and acknowledge through
 # two-flop synchronizers, and the held address, write data and read data are sampled only after the

@@ -494,8 +494,19 @@ A gate passes whole ``clk_mem`` pulses only. ``clk_core`` and ``clk_fab`` are th
 ``clk_core`` and ``clk_fab`` are generated clocks on the output pins of the ``cg_core_*`` and
 ``cg_fab_*`` gates, with -edges {1 2 5} and {1 2 9} of ``clk_mem``, and ``clk_fab_out`` is a generated
 clock on its port. Paths among ``clk_mem``, ``clk_core`` and ``clk_fab`` are timed as synchronous at
-their true edges with no multicycle path, which gives 12 ns from ``clk_fab`` to ``clk_core`` and back
-and 6 ns from ``clk_core`` to ``clk_mem`` and back. Only the ``pclk`` crossings have synchronizers.
+their true edges, which gives 12 ns from ``clk_fab`` to ``clk_core`` and back and 6 ns from
+``clk_core`` to ``clk_mem`` and back. Only the ``pclk`` crossings have synchronizers.
+
+A load enable launched by ``clk_core`` reaches its ``cg_core`` gate through the AND with the gate's
+phase copy. On the ``clk_mem`` edge between two ``clk_core`` edges the copy is low, so the gate closes
+whatever the load enable does, and the load enable is first sampled on the next ``clk_core`` edge,
+12 ns after its launch. The functional constraints set a multicycle path of two ``clk_mem`` periods
+from ``clk_core`` to the ``cg_core`` gate enables, with the hold check on the launching edge. The
+copies' own paths stay single-cycle, and a bench checker bound to every ``cg_core`` gate fails a run in
+which a gate's enable is high on a ``clk_mem`` edge without ``clk_core``
+(``tb/msch_gate_phase_check.sv``, seen to fail on the broken input ``gate_phase``). On route-08 P's
+tree database the multicycle took the ``clk_mem`` group from 427 failing endpoints (worst -1.108 ns)
+to 143 (worst -0.251 ns) at ss.
 
 In the shift mode (``scan_mode`` = 1, ``scan_en`` = 1) both muxes select ``scan_clk`` and every gate is
 held open by its test enable, which bypasses the dividers.
