@@ -157,9 +157,10 @@ proc balance_leaves {update iterations label} {
 # register through the clk_mem tree; clkbuf_4 cells between the pclk mux and its tree bring the pclk
 # registers' mean arrival to that of the clk_core registers. The arrivals are read with the functional
 # mode's case analysis: with scan_mode free, the pclk registers showed clk_mem's later arrival through
-# the mux's other input. The clocks must be propagated. Each round's cells are placed and the
-# parasitics brought up to date by the update command; the cells are numbered on from those already in
-# the database
+# the mux's other input. The clocks must be propagated and the parasitics current. Each round's cells
+# are placed and the parasitics brought up to date by the update command, which runs only after cells
+# went in: in the global route, an update with nothing to route stopped on EST-0104. The cells are
+# numbered on from those already in the database
 proc mean_arrival {pins} {
   set total 0.0
   set count 0
@@ -190,7 +191,9 @@ proc balance_pclk {update label} {
   set step 0.25
   set gap 0.0
   for {set round 0} {$round < 4} {incr round} {
-    uplevel #0 $update
+    if {$round} {
+      uplevel #0 $update
+    }
     set gap [expr {[mean_arrival $core_pins] - [mean_arrival $pclk_pins]}]
     if {$round} {
       set step [expr {max(0.1, ($last_gap - $gap) / $added)}]

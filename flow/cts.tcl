@@ -262,6 +262,7 @@ detailed_placement
 # mux and its tree bring the pclk registers to the mean arrival of the clk_core registers
 # (balance_pclk in flow/clock_balance.tcl)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 balance_pclk {estimate_parasitics -placement} "pclk balance"
 unset_propagated_clock [all_clocks]
 
