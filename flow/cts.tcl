@@ -193,6 +193,51 @@ proc split_sinks {sinks parts} {
     [split_sinks [lrange $sinks $half end] [expr {$parts / 2}]]]
 }
 
+# the macro wall
+# the top row of macros (the two queues between the top write and read buffers) stands across the core
+# below the north band, open only at three gaps. In route-06 J a branch whose gates lay on both sides of
+# it was split along its longer side, so that its halves still reached over the wall: the estimate took
+# each such net straight across, while the router, with the macros' own layers and straps in the way,
+# went round through a gap. Five nets of levels four to eight ran 1.9 to 3.3 times their pin box (one of
+# 1,692 um over a 520 um box), the latest register came 0.55 ns later than the tree stage's estimate,
+# and its branch's launch cost 1.25 ns on the worst crossing path (signoff-03). A group of gates on both
+# sides of the wall is therefore split at the wall's middle before any other split: the branch to the
+# north band leaves from the root, which sits below the channel between the queues, and no lower net
+# crosses the wall
+set wall_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set wall_top [expr {max($wall_top, [[$inst getBBox] yMax])}]
+  }
+}
+set wall_bottom $wall_top
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] >= $wall_top - $dbu} {
+    set wall_bottom [expr {min($wall_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set wall_middle [expr {($wall_bottom + $wall_top) / 2}]
+puts [format "macro wall: y %.2f to %.2f um" [expr {double($wall_bottom) / $dbu}] [expr {double($wall_top) / $dbu}]]
+
+proc split_level {sinks parts} {
+  global wall_bottom wall_top wall_middle
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  if {[tcl::mathfunc::max {*}$ys] > $wall_top && [tcl::mathfunc::min {*}$ys] < $wall_bottom} {
+    if {$parts != 2} {
+      error "the split at the macro wall makes two parts, not $parts"
+    }
+    set south [lmap sink $sinks {expr {[lindex $sink 2] < $wall_middle ? $sink : [continue]}}]
+    set north [lmap sink $sinks {expr {[lindex $sink 2] >= $wall_middle ? $sink : [continue]}}]
+    puts "macro wall: a group of [llength $sinks] clock gates split into [llength $south] south and [llength $north] north"
+    return [list $south $north]
+  }
+  # a group with fewer gates than parts is not split
+  if {[llength $sinks] < $parts} {
+    return [list $sinks]
+  }
+  return [split_sinks $sinks $parts]
+}
+
 proc build_level {sinks input level name} {
   global clock_tree_fanouts clock_tree_cells
   set net [add_driver [lindex $clock_tree_cells $level] clock_tree_$name {*}[centroid $sinks] $input]
@@ -205,7 +250,7 @@ proc build_level {sinks input level name} {
     return
   }
   set index 0
-  foreach part [split_sinks $sinks [lindex $clock_tree_fanouts $level]] {
+  foreach part [split_level $sinks [lindex $clock_tree_fanouts $level]] {
     build_level $part $net [expr {$level + 1}] ${name}_$index
     incr index
   }
