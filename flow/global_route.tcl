@@ -104,7 +104,9 @@ if {$step eq "route"} {
   }
   set_case_analysis 0 [get_ports scan_mode]
   global_route -start_incremental
-  balance_leaves route_new_cells 6 "route balance"
+  # ten rounds: on route-08 P's tree the sixth round still placed 120 cells, with the spread falling by
+  # about 0.2 ns a round (2.014 to 0.867 ns)
+  balance_leaves route_new_cells 10 "route balance"
   # the leaf balance raised clk_core's mean arrival by 1.09 ns on L and the pclk tree has no cells of
   # its own, so the shift mode's scan_clk port skew went from 1.606 to 2.639 ns (signoff-04) and the
   # APB registers' shift hold missed at tt and ff: the pclk registers follow the clk_core mean again
