@@ -107,11 +107,6 @@ if {$step eq "route"} {
   # ten rounds: on route-08 P's tree the sixth round still placed 120 cells, with the spread falling by
   # about 0.2 ns a round (2.014 to 0.867 ns)
   balance_leaves route_new_cells 10 "route balance"
-  # the leaf balance raised clk_core's mean arrival by 1.09 ns on L and the pclk tree has no cells of
-  # its own, so the shift mode's scan_clk port skew went from 1.606 to 2.639 ns (signoff-04) and the
-  # APB registers' shift hold missed at tt and ff: the pclk registers follow the clk_core mean again
-  balance_pclk route_new_cells "route pclk balance"
-  set_case_analysis 0 [get_ports scan_mode]
   if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
     if {![string match *GRT-0116* $message]} { error $message }
   }
@@ -120,6 +115,21 @@ if {$step eq "route"} {
   # (inconsistent parasitics state) until the parasitics were estimated afresh from the placement once
   estimate_parasitics -placement
   stage_time "clock balance"
+
+  # pclk balance
+  # the leaf balance raised clk_core's mean arrival by 1.09 ns on L and the pclk tree has no cells of
+  # its own, so the shift mode's scan_clk port skew went from 1.606 to 2.639 ns (signoff-04) and the
+  # APB registers' shift hold missed at tt and ff. The pclk registers follow the clk_core mean again,
+  # read from the placement estimate, which holds the leaf balance's cells but not the route's
+  # detours: read on the first route's wires right after the leaf balance, every timing query stopped
+  # on EST-0104 (route-08 Q and R)
+  global_route -start_incremental
+  balance_pclk {detailed_placement; estimate_parasitics -placement} "route pclk balance"
+  if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
+    if {![string match *GRT-0116* $message]} { error $message }
+  }
+  estimate_parasitics -placement
+  stage_time "pclk balance"
 
   # repair
   # routed wires detour around the macros and load their drivers well beyond the placement estimate, so
