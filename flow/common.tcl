@@ -55,3 +55,26 @@ proc repair_antennas_held {args} {
   puts "antenna repair: dont_touch lifted from [llength $held] nets and set again"
   return -options $options $message
 }
+
+# net names
+# the clock tree stage names each driver's output net after the driver, which Verilog forbids in one
+# scope. The SPEF reader also takes such a net's inner nodes for pins of the instance and drops them
+# (STA-1652), so the net keeps no wire: on route L, clk_core's registers read 2.27 to 4.26 ns at ss
+# from the routed SPEF and 5.23 to 5.91 ns with the names apart. Such nets take a suffix before any
+# extraction or view
+proc rename_nets_apart {} {
+  set block [ord::get_db_block]
+  set renamed 0
+  foreach inst [$block getInsts] {
+    set net [$block findNet [$inst getName]]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} {
+      error "net [$net getName] of a port has the name of an instance"
+    }
+    if {![$net rename "[$net getName]_net"]} {
+      error "net [$net getName] cannot take the suffix _net, since another net has that name"
+    }
+    incr renamed
+  }
+  return $renamed
+}

@@ -18,6 +18,7 @@ proc extract_routed {spef} {
   if {![file exists $rules]} {
     error "extraction rules $rules are missing"
   }
+  puts "extraction: [rename_nets_apart] nets renamed apart from their instances"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef $spef

@@ -2,20 +2,7 @@ source flow/common.tcl
 read_db $flow_dir/9_route.odb
 
 # names
-# the clock tree stage names each driver's output net after the driver, which Verilog forbids in one
-# scope; such nets take a suffix here, ahead of every view written from the database
-set block [ord::get_db_block]
-set renamed 0
-foreach inst [$block getInsts] {
-  set net [$block findNet [$inst getName]]
-  if {$net ne "NULL"} {
-    if {[llength [$net getBTerms]] > 0} {
-      error "net [$net getName] of a port has the name of an instance"
-    }
-    $net rename "[$net getName]_net"
-    incr renamed
-  }
-}
+set renamed [rename_nets_apart]
 puts "finish: $renamed nets renamed apart from their instances"
 
 # fill and supplies
