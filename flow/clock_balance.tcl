@@ -76,6 +76,17 @@ proc add_delay {inst master} {
   $input connect $net
   incr delay_cells
 }
+proc remove_delay {inst} {
+  global block
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set cell [[$net getFirstOutput] getInst]
+  set feed [[$cell findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  $input connect $feed
+}
 
 proc leaf_arrivals {} {
   global root latest leaf_pin_lists
@@ -96,8 +107,10 @@ proc spread {arrivals} {
 # 0.8 of its effect, else a clkbuf_16 (the finer step, 0.15 until measured) while the gap is at least
 # 0.7 of its effect. A first form that chased the latest leaf of each round moved it by 1.7 ns, since
 # every cell that overshot became the next round's target (route-06). The update command places the
-# new cells and brings the parasitics up to date
-proc balance_leaves {update iterations label} {
+# new cells and brings the parasitics up to date. With keep_latest, a cell goes in only while the gap
+# holds its whole effect, and a cell that takes its leaf past the target is taken out again, so the
+# latest leaf stays where it was
+proc balance_leaves {update iterations label {keep_latest 0}} {
   global block root leaf_pin_lists delay_cells
   set root [$block findInst clock_tree_0]
   set leaf_pin_lists [dict create]
@@ -120,6 +133,7 @@ proc balance_leaves {update iterations label} {
   set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   puts [format "$label: leaves' latest registers spread over %.3f ns before, latest %.3f ns" [spread $arrivals] $target]
   set effects [dict create]
+  set taken_out 0
   for {set iteration 0} {$iteration < $iterations} {incr iteration} {
     set before $arrivals
     set added {}
@@ -127,9 +141,9 @@ proc balance_leaves {update iterations label} {
       set gap [expr {$target - $arrival}]
       set coarse [expr {[dict exists $effects $leaf clkbuf_2] ? [dict get $effects $leaf clkbuf_2] : 0.6}]
       set fine [expr {[dict exists $effects $leaf clkbuf_16] ? [dict get $effects $leaf clkbuf_16] : 0.15}]
-      if {$gap >= 0.8 * $coarse} {
+      if {$gap >= ($keep_latest ? 1.0 : 0.8) * $coarse} {
         set master clkbuf_2
-      } elseif {$gap >= 0.7 * $fine} {
+      } elseif {$gap >= ($keep_latest ? 1.0 : 0.7) * $fine} {
         set master clkbuf_16
       } else {
         continue
@@ -145,11 +159,26 @@ proc balance_leaves {update iterations label} {
       # a cell that moved its leaf by less than 0.05 ns would be counted as a step it cannot make
       dict set effects $leaf $master [expr {max($effect, 0.05)}]
     }
+    if {$keep_latest} {
+      set removed 0
+      foreach {leaf master} $added {
+        if {[dict get $arrivals $leaf] > $target + 0.005} {
+          remove_delay [$block findInst $leaf]
+          incr removed
+        }
+      }
+      if {$removed} {
+        incr taken_out $removed
+        uplevel #0 $update
+        set arrivals [leaf_arrivals]
+        puts "$label: iteration $iteration, $removed cells past the target taken out"
+      }
+    }
     puts [format "$label: iteration %d, %d cells, spread %.3f ns, latest %.3f ns" $iteration \
       [expr {[llength $added] / 2}] [spread $arrivals] [tcl::mathfunc::max {*}[dict values $arrivals]]]
   }
   puts [format "$label: %d delay cells, leaves' latest registers spread over %.3f ns after, latest %.3f ns" \
-    [expr {$delay_cells - $first_cell}] [spread $arrivals] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+    [expr {$delay_cells - $first_cell - $taken_out}] [spread $arrivals] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 }
 
 # pclk balance
