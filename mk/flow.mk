@@ -123,7 +123,8 @@ $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/grt FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/timing_report.tcl flow/extract.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/stamps/route FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/eco.tcl flow/reroute.tcl flow/timing_report.tcl flow/extract.tcl constraints/func.sdc)
+	$(call stamp,$< $(OPENROAD_SETUP) flow/eco.tcl flow/eco_balance.tcl flow/clock_balance.tcl flow/reroute.tcl \
+	  flow/timing_report.tcl flow/extract.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/stamps/route FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/finish.tcl flow/stream_gds.py)
@@ -161,9 +162,12 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/8_grt.odb
 	$(call run_stage,9_route_fast,REPORT_DB=$@ REPORT_STAGE=route $(FAST) $(OPENROAD) flow/timing_report.tcl)
 
 # timing eco on the routed database, at the slow corner, against the slow extraction that the routed
-# report wrote in its own session, then both corners' reports
+# report wrote in its own session: the clock leaf balance, then the repair and reroute in a session of
+# its own, then both corners' reports
+ECO_SPEF := ECO_SPEF=$(FLOW_DIR)/reports/route_$(SLOW_CORNER).spef
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/9_route.odb
-	$(call run_stage,9_eco,$(SLOW) ECO_SPEF=$(FLOW_DIR)/reports/route_$(SLOW_CORNER).spef $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,9_eco_balance,ECO_STEP=balance $(SLOW) $(ECO_SPEF) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,9_eco,ECO_STEP=repair $(SLOW) $(ECO_SPEF) $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,9_eco_slow,REPORT_DB=$@ REPORT_STAGE=eco $(SLOW) $(OPENROAD) flow/timing_report.tcl)
 	$(call run_stage,9_eco_fast,REPORT_DB=$@ REPORT_STAGE=eco $(FAST) $(OPENROAD) flow/timing_report.tcl)
 
