@@ -153,7 +153,7 @@ if {[file exists $drc_report]} {
 set summary [open $flow_dir/reports/eco_summary.txt w]
 puts $summary "nets routed again $changed"
 puts $summary "cell count change $new_cells"
-puts $summary "nets routed again for pin access or misread wires $misread"
+puts $summary "nets routed again for pin access, misread wires or markers $misread"
 puts $summary "router markers $markers"
 puts $summary "nets breaking the antenna rules $antenna_nets (before the antenna round $antenna_before)"
 close $summary

@@ -1,15 +1,44 @@
 # detailed route of a routed database read in this session
 # the router routes the nets that have no wires and keeps the others. It can stop on untouched nets: a
 # pin without an access point (DRT-1231) or a wire that it misreads (DRT-1010, non-orthogonal); those
-# nets lose their wires as well and are routed again from their guides, at most ten times. The count of
+# nets lose their wires as well and are routed again from their guides, at most ten times. A route that
+# ends with markers is followed by at most two more, in which the nets that the markers name lose their
+# wires: on route L the balance's reroute stood at 858 markers from its 14th iteration to its 64th, and
+# its 485 nets named in them, routed again, went from 6,612 markers to none in 17 iterations. The count of
 # nets whose wires were taken off on the way is returned
 proc reroute_routed {drc_report} {
   set block [ord::get_db_block]
   set misread 0
-  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+  set cleanups 0
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
     set log ""
     if {![catch {tee -variable log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]} {
-      return $misread
+      set names {}
+      if {[file exists $drc_report]} {
+        set file [open $drc_report]
+        foreach {match sources} [regexp -all -inline -line {srcs: (.*)$} [read $file]] {
+          foreach source $sources {
+            if {[string match net:* $source]} {
+              lappend names [string range $source 4 end]
+            }
+          }
+        }
+        close $file
+      }
+      set names [lmap name [lsort -unique $names] {expr {$name in {VPWR VGND} ? [continue] : $name}}]
+      if {![llength $names] || $cleanups == 2} {
+        return $misread
+      }
+      incr cleanups
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      incr misread [llength $names]
+      puts "reroute: attempt $attempt ended with markers, [llength $names] nets named in them routed again"
+      continue
     }
     set names {}
     foreach {match name} [regexp -all -inline -line {DRT-1010\].* on net (\S+)$} $log] {
@@ -54,5 +83,5 @@ proc reroute_routed {drc_report} {
     incr misread [llength $names]
     puts "reroute: attempt $attempt, [llength $names] nets without pin access or with misread wires routed again"
   }
-  error "detailed route of the routed database still stops on pin access or misread wires after ten attempts"
+  error "detailed route of the routed database still stops on pin access or misread wires after twelve attempts"
 }
