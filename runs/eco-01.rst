@@ -114,12 +114,36 @@ core_phase_reg's clock from 5.34 to 5.65 ns, and its enables reach most of the c
 -1.12 ns at u_port2.cg_core_write_c16). In the shift mode the clk_mem tree's mean arrival rose from
 7.598 to 7.842 ns while the pclk tree's stayed at 4.851 ns.
 
+The 485 nets named in those markers then lost their wires and were routed again from that database
+in a session of its own: 6,612 markers after the first iteration, 1,854, 1,438, 676, 346, 237, 214,
+176, 159, 61, 40, 27, 26, 26, 1, 1 and none after the 17th (1,119 s, no DRT-1231 stop, 22 nets
+breaking the antenna rules, no antenna round). flow/reroute.tcl now follows a route that ends with
+markers with up to two such rounds in its own session; that form has not been run end to end. The
+clean database, extracted afresh:
+
+============================  ===============  ===============
+L                             routed           balance, clean
+============================  ===============  ===============
+clk_core skew, ss / ff        0.672 / 0.269    0.612 / 0.266
+clk_fab skew, ss / ff         0.604 / 0.222    0.409 / 0.170
+clk_mem skew, ss / ff         0.310 / 0.116    0.281 / 0.108
+worst crossing, ss / ff       0.531 / 0.209    0.369 / 0.158
+latest register, ss           5.905            6.060
+clk_fab_out, ss               5.541            5.850
+clk_core setup, ss            -1.005 (216)     -1.023 (236)
+clk_mem setup, ss             -0.922 (1,930)   -1.121 (2,055)
+clk_core hold, ss / ff        +0.216 / -0.028  +0.174 / -0.038
+slew over the limit, ss / ff  223 / 1          223 / 1
+============================  ===============  ===============
+
 What is open
 ------------
 
-- The reroute of a routed database in a session of its own does not converge: 858 markers with the
-  balance alone, over 10,000 with the repair. Both stop first on the same two RESET_B pins, which no
-  change touched. The main route's second pass, in the session that routed, converged from 21,208.
+- The reroute of a routed database in a session of its own stalls: 858 markers with the balance
+  alone, over 10,000 with the repair. Both stop first on the same two RESET_B pins, which no change
+  touched. Routing the nets named in the markers again cleared the balance's; the repair's reroute
+  has not been run with that round.
+- clk_core's skew at ss misses 0.6 ns by 12 ps on the clean database.
 - The balance's estimate of the handed nets and the short nets lets the latest register rise after
   routing (0.148 ns), and it does not weigh the leaves that launch critical paths.
 - The repair runs at ss only; hold at ff (-0.031 ns) is not repaired by the ECO.
