@@ -84,7 +84,7 @@ Open (signoff/pending, runs/signoff-04.rst, runs/route-07.rst, runs/signoff-02.r
 - slew over 0.5 ns at 223 pins at ss (worst 1.655 ns at _060877_/A), 3 at tt and 1 at ff (signoff-04)
 - the clock tree: on L's routed database insertion 5.905 ns at ss against 3.5, clk_core skew 0.672 and clk_fab 0.604 against 0.6, crossings up to 0.531 ns against 0.4, scan_clk port skew 2.639 ns at ss against 1.2, clock-pin slew at 14 APB registers; at ff every item passes. The tree split at the macro wall and the scan clock trunk of trial K (route-07) answer the skew and the scan port skew, but their tree stage's setup repair ended at -2.153 ns and they are not in the flow; eight tree designs all miss 3.5 ns at ss
 - antennas: 17 nets on L (worst ratio 1937.00); 24 on G
-- `make eco` balances the clock leaves on the routed parasitics and then repairs, each in a session of its own (runs/eco-01.rst). On L the balance alone, routed, brought clk_core's skew at ss to 0.604 ns, clk_fab's to 0.409 ns and every crossing within 0.372 ns, but put the latest register at 6.053 ns and clk_mem's setup at -1.120 ns; its reroute stood at 858 router markers, and with the repair above 10,000, so the ECO stays out of the chain to the layout
+- `make eco` balances the clock leaves on the routed parasitics and then repairs, each in a session of its own (runs/eco-01.rst). On L the balance alone, routed clean once the nets named in its 858 markers were routed again, brought clk_core's skew at ss to 0.612 ns, clk_fab's to 0.409 ns and every crossing within 0.369 ns, but put the latest register at 6.060 ns and clk_mem's setup at -1.121 ns; with the repair the reroute stood above 10,000 markers and has not been run with that round, so the ECO stays out of the chain to the layout
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
 - CI takes 32 to 43 minutes (1,933 s in a rehearsal on a clean clone of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 28 minutes at eight threads and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
 - `make views` has not been run from a clean checkout; on L's final database it built every view and `make check-abstract` passed, run in the project's checkout on L's flow directory
