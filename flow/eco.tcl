@@ -1,11 +1,19 @@
 source flow/common.tcl
-read_db $flow_dir/9_route.odb
+# the eco runs in two steps, each a session of its own (mk/flow.mk): "balance" balances the clock
+# leaves on the routed database, "repair" repairs and routes the balanced one. A first form in one
+# session stopped after the repair's legalization on a corrupted script word ("invalid command name
+# continme]"), so the balance's edits and estimates stay out of the repair's session
+set step $::env(ECO_STEP)
+if {$step ni {balance repair}} {
+  error "eco: no step $step"
+}
+read_db [expr {$step eq "balance" ? "$flow_dir/9_route.odb" : "$flow_dir/9_eco_balance.odb"}]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use
-set_routing_layers -signal $routing_layers -clock $routing_layers
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -20,11 +28,19 @@ estimate_wire_rc
 if {![info exists ::env(ECO_SPEF)] || ![file exists $::env(ECO_SPEF)]} {
   error "eco: the routed extraction (ECO_SPEF) is missing"
 }
+# the extraction renamed these nets the same way, and a net still named after an instance would lose
+# its wires in the read
+set block [ord::get_db_block]
+puts "eco: [rename_nets_apart] nets renamed apart from their instances"
 read_spef $::env(ECO_SPEF)
+# the balance step's own sections: the nets whose leaf driver inputs went to new delay cells. The short
+# nets from those cells to their leaf drivers are left without wire here
+if {$step eq "repair" && [file exists $flow_dir/reports/eco_balance.spef]} {
+  read_spef $flow_dir/reports/eco_balance.spef
+}
 puts "eco: before, setup [sta::worst_slack_cmd max] hold [sta::worst_slack_cmd min]"
 report_tns
 
-set block [ord::get_db_block]
 proc pin_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -37,6 +53,21 @@ proc pin_signature {net} {
   }
   return [lsort $pins]
 }
+proc strip_changed_wires {} {
+  global block before
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [pin_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  return $changed
+}
 set before [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
@@ -47,6 +78,11 @@ set status [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
   dict set status [$inst getName] [$inst getPlacementStatus]
+}
+
+# clock balance on the routed parasitics
+if {$step eq "balance"} {
+  source flow/eco_balance.tcl
 }
 
 # repair
@@ -79,20 +115,13 @@ check_placement -verbose
 # reroute
 # a net whose pins were added, removed, moved or resized loses its wires, so that the router takes it
 # from the new guides
-set changed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [pin_signature $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr changed
-}
+set changed [strip_changed_wires]
 set new_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
 puts "eco: $changed nets to route again, $locked cells kept in place, cell count change $new_cells"
 global_route -end_incremental
+
+# a copy ahead of the reroute, so that a failed route keeps the balance and the repair
+write_db $flow_dir/9_eco_repaired.odb
 
 source flow/reroute.tcl
 file mkdir $flow_dir/reports
@@ -124,7 +153,7 @@ if {[file exists $drc_report]} {
 set summary [open $flow_dir/reports/eco_summary.txt w]
 puts $summary "nets routed again $changed"
 puts $summary "cell count change $new_cells"
-puts $summary "nets routed again for pin access or misread wires $misread"
+puts $summary "nets routed again for pin access, misread wires or markers $misread"
 puts $summary "router markers $markers"
 puts $summary "nets breaking the antenna rules $antenna_nets (before the antenna round $antenna_before)"
 close $summary
