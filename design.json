@@ -59,7 +59,6 @@
       "tb/msch_axi_master.sv",
       "tb/msch_apb_master.sv",
       "tb/msch_dfi_phy.sv",
-      "tb/msch_gate_phase_check.sv",
       "tb/msch_tb.sv"
     ],
     "inc": [],

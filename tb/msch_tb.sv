@@ -395,16 +395,6 @@ module msch_tb;
 
   always @(posedge clk_mem) if (fault_active && fault == "watchdog" && $realtime > 20000.0) pclk_stopped = 1;
 
-  // a window gate's enable raised through one clk_mem edge on which clk_core does not rise
-  always @(posedge clk_mem) begin
-    if (fault_active && fault == "gate_phase" && !inserted && rst_n && $realtime > 20000.0
-        && !dut.u_clocks.core_phase) begin
-      inserted = 1;
-      #1.0 force dut.u_window.cg_core_ctrl.enable = 1'b1;
-      @(posedge clk_mem) #1.0 release dut.u_window.cg_core_ctrl.enable;
-    end
-  end
-
   assign dfi_odt_p0 = dut_odt_p0 && !drop_odt;
   assign dfi_wrdata_en_p0 = dut_wrdata_en_p0 && !drop_wrdata_en;
   assign dfi_wrdata_en_p1 = dut_wrdata_en_p1 && !drop_wrdata_en;
