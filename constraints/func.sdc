@@ -107,7 +107,7 @@ set core_gate_enables [get_pins -hierarchical *cg_core_*u_cell/GATE]
 # multicycle: every cg_core gate's enable is its phase copy and its load enable, and the copy is low on
 # the clk_mem edge between two clk_core edges, so a load enable launched by clk_core is first sampled
 # by its gate two clk_mem periods after its launch; tb/msch_gate_phase_check.sv checks that enable is
-# low on each such edge in every bench run
+# low on each such edge in every run of the project's own simulation (make sim-all)
 set_multicycle_path 2 -setup -from [get_clocks clk_core] -to $core_gate_enables
 # multicycle: the hold check stays on the launching edge
 set_multicycle_path 1 -hold -from [get_clocks clk_core] -to $core_gate_enables

@@ -502,9 +502,11 @@ phase copy. On the ``clk_mem`` edge between two ``clk_core`` edges the copy is l
 whatever the load enable does, and the load enable is first sampled on the next ``clk_core`` edge,
 12 ns after its launch. The functional constraints set a multicycle path of two ``clk_mem`` periods
 from ``clk_core`` to the ``cg_core`` gate enables, with the hold check on the launching edge. The
-copies' own paths stay single-cycle, and a bench checker bound to every ``cg_core`` gate fails a run in
-which a gate's enable is high on a ``clk_mem`` edge without ``clk_core``
-(``tb/msch_gate_phase_check.sv``, seen to fail on the broken input ``gate_phase``). On route-08 P's
+copies' own paths stay single-cycle, and a checker bound to every ``cg_core`` gate in the project's
+own simulation fails a run in which a gate's enable is high on a ``clk_mem`` edge without ``clk_core``
+(``tb/msch_gate_phase_check.sv``, seen to fail on the broken input ``gate_phase``). It reaches inside
+the design, which sign-off's bench may not, so it runs in ``make sim-all`` and in CI rather than in
+sign-off's bench. On route-08 P's
 tree database the multicycle took the ``clk_mem`` group from 427 failing endpoints (worst -1.108 ns)
 to 143 (worst -0.251 ns) at ss.
 
