@@ -217,7 +217,7 @@ route's wires held through the detailed route: ``clk_core`` skew went from 1.488
 worst crossing from 0.964 to 0.531 ns. It raised every leaf toward a target that the global route's
 estimate put too late (6.130 ns there, 5.905 ns routed), so the insertion grew by 0.38 ns. The flow's
 own routed report at ss found ``clk_core`` hold misses (-0.368 ns over 143 endpoints), the worst
-capturing behind ten delay cells on a leaf that the global route's estimate had put about 1 ns early (six of its cells came from the global route). In the shift mode the ``pclk`` tree arrived at 4.851 ns and
+capturing behind ten delay cells on a leaf that the global route's estimate had put about 1 ns early (six of its cells came from the global route). That report read the clock tree's nets without their wires; read again with the nets' names apart from their cells, it gives hold +0.216 ns at ss (runs/eco-01.rst). In the shift mode the ``pclk`` tree arrived at 4.851 ns and
 the others at 7.598 ns, since L has J's tree and no scan clock trunk.
 
 What follows

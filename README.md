@@ -115,9 +115,31 @@ Known weaknesses:
   tree does not follow (scan port skew 2.639 ns in the shift mode), and left some leaves late enough
   for hold misses in the flow's routed report. Both balances delay the phase registers with the others, and their outputs
   feed every clock gate's enable.
-- The tree stage's setup repair is fragile: each changed tree tried in route-07 (a split at the macro
-  wall, enable trees, a scan clock trunk) ended it at -2.2 to -2.6 ns on clk_mem, once through a
-  26-cell buf_1 chain on a gearbox gate enable, where J's tree ended at -0.336 ns.
+- The tree stage's setup repair builds chains of buf_1 on paths that it cannot fix: 26 cells on a
+  gearbox gate enable in route-07 K, 20 on a window entry's enable in route-08 P. With the clk_core
+  load enables timed over two clk_mem periods (route-08 Q and R) the chains no longer set the worst
+  path, but nothing in the flow stops them.
+- The multicycle from clk_core to the clk_core gate enables rests on the structure of the enables (a
+  phase copy ANDed with the load enable) and on the gate checker in the project's own simulation,
+  which runs in `make sim-all` and in CI; sign-off's bench does not run it, since a bench may not
+  reach inside the design. No formal proof was made.
+- Route-08 R's placement and scan databases are P's, made by `make` on a clean clone of 0ab2135;
+  `make -o` kept them when the functional constraints gained the multicycle (ce7f16e), and kept R's
+  tree and global route through the later script changes, whose content stamps they no longer
+  match. A clean `make` at this commit places again with the multicycle in the constraints, so it
+  does not rebuild R.
+- Every timing query right after the global route's leaf balance stopped on EST-0104 (inconsistent
+  parasitics state) in route-08 P, Q and R's first forms, although a test of the same sequence with
+  one balance round ran through; the pclk balance now follows the leaf balance's route and reads the
+  placement estimate, which does not see the route's detours.
+- Each scan chain ends at its band's westmost register, which in the upper bands sits east of the
+  west write buffers, so a chain's last register can be 2 mm from its scan_out pin; in the functional
+  mode scan_out[3] missed its 3.0 ns budget by 0.613 ns in signoff-04 and by 0.846 ns at route-08
+  R's tree stage.
+- The flow's own routed reports read the clock tree, delay and fanout tree nets without wires until
+  0804ef3 (the SPEF reader took their inner nodes for pins of the cells of the same name), so the
+  flow's routed figures of route-06 and route-07 (runs/) are wrong for those nets; sign-off's figures
+  and the clock report were not affected (runs/eco-01.rst).
 - The global route's design repair with its margins found 17,051 slew misses in its first round
   (5,424 without them), added 3.4% of cell area and doubled the route step's time (4,610 s), and
   setup at the end of global route was about 0.3 ns worse than J's. The stage report after the final
