@@ -182,8 +182,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/msch.toml --only lock,design,bench,coverage,mutants` and the bench's
-broken-input cases (`make sim-faults`) beside the flow through placement, on the cores above its
+It runs `signoff run signoff/msch.toml --only lock,design,bench,coverage,mutants`, and the twelve
+bench runs in the project's own simulation with the clock gate checker followed by the bench's
+broken-input cases (`make sim-all sim-faults`), beside the flow through placement, on the cores above its
 NUM_THREADS, then `signoff run --early` on the placed database and the floorplan and scan check with
 its check on a bad input side by side on the flow's cores. Each step's log is printed whole when it
 ends, with its PASS or FAIL line. A rehearsal on a clean clone of commit c43340d with an empty HOME,
@@ -196,7 +197,7 @@ same result), against the 20 minutes that the hand-off aims at; every other step
 | Target | What it does |
 |---|---|
 | `make sim TEST=workload` | one bench run in Verilator (`make sim-all` for all twelve) |
-| `make sim-faults` | each broken input of tests/cases/bench_faults.txt, which must fail with its check's message |
+| `make sim-faults` | each broken input of tests/cases/bench_faults.txt, which must fail with its check's message (eleven, among them `gate_phase` for the clock gate checker) |
 | `make model` | both Murphi models and their variants (outside CI) |
 | `make synth`, `floorplan`, `tap`, `pdn`, `place` | the flow, one database per stage under build/flow |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
