@@ -271,9 +271,49 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 0
      - 0 router markers
      - 878,867 cells before the tree
+   * - route-08 P
+     - RTL of 0ab2135 (phase copies, insert hit for both sources); ``make views`` on a clean clone of 0ab2135, eight threads
+     - global route (stopped on EST-0104 in the pclk balance)
+     - 7
+     - 66,258
+     - 83,622 before the tree
+     - 49.6% before the tree
+     - -1.273 / -48.45 at placement; -0.295 / -0.50 after the tree; -3.215 / -1,368.3 (all clocks) at the first global route
+     - -0.385 at placement; -1.108 / -165.56 after the tree (a window entry's enable behind 20 buf_1 from the setup repair)
+     - hold met at ff after the tree
+     - n/a
+     - n/a
+     - 898,955 cells before the tree
+   * - route-08 Q
+     - P's placement and scan database; multicycle from clk_core to the clk_core gate enables; tree and global route by make at 63c6247, four threads
+     - global route (a fallback, not routed)
+     - 7
+     - 66,258
+     - 83,622 before the tree
+     - 49.6% before the tree
+     - -0.431 / -0.57 after the tree; -2.891 / -1,327.8 (all clocks) at the first global route
+     - -0.253 / -4.50 after the tree
+     - hold met at ff after the tree
+     - round 2 reroute overflowed; stopped
+     - n/a
+     - 898,955 cells before the tree
+   * - route-08 R
+     - P's placement and scan database; the multicycle and the tree split at the macro wall; tree, global route, detailed route and final stage by make at 81cf838 (tree, global route) and 5f02bcd (detailed route, final stage)
+     - final (GDS), sign-off run signoff-05
+     - 7
+     - 66,258
+     - 83,622 before the tree
+     - 49.6% before the tree
+     - -0.079 / -0.12 after the tree; -2.744 / -998.5 (all clocks) at the first global route; -1.028 / -118.72 on the report's fresh route; -0.895 / -87.15 routed (flow extraction, clock nets read with their wires)
+     - -0.846 / -12.49 after the tree (``scan_out[3]``); -1.078 / -72.95 on the report's fresh route; -0.746 / -104.97 routed (flow extraction)
+     - hold met at ff after the tree; -0.068 clk_core and -0.040 clk_mem at ff routed (flow extraction)
+     - 0
+     - 0 router markers
+     - 898,955 cells before the tree
 
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
-route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, signoff-03.rst, route-07.rst, signoff-04.rst and eco-01.rst. final.png is the routed layout of route-05 G
+route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, signoff-03.rst, route-07.rst, signoff-04.rst, eco-01.rst,
+route-08.rst and signoff-05.rst. final.png is the routed layout of route-05 G
 (signoff-02); place.png is G's placement (J's is the same) and grt_congestion.png the congestion of G's global route.
 route-06_final.png is the routed layout of route-06 J (signoff-03), route-07_final.png that of route-07 L
 (signoff-04).

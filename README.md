@@ -18,48 +18,51 @@ mode, slew at 2,249 pins and one SRAM output's load, clock-pin slew and scan_clk
 antenna nets. The project's clock report misses insertion, skew and crossings at ss. Release 1.0 is
 not signed off for these reasons.
 
-The latest routed database is route-07 L (runs/route-07.rst), built by `make` at commit 736e0e6
-from J's placement and clock tree (`make` rebuilt that tree from 736e0e6's tree script to the same
-bytes) through the global route, the detailed route with its antenna round, and the final stage. Its
-global route balances the clock leaves again on its first route's wires and repairs slew with
-margins. Its whole sign-off run signoff-04 (runs/signoff-04.rst) ends open on the same four checks,
-with 25 checks passing (the locked limits compared and equal): against J the routed clk_core skew
-drops from 1.488 to 0.672 ns and the worst crossing from 0.964 to 0.531 ns, slew misses at ss from
-2,090 pins to 223, antenna nets from 308 to 17, and functional hold at tt now passes; setup at ss is
-worse (-1.005 ns against -0.844), and so is the shift mode's scan port skew (2.639 ns). L is not a
-release. Route J (route-06, signoff-03) came before it.
+The latest routed database is route-08 R (runs/route-08.rst). Its RTL gives every clock gate of the
+divided clocks a phase register of its own and compares the window's insert hit for both queue
+sources; its constraints time the clk_core load enables of the clock gates over two clk_mem periods
+(a multicycle backed by a checker in the project's own simulation), and its tree splits at the macro
+wall. Its placement is route-08 P's, made by `make` on a clean clone of 0ab2135; its tree and global
+route were made by `make` at 81cf838 and its detailed route and final stage at 5f02bcd, with `make -o`
+keeping the earlier databases through the later script changes. Its whole sign-off run signoff-05
+(runs/signoff-05.rst) ends FAIL on `rtl` (the netlist against the RTL, 1,425 registers; the cause was
+not found, and the final netlist is proved equal to the synthesised one), with 24 checks passing and
+antenna, slack, clocks and electrical open. Against L, setup misses at ss drop from 2,180 endpoints to
+485 (total 749.2 to 241.3 ns) while the worst grows to -1.425 ns on a read-data path, the shift mode's
+hold and scan port skew improve, clock-pin slew passes, and slew misses grow to 1,133 pins, 231 of them
+on one tie cell's net. R is not a release. Route-07 L (route-07, signoff-04) came before it.
 
-<img src="runs/final.png" width="420" alt="routed layout of msch: write buffers west, read buffers east, queues north centre">
+<img src="runs/route-08_final.png" width="420" alt="routed layout of msch, route-08 R: write buffers west, read buffers east, queues north centre">
 
 ## Targets and results
 
-Layout figures come from the two whole sign-off runs: signoff-04 (runs/signoff-04.rst) on route-07
-L, run at commit 736e0e6 in the project's checkout on L's flow directory, whose stages are named in
-runs/route-07.rst, and signoff-02 (runs/signoff-02.rst) on route-05 G, the database of release 1.0,
+Layout figures come from the two whole sign-off runs: signoff-05 (runs/signoff-05.rst) on route-08
+R, run at commit 5f02bcd in the project's checkout on R's flow directory, whose stages are named in
+runs/route-08.rst, and signoff-02 (runs/signoff-02.rst) on route-05 G, the database of release 1.0,
 whose stages were run by hand with the scripts of commit b7d2a2b. Each was recorded by its run in
-runs/signoff.csv, which now holds signoff-04's figures. Clock report figures come from `make
-clock-report` on the same databases. Bench figures come from the RTL and testbench committed with this README. SRAM timing
-rests on their typical-only views. `make NUM_THREADS=4` at this commit builds L's stages on L's thread counts: its placement is G's
-and J's byte for byte, and its tree J's.
+runs/signoff.csv, which now holds signoff-05's figures. Clock report figures come from `make
+clock-report` on the same databases. Bench figures come from the RTL and testbench committed with this
+README. SRAM timing rests on their typical-only views. A clean `make` at this commit does not rebuild
+R: it places again with the multicycle in the constraints (runs/route-08.rst).
 
-| Target | Requirement | Result, L (signoff-04) | Result, G (signoff-02, release 1.0) |
+| Target | Requirement | Result, R (signoff-05) | Result, G (signoff-02, release 1.0) |
 |---|---|---|---|
-| Setup at ss_100C_1v60 | met | func -1.005 ns (2,180 of 31,227 endpoints; 1,622 are clock-gate enables from core_phase_reg and 146 from fab_phase_reg, worst -0.922 ns), output -0.613 ns at scan_out[3] (miss); met at tt and ff and in shift; recovery met | func -0.818 ns (1,199 endpoints, the window's wait counts), output -0.578 ns at scan_out[4] (miss) |
-| Hold at every corner | met | func met at ss and tt, -0.028 ns at ff (11); shift -0.060 ss (3), -0.242 tt (69), -0.245 ff (155), APB registers behind the pclk tree (miss) | func -0.136 tt, -0.116 ff; shift -0.210 ss, -0.224 tt, -0.179 ff (miss) |
-| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 5.905 ns to registers, 5.541 to clk_fab_out at ss (miss); 2.227 at ff | 4.787 and 4.553 ns at ss (miss); 1.845 at ff |
-| Skew within each domain | at most 0.6 ns | at ss clk_core 0.672, clk_fab 0.604, scan_clk 0.672 (miss); clk_mem 0.310, pclk 0.168; all met at ff | at ss clk_core 1.365, clk_fab 0.889, scan_clk 1.365 (miss) |
-| Crossing flops, clk_mem against divided clocks | within 0.4 ns | up to 0.531 ns at ss (miss); at most 0.209 at ff | up to 0.898 ns at ss (miss) |
-| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 212.96 ps, 14 of 13,160 pins over, all APB registers (miss) | 200.76 ps, 643 pins over (miss) |
-| Scan port skew, shift mode (sign-off's rule) | at most 1.2 ns | 2.639 ns at ss, 1.542 at tt: the pclk registers below the mean (miss) | 1.432 ns (miss) |
+| Setup at ss_100C_1v60 | met | func -1.425 ns (485 of 31,703 endpoints, 241.3 ns in all; the worst u_port0's read pointer to axi0_rdata[61] across the die), output -0.585 ns at scan_out[3] (miss); met at tt and ff and in shift; recovery met | func -0.818 ns (1,199 endpoints, the window's wait counts), output -0.578 ns at scan_out[4] (miss) |
+| Hold at every corner | met | func met at ss, -0.080 ns at tt (6), -0.068 ns at ff (37); shift met at ss, -0.080 tt (11), -0.068 ff (65) (miss) | func -0.136 tt, -0.116 ff; shift -0.210 ss, -0.224 tt, -0.179 ff (miss) |
+| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 5.859 ns to registers, 5.616 to clk_fab_out at ss (miss); 2.191 at ff | 4.787 and 4.553 ns at ss (miss); 1.845 at ff |
+| Skew within each domain | at most 0.6 ns | at ss clk_core 0.782, clk_mem 0.671, scan_clk 0.782 (miss); clk_fab 0.581, pclk 0.149; all met at ff | at ss clk_core 1.365, clk_fab 0.889, scan_clk 1.365 (miss) |
+| Crossing flops, clk_mem against divided clocks | within 0.4 ns | up to 0.486 ns at ss (miss); at most 0.184 at ff | up to 0.898 ns at ss (miss) |
+| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 147.8 ps, met | 200.76 ps, 643 pins over (miss) |
+| Scan port skew, shift mode (sign-off's rule) | at most 1.2 ns | 1.535 ns at ss: the pclk registers below the mean (miss) | 1.432 ns (miss) |
 | Divider phase after reset | fixed, clk_fab rises with clk_core | fixed, restart 6 clk_mem edges after release in 21 trials (bench `test=reset_pulses`) | same RTL |
 | Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL, bench `test=read_latency`) | same RTL |
-| Sustained workload | at least 80% of peak | 80.8% (RTL, bench `test=workload`); 80.8% on L's routed netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; gatesim/final logs of signoff-04) | 80.8% on G's routed netlist (gatesim of signoff-02) |
+| Sustained workload | at least 80% of peak | 80.8% (RTL, bench `test=workload`); 80.8% on R's routed netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; gatesim/final logs of signoff-05) | 80.8% on G's routed netlist (gatesim of signoff-02) |
 | Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | same |
-| Static IR drop per rail | at most 3% | 0.06% on VPWR (1.12 mV), 0.11% on VGND (1.90 mV), ideal supplies on the met5 pins | 0.08% and 0.04% |
-| DRC and LVS (sign-off) | clean | 0 DRC violations (236 KLayout rules), LVS passes (SRAMs as black boxes; density not checked) | 0 DRC violations, LVS passes |
-| Antenna rules (sign-off) | clean | 17 nets, worst ratio 1937.00 against 400 (net29636 on met3) (miss) | 24 nets, worst 631.24 (miss) |
-| Slew and capacitance (sign-off) | at most 0.5 ns, SRAM outputs at most 27.56 fF | slew 223 pins over at ss (worst 1.655 ns at _060877_/A), 3 at tt, 1 at ff; capacitance met (miss) | slew 2,249 at ss (1.39 ns), one SRAM output at 104 fF (miss) |
-| Placed standard cells | about 38,000 | 102,449 placed cells after routing; 65,794 synthesized (miss: the arbiter, window and ports exceed their estimates) | 98,634 without fill and taps |
+| Static IR drop per rail | at most 3% | 0.07% on VPWR, 0.13% on VGND (2.38 mV), ideal supplies on the met5 pins | 0.08% and 0.04% |
+| DRC and LVS (sign-off) | clean | 0 DRC violations, LVS passes (SRAMs as black boxes; density not checked) | 0 DRC violations, LVS passes |
+| Antenna rules (sign-off) | clean | 21 nets, worst ratio 566.06 against 400 (_016620_ on met3) (miss) | 24 nets, worst 631.24 (miss) |
+| Slew and capacitance (sign-off) | at most 0.5 ns, SRAM outputs at most 27.56 fF | slew 1,133 pins over at ss (231 on the cg_mem_clocks clones' tie net, worst 5.727 ns), 158 at tt, 155 at ff; capacitance met (miss) | slew 2,249 at ss (1.39 ns), one SRAM output at 104 fF (miss) |
+| Placed standard cells | about 38,000 | 103,839 placed cells after routing; 66,248 synthesized (miss: the arbiter, window and ports exceed their estimates) | 98,634 without fill and taps |
 | LOOKAHEAD_DEPTH | 6 to 10, nearest 38,000 cells | 7 (6 gives 77.5% in the sustained workload), runs/place-04.rst | same |
 
 ## Status
@@ -74,21 +77,23 @@ Closed:
 - route-06 J, built by `make` from synthesis through global route, judged whole as signoff-03: the same checks pass and `lock` as well (25), DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database; the placement is independent of the thread count (J's, at eight threads, equals G's, at four, byte for byte)
 - clock-pin slew: gates of at most eight registers took the misses at tt from 643 pins to 14 (signoff-03)
 - route-07 L, built by `make` at 736e0e6 from J's placement and tree, judged whole as signoff-04: 25 checks pass with `lock`, DRC with 0 violations; the balance on the first global route's wires held through the detailed route (routed clk_core skew 0.672 ns against J's 1.488); the global route's design repair margins took the slew misses at ss from 2,090 pins to 223; the route stage's antenna round ran through and left 17 nets; scan-sim, four-state and the floorplan check pass on its final database
+- route-08 R, with every clock gate of the divided clocks on a phase register of its own, the insert hit compared for both queue sources, the clk_core load enables timed over two clk_mem periods and the tree split at the macro wall, judged whole as signoff-05: 24 checks pass with `lock`, DRC with 0 violations, LVS, equivalence with the synthesised netlist and the gate-level bench (workload 80.8%); setup misses at ss fell from 2,180 endpoints to 485, the clock gate enables no longer among them; clock-pin slew at tt passes; scan-sim, four-state and the floorplan check pass on its final database; `make views` built its views
 - hand-off views (`make views`): abstract LEF checked against the database, Liberty with AXI and clk_fab_out arcs at ss, tt and ff, SPEF, both modes' SDC, pin order tables (doc/pin_order_north.rst, doc/pin_order_south.rst) and the arcs table (doc/liberty_arcs.rst), generated from route-05 G's final database
 - the sustained workload on the routed netlist: 80.8% of peak in sign-off's gate-level runs of route-05 G's final netlist (signoff-02) and of route-06 J's (signoff-03), as on the RTL
 - release 1.0 (below), not signed off
 
-Open (signoff/pending, runs/signoff-04.rst, runs/route-07.rst, runs/signoff-02.rst):
-- setup at ss: -1.005 ns in signoff-04 over 2,180 endpoints, of which 1,622 are clock-gate enables from core_phase_reg and 146 from fab_phase_reg (worst -0.922 ns), 151 the window's wait counts from the queue's refill stage (worst -1.005 ns) and 139 the read-buffer write data behind dfi_rddata_valid_w0; output setup -0.613 ns at scan_out[3] (-0.844 ns over 1,208 endpoints in signoff-03)
-- hold: in the functional mode -0.028 ns at ff (11 endpoints); in the shift mode -0.060 ns at ss, -0.242 ns at tt and -0.245 ns at ff on APB register paths, whose pclk tree arrives 2.7 ns before the others in the shift mode (signoff-04)
-- slew over 0.5 ns at 223 pins at ss (worst 1.655 ns at _060877_/A), 3 at tt and 1 at ff (signoff-04)
-- the clock tree: on L's routed database insertion 5.905 ns at ss against 3.5, clk_core skew 0.672 and clk_fab 0.604 against 0.6, crossings up to 0.531 ns against 0.4, scan_clk port skew 2.639 ns at ss against 1.2, clock-pin slew at 14 APB registers; at ff every item passes. The tree split at the macro wall and the scan clock trunk of trial K (route-07) answer the skew and the scan port skew, but their tree stage's setup repair ended at -2.153 ns and they are not in the flow; eight tree designs all miss 3.5 ns at ss
-- antennas: 17 nets on L (worst ratio 1937.00); 24 on G
+Open (signoff/pending, runs/signoff-05.rst, runs/route-08.rst, runs/signoff-02.rst):
+- rtl: against the RTL, 1,425 of 13,347 registers' next states differ in signoff-05 and 314 registers have no partner under the same names (the command queue's insert_client and full flags, the arbiter's issue and pick registers, the ports' enq_client); equiv (final against synthesised) passes and the bench passes on the final netlist; signoff-04 passed, and route-08 changed the RTL and the synthesis script; cause not found
+- setup at ss: -1.425 ns in signoff-05 over 485 endpoints (241.3 ns in all), the worst from u_port0's read pointer to axi0_rdata[61] across the die; output setup -0.585 ns at scan_out[3]
+- hold: -0.080 ns at tt and -0.068 ns at ff in both modes (37 and 65 endpoints at ff), shift hold at ss met (signoff-05)
+- slew over 0.5 ns at 1,133 pins at ss, 158 at tt and 155 at ff (signoff-05): the tree stage clones the phase copies' clock gate about a hundred times on one tie cell's net (231 pins up to 5.727 ns), window gate clock pins behind leaves of the split tree, and the write buffer SRAMs' address pins
+- the clock tree: on R's routed database insertion 5.859 ns at ss against 3.5, clk_core skew 0.782 and clk_mem 0.671 against 0.6, crossings up to 0.486 ns against 0.4, scan_clk port skew 1.535 ns at ss against 1.2; at ff every item passes; clock-pin slew at tt passes (147.8 ps); eight tree designs and the wall split all miss 3.5 ns at ss
+- antennas: 21 nets on R (worst ratio 566.06); 17 on L, 24 on G
 - `make eco` balances the clock leaves on the routed parasitics and then repairs, each in a session of its own (runs/eco-01.rst). On L the balance alone, routed clean once the nets named in its 858 markers were routed again, brought clk_core's skew at ss to 0.612 ns, clk_fab's to 0.409 ns and every crossing within 0.369 ns, but put the latest register at 6.060 ns and clk_mem's setup at -1.121 ns; with the repair the reroute stood above 10,000 markers and has not been run with that round, so the ECO stays out of the chain to the layout
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
 - CI takes 32 to 43 minutes (1,933 s in a rehearsal on a clean clone of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 28 minutes at eight threads and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
-- `make views` has not been run from a clean checkout; on L's final database it built every view and `make check-abstract` passed, run in the project's checkout on L's flow directory
-- cells after routing: 102,449 placed in L, 2.7 times the planned 38,000
+- `make views` has not been run from a clean checkout to the end: route-08 P ran it on a clean clone of 0ab2135 with an empty HOME through the tree stage and stopped in the global route; R's views were built by `make views` on R's flow directory at 5f02bcd
+- cells after routing: 103,839 placed in R, 2.7 times the planned 38,000
 
 Known weaknesses:
 - `test=copy_16k` first had a floor of 40% of the port rate, which no rule of the specification
