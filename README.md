@@ -91,7 +91,7 @@ Open (signoff/pending, runs/signoff-05.rst, runs/route-08.rst, runs/signoff-02.r
 - antennas: 21 nets on R (worst ratio 566.06); 17 on L, 24 on G
 - `make eco` balances the clock leaves on the routed parasitics and then repairs, each in a session of its own (runs/eco-01.rst). On L the balance alone, routed clean once the nets named in its 858 markers were routed again, brought clk_core's skew at ss to 0.612 ns, clk_fab's to 0.409 ns and every crossing within 0.369 ns, but put the latest register at 6.060 ns and clk_mem's setup at -1.121 ns; with the repair the reroute stood above 10,000 markers and has not been run with that round, so the ECO stays out of the chain to the layout
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
-- CI takes 32 to 43 minutes (1,933 s in a rehearsal on a clean clone of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 28 minutes at eight threads and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
+- CI takes 32 to 43 minutes (2,000 s in a rehearsal on a clean clone of d8daf35, 1,933 s on one of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 28 minutes at eight threads and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
 - `make views` has not been run from a clean checkout to the end: route-08 P ran it on a clean clone of 0ab2135 with an empty HOME through the tree stage and stopped in the global route; R's views were built by `make views` on R's flow directory at 5f02bcd
 - cells after routing: 103,839 placed in R, 2.7 times the planned 38,000
 
@@ -192,7 +192,8 @@ bench runs in the project's own simulation with the clock gate checker followed 
 broken-input cases (`make sim-all sim-faults`), beside the flow through placement, on the cores above its
 NUM_THREADS, then `signoff run --early` on the placed database and the floorplan and scan check with
 its check on a bad input side by side on the flow's cores. Each step's log is printed whole when it
-ends, with its PASS or FAIL line. A rehearsal on a clean clone of commit c43340d with an empty HOME,
+ends, with its PASS or FAIL line. A rehearsal on a clean clone of commit d8daf35 with an empty HOME, alone on the machine, passed
+all six steps in 2,000 s (1,811 s of it the placement). One on a clean clone of commit c43340d with an empty HOME,
 alone on the machine, passed all six steps in 1,933 s (1,755 s of it the flow through placement,
 whose placed database equals J's byte for byte); one of 970362e took 33 min 12 s; CI passed in 2,558 s on the landing of
 e3b1361 and in 2,093 s on that of 8a2d072. The flow through placement is the long step (2,086 s for the
