@@ -455,12 +455,30 @@ module msch_dfi_gearbox (
   assign dfi_wrdata_en_p1 = write_enable;
 
   // read capture
+  // The read data and valid inputs are registered at their pins first: the PHY's 2.7 ns input delay
+  // leaves too little of the clk_mem period for the valid bit to reach the 192 enables of the
+  // capture registers (sign-off run signoff-06, setup at ss: 192 endpoints from
+  // dfi_rddata_valid_w0, -0.861 ns). The columns reach the read buffer one clk_mem cycle later.
+  logic        read_pin_valid;
+  logic [63:0] read_pin_data;
   logic        read_second;
   logic        column_done;
   logic        column_shown;
   logic [63:0] read_first_word;
 
-  assign column_done = dfi_rddata_valid_w0 & read_second;
+  always_ff @(posedge mem_read_clock or negedge mem_rst_n) begin
+    if (!mem_rst_n) begin
+      read_pin_valid <= 1'b0;
+    end else begin
+      read_pin_valid <= dfi_rddata_valid_w0;
+    end
+  end
+
+  always_ff @(posedge mem_read_clock) begin
+    read_pin_data <= {dfi_rddata_w1, dfi_rddata_w0};
+  end
+
+  assign column_done = read_pin_valid & read_second;
 
   always_ff @(posedge mem_read_clock or negedge mem_rst_n) begin
     if (!mem_rst_n) begin
@@ -468,7 +486,7 @@ module msch_dfi_gearbox (
       column_shown <= 1'b0;
       rbuf_wr_valid <= 1'b0;
     end else begin
-      if (dfi_rddata_valid_w0) begin
+      if (read_pin_valid) begin
         read_second <= !read_second;
       end
       column_shown <= column_done;
@@ -479,11 +497,11 @@ module msch_dfi_gearbox (
   // A finished column is held for two clk_mem cycles, which contain exactly
   // one clk_core edge, so the read buffer takes it once.
   always_ff @(posedge mem_read_clock) begin
-    if (dfi_rddata_valid_w0 && !read_second) begin
-      read_first_word <= {dfi_rddata_w1, dfi_rddata_w0};
+    if (read_pin_valid && !read_second) begin
+      read_first_word <= read_pin_data;
     end
     if (column_done) begin
-      rbuf_wr_data <= {dfi_rddata_w1, dfi_rddata_w0, read_first_word};
+      rbuf_wr_data <= {read_pin_data, read_first_word};
     end
   end
 
