@@ -51,6 +51,39 @@ place_step "global placement"
 set_max_transition 0.5 [current_design]
 estimate_parasitics -placement
 
+# dfi input registers
+# each DFI input that loads one register alone (the read data and valid bits, registered at the pin in
+# the rtl) gets its port buffer and that register set beside its pin: the PHY's input delay leaves
+# about 1.5 ns of the clk_mem period at ss for the way from the pin, and global placement pulls a
+# register towards its loads (sign-off run signoff-06: the read-valid bit crossed about 2.7 ns of
+# wire and buffers to the read capture). The trees below see the new places, and detailed placement
+# makes them legal
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_registers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || ![string match dfi_* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![regexp {^sky130_fd_sc_hd__buf_\d+$} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  set buffer [[lindex $loads 0] getInst]
+  set buffered [[$buffer findITerm X] getNet]
+  set loads [lmap iterm [$buffered getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} continue
+  set register [[lindex $loads 0] getInst]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMax] > [$core yMin]} {
+    error "dfi input [$bterm getName] is not on the south edge"
+  }
+  $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth] / 2}] [$core yMin]
+  $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] [expr {[$core yMin] + 2 * $row_height}]
+  incr pin_registers
+}
+puts "dfi input registers beside their pins: $pin_registers"
+estimate_parasitics -placement
+place_step "dfi input registers"
+
 # high-fanout trees
 # each release register's reset net reaches thousands of reset pins, and the scan enable and test mode
 # nets every scan flop and clock gate; repair strings buffers in series on them (ten in series failed

@@ -133,6 +133,74 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 
+# scan pins
+# the floorplan puts the sixteen scan data pins together on the west edge above the apb pins, before
+# the chains exist; the chains of the northern bands then began and ended up to 2 mm from their pins
+# (sign-off run signoff-06: scan_out[3] output setup -0.620 ns, scan_in[6] and [7] -0.35 ns). Each
+# chain's scan_in pin moves to the west edge level with its first register and its scan_out pin level
+# with its last, at least 4 um from every other pin, and never into the apb pins' span
+set die [$block getDieArea]
+set pin_layer [[ord::get_db_tech] findLayer met3]
+set pin_pitch [expr {2 * [$pin_layer getPitchY]}]
+set apb_top 0
+set west_pins {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} continue
+  set box [$bterm getBBox]
+  if {[$box xMin] != [$die xMin]} continue
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  lappend west_pins $y
+  if {[regexp {^(apb_|pclk$|presetn$)} [$bterm getName]]} {
+    set apb_top [expr {max($apb_top, [$box yMax])}]
+  }
+}
+set pin_floor [expr {$apb_top + 10 * $dbu}]
+set pin_ceiling [expr {[$die yMax] - 40 * $dbu}]
+proc free_level {wanted} {
+  global west_pins pin_pitch pin_floor pin_ceiling dbu
+  set wanted [expr {min(max($wanted, $pin_floor), $pin_ceiling)}]
+  for {set step 0} {$step < 1000} {incr step} {
+    foreach y [list [expr {$wanted + $step * $pin_pitch}] [expr {$wanted - $step * $pin_pitch}]] {
+      if {$y < $pin_floor || $y > $pin_ceiling} continue
+      set clear 1
+      foreach other $west_pins {
+        if {abs($other - $y) < 4 * $dbu} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        lappend west_pins $y
+        return $y
+      }
+    }
+  }
+  error "no free level on the west edge near [expr {double($wanted) / $dbu}] um"
+}
+proc move_scan_pin {name y} {
+  global block dbu
+  set box [[$block findBTerm $name] getBBox]
+  set width [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+  set height [expr {double([$box yMax] - [$box yMin]) / $dbu}]
+  place_pin -pin_name $name -layer met3 -location [list 0 [expr {double($y) / $dbu}]] \
+    -pin_size [list $width $height] -force_to_die_boundary
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set order [lindex $orders $chain]
+  set first [lindex [center [lindex $order 0]] 1]
+  set last [lindex [center [lindex $order end]] 1]
+  move_scan_pin "scan_in\[$chain\]" [free_level $first]
+  move_scan_pin "scan_out\[$chain\]" [free_level $last]
+  # the scan_out port buffer, placed beside the old pin, follows its pin
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set buffer [[$port_net getFirstOutput] getInst]
+  set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+  $buffer setLocation [expr {[$die xMin] + 10 * $dbu}] [$box yMin]
+  puts [format "scan pins of chain %d: scan_in at %.1f um, scan_out at %.1f um (first register %.1f, last %.1f)" \
+    $chain [expr {double([[[$block findBTerm "scan_in\[$chain\]"] getBBox] yMin]) / $dbu}] \
+    [expr {double([$box yMin]) / $dbu}] [expr {double($first) / $dbu}] [expr {double($last) / $dbu}]]
+}
+
 # stitching
 # scan_out was tied low in the rtl: its port buffer is moved from the tie cell to the chain's last register
 for {set chain 0} {$chain < $chains} {incr chain} {
