@@ -100,7 +100,11 @@ puts $file [format "arc %s clock_to_output: %.3f ns, slack %.3f ns, at %s\n" $ou
   [expr {max([port_arrival $output rise max], [port_arrival $output fall max])}] $slack $output]
 close $file
 
-report_path -max [sta::find_pin clk_fab_out] rise -digits 3 >> $ports
+# the constraints generate clk_fab_out on the port itself, so the port's own arrival counts from that
+# clock's source; the latency from the clk_mem pin is read at the port's driver, as the clock report does
+set fab_out_driver [[[[ord::get_db_block] findBTerm clk_fab_out] getNet] getFirstOutput]
+set fab_out_pin "[[$fab_out_driver getInst] getName]/[[$fab_out_driver getMTerm] getName]"
+report_path -max [sta::find_pin $fab_out_pin] rise -digits 3 >> $ports
 set file [open $ports a]
-puts $file [format "arc clk_fab_out clock_latency: %.3f ns, at clk_fab_out" [port_arrival clk_fab_out rise max]]
+puts $file [format "arc clk_fab_out clock_latency: %.3f ns, at %s" [port_arrival $fab_out_pin rise max] $fab_out_pin]
 close $file
