@@ -75,9 +75,18 @@ Read return
 -----------
 
 A read column is enqueued only with a read buffer slot allocated to it, in slot order per client. The
-gearbox keeps the client and slot of each issued read in a FIFO in issue order. It assembles each
-column from two valid cycles of ``dfi_rddata_w0`` and ``dfi_rddata_w1`` and writes it through port 0
-of the read buffer at the slot at the FIFO's head (``rbuf_wr_*``). Each port drains its clients' slots
+gearbox keeps the client and slot of each issued read in a FIFO in issue order. It registers
+``dfi_rddata_w0``, ``dfi_rddata_w1`` and ``dfi_rddata_valid_w0`` at their pins, assembles each column
+from two valid cycles of those registers one ``clk_mem`` cycle later, and writes it through port 0 of
+the read buffer at the slot at the FIFO's head (``rbuf_wr_*``). The pin registers are there because
+the PHY's 2.7 ns input delay leaves too little of the ``clk_mem`` period for the valid bit to reach the
+enables of 192 capture registers. With them, the 16 FIFO entries still cover TRDDATA_EN plus
+tphy_rdlat up to 30 ``clk_mem`` cycles. For T = TRDDATA_EN + tphy_rdlat, the column's write strobe
+``rbuf_wr_valid`` is high for two cycles from T + 3 cycles after the RD command's cycle, and the entry
+is freed at the ``clk_core`` edge among them. The 17th read reuses the entry 33 cycles after the first
+read's RD command at the earliest, and ``clk_core`` edges fall on every second ``clk_mem`` edge, so
+T = 30 is the largest value for which the entry is free in time. This bound is derived, and the
+testbench does not run a read latency at the bound. Each port drains its clients' slots
 in slot order through port 1, splits the column into 64-bit beats for the R channel and frees the slot
 when the column's last beat has been accepted. Slot order is request order, which gives the
 per-client read order without a reorder step.
@@ -893,7 +902,11 @@ west       APB       40 ns (``pclk``)     20 ns (50%)         40 - 20 - 1.2 = 18
 The DFI budget is the tightest, because the 3.12 ns must hold the clock-to-output delay, the output
 buffer and the wire to the pin. In signoff-01 the DFI registers sat in the middle with the gearbox,
 and output setup missed by 1.128 ns at ss (``dfi_wrdata_p1[30]``). The next runs place every DFI
-port register in the south band beside its pin (see Floorplan).
+port register in the south band beside its pin (see Floorplan). The read data and valid inputs had no
+register at the pin until route-10 T, and in signoff-06 the valid bit missed setup at ss by 0.861 ns
+on its way to the read capture. From T on, the placement stage sets each DFI input's port buffer and
+register beside the pin after global placement, since global placement pulls a register towards its
+loads.
 
 Power grid
 ==========
@@ -907,7 +920,11 @@ is its own, measured from its met5 pins.
 Scan
 ====
 
-The flow inserts eight scan chains of about equal length. In shift mode all registers except the
+The flow inserts eight scan chains of about equal length. The placed registers are cut into eight
+bands of equal count from south to north, and each band is stitched as a serpentine of horizontal
+strips, so each chain starts and ends at the west edge. Each chain's ``scan_in`` pin is then moved
+on the west edge level with its first register and ``scan_out`` level with its last, above the APB
+pins. In shift mode all registers except the
 ``pclk`` ones are clocked from the one ``clk_mem_root`` tree, so the chains mix ``clk_mem``,
 ``clk_core`` and ``clk_fab`` registers by location. The ``pclk`` registers come through their own mux
 and form the end of one chain behind a lockup latch. No chain ends on a synchronizer's first stage,
