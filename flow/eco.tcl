@@ -121,11 +121,11 @@ puts "eco: $changed nets to route again, $locked cells kept in place, cell count
 global_route -end_incremental
 
 # a copy ahead of the reroute, so that a failed route keeps the balance and the repair
-write_db $flow_dir/9_eco_repaired.odb
+write_db $flow_dir/9_eco_broad_repaired.odb
 
 source flow/reroute.tcl
 file mkdir $flow_dir/reports
-set drc_report $flow_dir/reports/eco_drc.rpt
+set drc_report $flow_dir/reports/eco_broad_drc.rpt
 set misread [reroute_routed $drc_report]
 check_antennas
 set antenna_before [ant::antenna_violation_count]
@@ -137,7 +137,7 @@ if {$antenna_before > 0} {
 }
 set antenna_nets [ant::antenna_violation_count]
 
-write_db $flow_dir/9_eco.odb
+write_db $flow_dir/9_eco_broad.odb
 
 # summary
 set markers 0
@@ -150,11 +150,11 @@ if {[file exists $drc_report]} {
   }
   close $file
 }
-set summary [open $flow_dir/reports/eco_summary.txt w]
+set summary [open $flow_dir/reports/eco_broad_summary.txt w]
 puts $summary "nets routed again $changed"
 puts $summary "cell count change $new_cells"
 puts $summary "nets routed again for pin access, misread wires or markers $misread"
 puts $summary "router markers $markers"
 puts $summary "nets breaking the antenna rules $antenna_nets (before the antenna round $antenna_before)"
 close $summary
-puts [exec cat $flow_dir/reports/eco_summary.txt]
+puts [exec cat $flow_dir/reports/eco_broad_summary.txt]

@@ -6,13 +6,13 @@
 # wires: on route L the balance's reroute stood at 858 markers from its 14th iteration to its 64th, and
 # its 485 nets named in them, routed again, went from 6,612 markers to none in 17 iterations. The count of
 # nets whose wires were taken off on the way is returned
-proc reroute_routed {drc_report} {
+proc reroute_routed {drc_report {iterations 64}} {
   set block [ord::get_db_block]
   set misread 0
   set cleanups 0
   for {set attempt 1} {$attempt <= 12} {incr attempt} {
     set log ""
-    if {![catch {tee -variable log [list detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1]} message]} {
+    if {![catch {tee -variable log [list detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1]} message]} {
       set names {}
       if {[file exists $drc_report]} {
         set file [open $drc_report]

@@ -123,10 +123,10 @@ $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/grt FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/timing_report.tcl flow/extract.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/stamps/route FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/eco.tcl flow/eco_balance.tcl flow/clock_balance.tcl flow/reroute.tcl \
-	  flow/timing_report.tcl flow/extract.tcl constraints/func.sdc)
+	$(call stamp,$< $(OPENROAD_SETUP) flow/eco_fix.tcl flow/reroute.tcl flow/timing_report.tcl flow/stage_report.tcl \
+	  flow/extract.tcl constraints/func.sdc constraints/shift.sdc)
 
-$(FLOW_DIR)/stamps/final: $(FLOW_DIR)/stamps/route FORCE
+$(FLOW_DIR)/stamps/final: $(FLOW_DIR)/stamps/eco FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/finish.tcl flow/stream_gds.py)
 
 $(FLOW_DIR)/6_scan.odb: $(FLOW_DIR)/stamps/scan $(FLOW_DIR)/5_place.odb
@@ -161,17 +161,35 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/8_grt.odb
 	$(call run_stage,9_route_slow,REPORT_DB=$@ REPORT_STAGE=route $(SLOW) $(OPENROAD) flow/timing_report.tcl)
 	$(call run_stage,9_route_fast,REPORT_DB=$@ REPORT_STAGE=route $(FAST) $(OPENROAD) flow/timing_report.tcl)
 
-# timing eco on the routed database, at the slow corner, against the slow extraction that the routed
-# report wrote in its own session: the clock leaf balance, then the repair and reroute in a session of
-# its own, then both corners' reports
-ECO_SPEF := ECO_SPEF=$(FLOW_DIR)/reports/route_$(SLOW_CORNER).spef
+# targeted eco on the routed database, each step a session of one corner and mode against that corner's
+# routed extraction: slew and capacitance at ss, the clock gates behind the clock-pin slew at tt, hold at
+# ff and tt in both modes, then one reroute of the nets that changed with the route stage's antenna rounds,
+# and the reports. The typical extraction comes from a routed report of its own
+TYPICAL_CORNER := tt_025C_1v80
+TYPICAL := FLOW_CORNER=$(TYPICAL_CORNER)
+ECO_HOLD_ROUNDS := func:$(FAST_CORNER) shift:$(FAST_CORNER) func:$(TYPICAL_CORNER) shift:$(TYPICAL_CORNER)
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/9_route.odb
-	$(call run_stage,9_eco_balance,ECO_STEP=balance $(SLOW) $(ECO_SPEF) $(OPENROAD) flow/eco.tcl)
-	$(call run_stage,9_eco,ECO_STEP=repair $(SLOW) $(ECO_SPEF) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,9_route_typical,REPORT_DB=$(FLOW_DIR)/9_route.odb REPORT_STAGE=route $(TYPICAL) $(OPENROAD) flow/timing_report.tcl)
+	$(call run_stage,9_eco_slew,ECO_STEP=slew $(SLOW) $(OPENROAD) flow/eco_fix.tcl)
+	$(call run_stage,9_eco_clock,ECO_STEP=clock $(TYPICAL) $(OPENROAD) flow/eco_fix.tcl)
+	@for round in $(ECO_HOLD_ROUNDS); do mode=$${round%%:*}; corner=$${round##*:}; \
+	  echo "9_eco_hold $$mode $$corner: $(FLOW_DIR)/logs/9_eco_hold_$${mode}_$$corner.log"; \
+	  ECO_STEP=hold ECO_MODE=$$mode FLOW_CORNER=$$corner $(OPENROAD) flow/eco_fix.tcl \
+	    > $(FLOW_DIR)/logs/9_eco_hold_$${mode}_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/9_eco_hold_$${mode}_$$corner.log; exit 1; }; done
+	$(call run_stage,9_eco_route,ECO_STEP=route $(SLOW) $(OPENROAD) flow/eco_fix.tcl)
 	$(call run_stage,9_eco_slow,REPORT_DB=$@ REPORT_STAGE=eco $(SLOW) $(OPENROAD) flow/timing_report.tcl)
 	$(call run_stage,9_eco_fast,REPORT_DB=$@ REPORT_STAGE=eco $(FAST) $(OPENROAD) flow/timing_report.tcl)
+	$(call run_stage,9_eco_typical,ECO_STEP=check $(TYPICAL) $(OPENROAD) flow/eco_fix.tcl)
 
-$(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/stamps/final $(FLOW_DIR)/9_route.odb
+# the former eco, outside the chain: the clock leaf balance, then a repair of the whole design at the
+# slow corner, against the slow extraction that the routed report wrote in its own session
+.PHONY: eco-broad
+ECO_SPEF := ECO_SPEF=$(FLOW_DIR)/reports/route_$(SLOW_CORNER).spef
+eco-broad: $(FLOW_DIR)/9_route.odb
+	$(call run_stage,9_eco_balance,ECO_STEP=balance $(SLOW) $(ECO_SPEF) $(OPENROAD) flow/eco.tcl)
+	$(call run_stage,9_eco_broad,ECO_STEP=repair $(SLOW) $(ECO_SPEF) $(OPENROAD) flow/eco.tcl)
+
+$(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/stamps/final $(FLOW_DIR)/9_eco.odb
 	$(call run_stage,10_final,$(SLOW) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
 
 # per-layer wire values correlated with sign-off's slow-corner extraction of the final layout; the

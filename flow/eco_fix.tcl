@@ -1,0 +1,336 @@
+source flow/common.tcl
+set step $::env(ECO_STEP)
+if {$step ni {slew clock hold route check}} {
+  error "eco: no step $step"
+}
+set corner [lindex $corners 0]
+set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set work $flow_dir/9_eco_work.odb
+if {$step eq "slew"} {
+  file delete -force $flow_dir/reports/eco_steps.txt
+}
+set input $work
+if {$step eq "slew"} {
+  set input $flow_dir/9_route.odb
+} elseif {$step eq "check"} {
+  set input $flow_dir/9_eco.odb
+}
+read_db $input
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+file mkdir $flow_dir/reports
+
+# eco settings
+# hold is repaired to a margin well under the flow's own, so that only the few endpoints near zero at
+# ff take buffers (10 at 0.02 ns on route-09 S, 50 at 0.05 ns)
+set eco_hold_margin 0.02
+set eco_hold_buffers 0.05
+set eco_slew_margin 5
+# the first route of the changed nets stops early: on route-09 S it stood at 492 markers from its fourth
+# iteration on, and the nets named in markers are then routed again from their guides in a route of their own
+set eco_route_iterations 10
+# sign-off's limit on clock pins at tt, less a margin for the extraction after the reroute
+set clock_pin_slew_limit 0.150
+set clock_pin_slew_target 0.146
+
+proc pin_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] \
+      [[$inst getMaster] getName]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc cell_state {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# legalize new and moved cells only
+# every other cell is locked around the placer and set free again after it
+proc legalize_new {cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend free $inst [$inst getLocation]
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach {inst location} $free {
+    lassign $location x y
+    lassign [$inst getLocation] legal_x legal_y
+    puts [format "eco: placed %s (%s) at %.2f %.2f, %.2f um from its first place" [$inst getName] \
+      [[$inst getMaster] getName] [expr {$legal_x / 1000.0}] [expr {$legal_y / 1000.0}] \
+      [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / 1000.0}]]
+  }
+}
+
+proc count_markers {drc_report} {
+  set markers 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $file
+  }
+  return $markers
+}
+
+proc summary {line} {
+  global flow_dir step mode corner
+  set file [open $flow_dir/reports/eco_steps.txt a]
+  puts $file "$step $mode $corner: $line"
+  close $file
+  puts "eco: $line"
+}
+
+# clock pins at tt on the rerouted database
+# sign-off reads the slew at every register and sram clock pin at tt only, which no routed report of the
+# flow covers; the check runs on its own extraction after the reroute
+if {$step eq "check"} {
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  source flow/extract.tcl
+  extract_routed $flow_dir/reports/eco_$corner.spef
+  set stage eco
+  source flow/stage_report.tcl
+  set pins [concat [all_registers -clock_pins] [get_pins -hierarchical *u_macro/clk*]]
+  set over 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $clock_pin_slew_limit} {
+      incr over
+    }
+  }
+  set line [format "%s clock_pin_slew: %d of %d clock pins over %.3f ns at %s, worst %.5f ns at %s" \
+    [expr {$over ? "FAIL" : "PASS"}] $over [llength $pins] $clock_pin_slew_limit $corner $worst $worst_pin]
+  set file [open $flow_dir/reports/eco_clock_pins_$corner.txt w]
+  puts $file $line
+  close $file
+  puts $line
+  exit
+}
+
+# routing of the routed database
+if {$step eq "route"} {
+  source flow/reroute.tcl
+  set drc_report $flow_dir/reports/eco_drc.rpt
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted $net
+    }
+  }
+  set stripped [llength $unrouted]
+  summary "$stripped nets without wires to route"
+
+  # guides of the changed nets
+  # the edit steps leave the global route alone: in a hold step the repair's trial edits marked 64 nets
+  # with unchanged pins dirty, clock nets among them, and the incremental route then took their wires.
+  # Here only the nets without wires are marked, by taking one pin off and putting it back
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  foreach net $unrouted {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  set misread [reroute_routed $drc_report $eco_route_iterations]
+  check_antennas
+  set antenna_nets [ant::antenna_violation_count]
+  summary "routed, [count_markers $drc_report] router markers, $misread nets routed again for markers or pin access, $antenna_nets antenna nets"
+
+  # antennas
+  # the route stage's rounds, with the placement of every cell of the routed design kept: a diode goes
+  # in beside each violating gate and only the nets that took one are routed again. Route-09 S's last
+  # round left net37776, whose met1 piece at _098302_/A1 came from that round's own reroute
+  for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
+    set cells [cell_state]
+    repair_antennas_held $antenna_diode -iterations 1 -ratio_margin 10 -diode_only
+    legalize_new $cells
+    set misread [reroute_routed $drc_report $eco_route_iterations]
+    check_antennas
+    set before $antenna_nets
+    set antenna_nets [ant::antenna_violation_count]
+    summary "antenna round $round: $before nets before, $antenna_nets after, [count_markers $drc_report] router markers"
+    if {$antenna_nets >= $before} break
+  }
+
+  write_db $flow_dir/9_eco.odb
+  set file [open $flow_dir/reports/eco_summary.txt w]
+  puts $file [exec cat $flow_dir/reports/eco_steps.txt]
+  puts $file "router markers [count_markers $drc_report]"
+  puts $file "nets breaking the antenna rules $antenna_nets"
+  close $file
+  puts [exec cat $flow_dir/reports/eco_summary.txt]
+  exit
+}
+
+# timing of one corner and mode
+# the routed extraction of this corner, from a session of its own, with the nets that an earlier step
+# changed estimated from placement instead. Estimates are made first, so that the repair's own edits
+# are estimated as well, and the extraction then replaces them net by net
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_dont_use $dont_use
+estimate_wire_rc
+set spef $flow_dir/reports/route_$corner.spef
+if {![file exists $spef]} {
+  error "eco: the routed extraction $spef is missing"
+}
+puts "eco: [rename_nets_apart] nets renamed apart from their instances"
+estimate_parasitics -placement
+read_spef $spef
+set estimated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  est::estimate_parasitic_net [get_nets [$net getName]]
+  incr estimated
+}
+sta::delays_invalid
+puts "eco: $estimated nets without wires estimated"
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set before [$net getName] [pin_signature $net]
+}
+set cells [cell_state]
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e9}]
+
+# slew and capacitance at ss
+# only nets over a limit are touched. The two D nets of enq_entry[130] and [131] run about 1 mm from one
+# buf_12 each, with eleven antenna diodes on the way, and the write buffer sram data nets come from
+# buf_16 drivers 500 um from their pins; a repeater on the way cuts each one's wire in two
+if {$step eq "slew"} {
+  set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+}
+
+# clock pin slew at tt
+# an eight-register clone of sdlclkp_4, the largest gate, reaches 150 ps at about 47 fF, and the one over
+# (u_arbiter.cg_core_ctrl_c1) has 28 fF of wire because its output pin sits at the east end of the cell,
+# off its registers. Such a gate is moved so that its output pin stands at the median of its clock
+# pins. A second clone would bring the slew down further but clocks its registers about 70 ps earlier
+# at ss, and the arbiter's deficit registers behind this one have 27 ps of setup slack
+if {$step eq "clock"} {
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm GCLK]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set worst 0.0
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$worst <= $clock_pin_slew_target} continue
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set middle [expr {[llength $xs] / 2}]
+    set box [$output getBBox]
+    set location [$inst getLocation]
+    set dx [expr {[lindex $xs $middle] - ([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {[lindex $ys $middle] - ([$box yMin] + [$box yMax]) / 2}]
+    $inst setLocation [expr {[lindex $location 0] + $dx}] [expr {[lindex $location 1] + $dy}]
+    summary [format "clock gate %s moved by %.1f, %.1f um, clock pin slew %.4f ns over %s registers" [$inst getName] \
+      [expr {$dx / 1000.0}] [expr {$dy / 1000.0}] $worst [llength $xs]]
+    lappend moved $net
+  }
+}
+
+# hold at one corner and mode
+if {$step eq "hold"} {
+  repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffers
+}
+
+legalize_new $cells
+
+# wires of the changed nets
+set changed 0
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} {
+    incr added
+  } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [pin_signature $net]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    est::estimate_parasitic_net [get_nets $name]
+  }
+  incr changed
+}
+sta::delays_invalid
+summary [format "%d cells added, %d resized, %d nets to route again; setup %.3f to %.3f, hold %.3f to %.3f ns" \
+  $added $resized $changed $setup_before [expr {[sta::worst_slack_cmd max] * 1e9}] $hold_before \
+  [expr {[sta::worst_slack_cmd min] * 1e9}]]
+if {$step eq "clock"} {
+  foreach net $moved {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+      }
+    }
+    summary [format "clock pin slew behind %s %.4f ns on the placement estimate" [$net getName] $worst]
+  }
+}
+if {$step eq "slew"} {
+  report_check_types -max_slew -max_capacitance -violators
+  summary "pins over the slew or capacitance limit: $violators before, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] after"
+}
+write_db $work
