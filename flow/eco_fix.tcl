@@ -6,12 +6,10 @@ if {$step ni {slew clock hold route check}} {
 set corner [lindex $corners 0]
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set work $flow_dir/9_eco_work.odb
-if {$step eq "slew"} {
-  file delete -force $flow_dir/reports/eco_steps.txt
-}
 set input $work
 if {$step eq "slew"} {
   set input $flow_dir/9_route.odb
+  file delete -force $flow_dir/reports/eco_steps.txt
 } elseif {$step eq "check"} {
   set input $flow_dir/9_eco.odb
 }
@@ -101,6 +99,16 @@ proc count_markers {drc_report} {
   return $markers
 }
 
+# a route that ends with markers stops the eco, with its database kept for a look
+proc require_clean {drc_report} {
+  global flow_dir
+  set markers [count_markers $drc_report]
+  if {$markers > 0} {
+    write_db $flow_dir/9_eco_markers.odb
+    error "eco: $markers router markers remain after the reroute (9_eco_markers.odb)"
+  }
+}
+
 proc summary {line} {
   global flow_dir step mode corner
   set file [open $flow_dir/reports/eco_steps.txt a]
@@ -173,6 +181,7 @@ if {$step eq "route"} {
   check_antennas
   set antenna_nets [ant::antenna_violation_count]
   summary "routed, [count_markers $drc_report] router markers, $misread nets routed again for markers or pin access, $antenna_nets antenna nets"
+  require_clean $drc_report
 
   # antennas
   # the route stage's rounds, with the placement of every cell of the routed design kept: a diode goes
@@ -187,6 +196,7 @@ if {$step eq "route"} {
     set before $antenna_nets
     set antenna_nets [ant::antenna_violation_count]
     summary "antenna round $round: $before nets before, $antenna_nets after, [count_markers $drc_report] router markers"
+    require_clean $drc_report
     if {$antenna_nets >= $before} break
   }
 
@@ -248,7 +258,9 @@ if {$step eq "slew"} {
 # (u_arbiter.cg_core_ctrl_c1) has 28 fF of wire because its output pin sits at the east end of the cell,
 # off its registers. Such a gate is moved so that its output pin stands at the median of its clock
 # pins. A second clone would bring the slew down further but clocks its registers about 70 ps earlier
-# at ss, and the arbiter's deficit registers behind this one have 27 ps of setup slack
+# at ss, and the arbiter's deficit registers behind this one have 27 ps of setup slack. Note that the
+# move hands the gate's enable, test enable and leaf nets to the router; on route-09 S the test enable
+# net then carried the most markers of a reroute that did not converge
 if {$step eq "clock"} {
   set moved {}
   foreach inst [$block getInsts] {
