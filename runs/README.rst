@@ -323,10 +323,23 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 0
      - 0 router markers
      - 907,718 cells before the tree
+   * - eco-02
+     - route-09 S's routed database and extractions; flow/eco_fix.tcl as committed with its record, steps outside make, four threads
+     - ECO edit steps; reroute stopped at 514 router markers
+     - 7
+     - 66,378
+     - 104,441 after routing, 17 buffers added
+     - not read
+     - not read by clock; -0.786 for all clocks before and after the edit steps (S's extraction, the changed nets estimated)
+     - not read by clock
+     - -0.024 to +0.022 at ff on the edit steps' timing; not routed
+     - n/a
+     - 514 router markers when stopped
+     - not read
 
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
 route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, signoff-03.rst, route-07.rst, signoff-04.rst, eco-01.rst,
-route-08.rst, signoff-05.rst, route-09.rst and signoff-06.rst. final.png is the routed layout of route-05 G
+route-08.rst, signoff-05.rst, route-09.rst, signoff-06.rst and eco-02.rst. final.png is the routed layout of route-05 G
 (signoff-02); place.png is G's placement (J's is the same) and grt_congestion.png the congestion of G's global route.
 route-06_final.png is the routed layout of route-06 J (signoff-03), route-07_final.png that of route-07 L
 (signoff-04), route-08_final.png that of route-08 R (signoff-05) and route-09_final.png that of route-09 S
