@@ -53,13 +53,13 @@ nets in all; the shift mode and tt found nothing under the margin after that.
 
 Slew at ss. The two D nets of ``enq_entry[130]`` and ``[131]`` (net20143, net20144) each run about
 1 mm from one buf_12 near (1,908, 1,809) um to a register near (1,370, 2,249) um, with eleven
-antenna diodes on the way; the slew at the far end (0.60 and 0.54 ns)
-comes from the wire's resistance, not from the driver. The write buffer SRAM data nets come from buf_16
-drivers just east of the west column, 500 um and more from their pins on the bottom edges of WB1 and WB2.
+antenna diodes on the way. The slew at the far end (0.60 and 0.54 ns) comes from the wire's
+resistance, not from the driver. The write buffer SRAM data nets come from buf_16 drivers just east
+of the west column, 500 um and more from their pins on the bottom edges of WB1 and WB2.
 ``repair_design`` put a buf_16 repeater on each of these wires (twelve buffers in 18 nets) and
 resized seven drivers of the logic pins (``_073873_`` a211oi_2 to a211oi_4, ``place25234`` buf_2 to
-clkbuf_4 and five more). Its estimate left one pin, ``u_write_buffer.u_wb2.u_macro/din0[0]`` at 0.50 ns. The
-placer put three of the repeaters (``wire47852``, ``wire47853`` on the D nets, ``wire47861`` on a
+clkbuf_4 and five more). Its estimate left one pin, ``u_write_buffer.u_wb2.u_macro/din0[0]``, at
+0.50 ns. The placer put three of the repeaters (``wire47852``, ``wire47853`` on the D nets, ``wire47861`` on a
 data net) 110 to 135 um from the points that ``repair_design`` chose, since it found no free site
 nearer.
 
@@ -74,9 +74,9 @@ each would give about 92 ps at tt but clock these registers about 70 ps earlier 
 slack at ss behind this gate.
 
 Antenna. ``net37776`` is driven by ``load_slew37777`` (buf_6) and loads ``_098302_/A1``, 10 um away,
-and ``access_write_data[6]_reg/SCD``, 143 um away, beside which the route stage's earlier rounds had
-placed three diodes. The last of its three rounds routed the net again with a long met1 piece at A1
-(side-area ratio 435.94 against 400) and no round followed. The route step runs the same rounds, with
+and ``access_write_data[6]_reg/SCD``, 143 um away, beside which three diodes stand. None is on the
+long met1 piece at A1 (side-area ratio 435.94 against 400), which the route stage's third and last
+antenna round left (2 nets to 1). The route step runs the same rounds, with
 every cell of the routed design locked, on whatever antenna nets its own reroute leaves.
 
 The route
@@ -122,8 +122,8 @@ router markers                    0                         514 when stopped
 ================================  ========================  ===============================
 
 S's figures are the flow's routed reports on its own extraction, the clock-pin slew and the antenna
-net sign-off's (signoff-06, which read setup at ss as -0.861 ns against the flow's -0.786 ns). The figures after the edit steps are
-the steps' own timing: S's extraction for every net that kept its wires and the placement estimate
+net sign-off's (signoff-06, which read setup at ss as -0.861 ns against the flow's -0.786 ns). The
+figures after the edit steps are the steps' own timing: S's extraction for every net that kept its wires and the placement estimate
 for the 64 that lost them. They are not routed figures, and the clock-pin slew on the estimate is not
 comparable with the extracted 150.13 ps.
 
@@ -141,3 +141,8 @@ What failed and what was not checked
   touched.
 - Not run on an ECO database: the flow's routed reports at ss, ff and tt, the clock report, the
   endpoint comparison of setup at ss, the antenna check and sign-off's timing and antenna checks.
+  The route step's antenna rounds have not run.
+- The ECO's own clock-pin check (the check step) was run on S's routed database in place of
+  9_eco.odb, on its own tt extraction, and fails there as sign-off does::
+
+    FAIL clock_pin_slew: 8 of 13424 clock pins over 0.150 ns at tt_025C_1v80, worst 0.15013 ns at u_arbiter.deficit[40]_reg/CLK
