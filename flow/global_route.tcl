@@ -153,6 +153,8 @@ if {$step eq "route"} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set design_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 1000}
   set rounds 2
+  set small_overflow_gcells 20
+  set small_overflow_tracks 2
   set round 0
   set full_routes 0
   set unrepaired 0
@@ -176,6 +178,30 @@ if {$step eq "route"} {
     }
     set overflow [expr {[file exists $congestion] && [file size $congestion] > 0}]
     stage_time "repair round $round, reroute [expr {$overflow ? {overflowed} : {with no overflow}}]"
+    # a small overflow is left to the detailed route: in route-10 T each reroute overflowed in three
+    # gcells by one track at the queue macro's top edge, and the three full routes after them moved the
+    # clock nets balanced on the first route (the north branch from clock_tree_0_1 detoured 580 um
+    # south, 0.77 pF, and clk_core's setup at ss went to -2.19 ns in the stage report)
+    if {$overflow} {
+      set gcells 0
+      set worst 0
+      set file [open $congestion]
+      foreach line [split [read $file] \n] {
+        if {[regexp {overflow:(\d+)} $line -> amount]} {
+          incr gcells
+          set worst [expr {max($worst, $amount)}]
+        }
+      }
+      close $file
+      if {$gcells == 0} {
+        error "grt: the congestion report after repair round $round has no overflow line"
+      }
+      set small [expr {$gcells <= $small_overflow_gcells && $worst <= $small_overflow_tracks}]
+      stage_time "repair round $round, $gcells gcells over by at most $worst tracks[expr {$small ? { left to the detailed route} : {}}]"
+      if {$small} {
+        set overflow 0
+      }
+    }
     if {!$overflow} {
       if {$round >= $rounds} break
       continue
@@ -191,6 +217,10 @@ if {$step eq "route"} {
     puts "grt: the last full route has no repair after it"
   }
   estimate_parasitics -global_routing
+  # timing on the routes that the step saves, since the stage report routes every net again
+  report_checks -path_delay max -group_path_count 3 -format end -digits 3 > $flow_dir/reports/grt_route_step.txt
+  report_checks -path_delay min -group_path_count 3 -format end -digits 3 >> $flow_dir/reports/grt_route_step.txt
+  report_tns -digits 3 >> $flow_dir/reports/grt_route_step.txt
   write_db $::env(GRT_OUTPUT)
   stage_time "route step"
   exit
