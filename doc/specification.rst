@@ -861,8 +861,10 @@ for 25% more placed wire length (runs/route-05.rst).
 
 The global route stage routes and repairs in one session: after the first route, two rounds repair
 slew, capacitance, setup and hold at ss on the routed parasitics and route the changed nets again; a
-reroute that leaves an overflow is followed by a full route and another round, so that no full route
-goes to detailed routing unrepaired. The design repair keeps a 20% margin on slew and capacitance,
+reroute that leaves an overflow of more than 20 gcells, or of more than two tracks in one gcell, is
+followed by a full route and another round, so that no full route goes to detailed routing
+unrepaired. A smaller overflow is left to the detailed route, because a full route moves the clock
+wires that the balance measured on the first route (route-10 T, runs/route-10.rst). The design repair keeps a 20% margin on slew and capacitance,
 repeats wires of more than 1 mm, and runs again after each round's timing repair: in route-06 J the
 routed slew was 1.07 times the global route's estimate at the median and 1.21 times at the 95th
 percentile, the antenna diodes added about 5% of a net's load, and 806 of the 2,061 pins that

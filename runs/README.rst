@@ -323,6 +323,19 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 0
      - 0 router markers
      - 907,718 cells before the tree
+   * - route-10 T
+     - RTL of d3a8934 (DFI read data and valid registered at the pins); ``make views`` on a clean clone of 0c6f7e7 (DFI input registers beside their pins, scan pins level with their chains), eight threads; stopped as the detailed route began
+     - global route (route-10.rst)
+     - 7
+     - 66,224
+     - 83,697 before the tree
+     - 49.6% before the tree
+     - -0.399 / -1.61 at placement; -0.084 / -0.09 after the tree; -2.194 / -627.90 on the report's fresh route (the north branch detoured)
+     - +0.908 at placement; -0.005 / -0.01 after the tree; -0.512 / -0.88 on the report's fresh route (``scan_out[5]``)
+     - met after the tree; -0.306 clk_core and -0.599 clk_fab at ss on the report's fresh route
+     - 0 after the last of three full routes
+     - n/a
+     - 901,127 cells before the tree
    * - eco-02
      - route-09 S's routed database and extractions; flow/eco_fix.tcl as committed with its record, steps outside make, four threads
      - ECO edit steps; reroute stopped at 514 router markers
@@ -339,7 +352,7 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
 
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
 route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, signoff-03.rst, route-07.rst, signoff-04.rst, eco-01.rst,
-route-08.rst, signoff-05.rst, route-09.rst, signoff-06.rst and eco-02.rst. final.png is the routed layout of route-05 G
+route-08.rst, signoff-05.rst, route-09.rst, signoff-06.rst, eco-02.rst and route-10.rst. final.png is the routed layout of route-05 G
 (signoff-02); place.png is G's placement (J's is the same) and grt_congestion.png the congestion of G's global route.
 route-06_final.png is the routed layout of route-06 J (signoff-03), route-07_final.png that of route-07 L
 (signoff-04), route-08_final.png that of route-08 R (signoff-05) and route-09_final.png that of route-09 S

@@ -16,7 +16,11 @@ synthesis with the fixes below.
    * - T
      - ``make views`` on a clean clone of 0c6f7e7, empty build folder and empty HOME, eight threads
        (fourteen for the detailed route); the clone was not changed while make ran
-     - synthesis to the hand-off views
+     - synthesis to the global route, 181 min; stopped as the detailed route began (see below)
+   * - U
+     - ``make grt`` on a clean clone of 1f0540a with a copy of T's build folder up to the tree stage,
+       so that only the global route ran again, eight threads
+     - global route
 
 DFI read data at the pins
 -------------------------
@@ -67,3 +71,51 @@ tree stage, latest leaf            5.129                   5.075
 first global route, latest leaf    5.184 (spread 0.581)    5.577 (spread 0.999)
 after the route balance            5.393 (spread 0.388)    5.826 (spread 0.353)
 =================================  ======================  ======================
+
+The placement took 2,233 s (S 1,750 s) through the same 17 routability iterations.
+
+Global route: the north branch
+------------------------------
+
+T's first global route already put the latest register 0.39 ns later than S's (5.577 against 5.184 ns,
+leaf spread 0.999 against 0.581 ns), and the balance on it placed 757 delay cells (S 367). Each of
+the three repair rounds then ended in a reroute of the changed nets that overflowed, and each was
+followed by a full route of every net::
+
+  grt: repair round 1, reroute overflowed at 6139 s
+  grt: full route after repair round 1, no overflow at 6470 s
+  grt: repair round 2, reroute overflowed at 7070 s
+  grt: full route after repair round 2, no overflow at 7324 s
+  grt: repair round 3, reroute overflowed at 7512 s
+  grt: full route after repair round 3, no overflow at 7751 s
+  grt: the last full route has no repair after it
+
+A full route moves the clock nets that the balance measured. In the stage report the net of the
+north branch, from ``clock_tree_0_1`` in the north band (1,557, 2,298 um) to its children at
+(917, 2,307) and (2,197, 2,288) um, carried 0.77 pF (S 0.39 pF), its child's input slew was 0.63 ns
+and the child's delay 2.29 ns. The saved guides of that net reach down to y = 1,718 um, a detour of
+about 580 um south under the congested band at the queue macros' top edge. Every register on the
+north branch then arrives late:
+
+==============================  ======================  ======================
+Stage report, ss, func          S                       T
+==============================  ======================  ======================
+clk_core setup WNS (failing)    -0.724 (111)            -2.194 (833)
+clk_fab setup                   -0.305 (2)              -1.705 (66)
+clk_mem setup                   -0.909 (208)            -0.512 (13)
+clk_core hold                   +0.187                  -0.306 (27)
+clk_fab hold                    +0.453                  -0.599 (125)
+==============================  ======================  ======================
+
+T's worst paths run from ``insert_source_row[1]`` on the north branch into the window's wait counts
+(-2.19 ns), and its hold misses are scan hops between the AXI ports' pack registers. clk_mem is now
+set by ``scan_out[5]`` (-0.51 ns, its chain's last register on the north branch) and a few window
+gate enables (-0.11 ns); no DFI read input is among its misses. T was stopped as its detailed route
+began, since the guides carry the detour.
+
+The stage's rule for an overflow after a reroute is changed (1f0540a): an overflow of at most 20
+gcells by at most two tracks stands and is left to the detailed route, and only a larger one leads to
+a full route. The report written at T's end held three gcells, each one track over at the top edge of
+the Q1 macro. The route step now also writes the timing of the routes that it saves
+(reports/grt_route_step.txt), because the stage report routes every net again. U runs the global route
+again from T's tree database with that rule.

@@ -31,6 +31,15 @@ fell from 485 endpoints to 268 (-1.425 to -0.861 ns), slew misses from 1,133 pin
 from 21 to 1, the shift mode's scan port skew and hold at tt now pass, and the clock report's insertion
 fell from 5.859 to 5.262 ns.
 
+Route-10 (runs/route-10.rst) registers the DFI read data and valid bits at their pins (d3a8934), sets
+those registers beside their pins and moves each scan chain's pins level with its ends (e856fb6).
+Its run T, `make views` on a clean clone of 0c6f7e7, met setup at the tree stage within 0.09 ns on
+every clock (S: -0.688 ns on clk_mem over 196 endpoints), but each repair round of its global route
+ended in a full route that moved the balanced clock wires, and the north branch detoured 580 um
+(clk_core -2.19 ns in the stage report), so T was stopped as its detailed route began. The global
+route now leaves a small overflow to the detailed route (1f0540a), and run U repeats T's global route
+with that rule; nothing of route-10 is routed or signed off.
+
 <img src="runs/route-09_final.png" width="420" alt="routed layout of msch, route-09 S: write buffers west, read buffers east, queues north centre">
 
 ## Targets and results
@@ -54,7 +63,7 @@ README. SRAM timing rests on their typical-only views.
 | Scan port skew, shift mode (sign-off's rule) | at most 1.2 ns | met: the pclk tree's mean 6.574 ns against 6.578 ns for the clk_mem tree at ss | 1.432 ns (miss) |
 | Divider phase after reset | fixed, clk_fab rises with clk_core | fixed, restart 6 clk_mem edges after release in 21 trials (bench `test=reset_pulses`) | same |
 | Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL, bench `test=read_latency`) | same |
-| Sustained workload | at least 80% of peak | 80.8% (RTL, bench `test=workload`); 80.8% on S's routed netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; gatesim/final logs of signoff-06) | 80.8% on G's routed netlist (gatesim of signoff-02) |
+| Sustained workload | at least 80% of peak | 81.2% (RTL of d3a8934 and later, bench `test=workload`; 80.8% before the read inputs were registered); 80.8% on S's routed netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; gatesim/final logs of signoff-06) | 80.8% on G's routed netlist (gatesim of signoff-02) |
 | Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | same |
 | Static IR drop per rail | at most 3% | 0.055% on VPWR, 0.083% on VGND (1.49 mV), ideal supplies on the met5 pins | 0.08% and 0.04% |
 | DRC and LVS (sign-off) | clean | 0 DRC violations, LVS passes (SRAMs as black boxes; density not checked) | 0 DRC violations, LVS passes |
@@ -105,9 +114,9 @@ Known weaknesses:
   load, near the 40 s that sign-off asks for, since gate-level runs and mutants repeat them.
 - Round-robin pointers of the write and read buffer ports and the R class turn are not checked for
   fairness by any bench run.
-- The gearbox and the DFI registers are placed in the middle, since regions that held them in the
-  south band made timing worse (runs/route-04.rst), and the bottom fifth of the core is nearly
-  empty; the DFI read-valid input reaches its registers late (clk_mem misses in route-05).
+- The gearbox is placed in the middle, since regions that held it in the south band made timing
+  worse (runs/route-04.rst), and the bottom fifth of the core is nearly empty. Only the DFI input
+  registers are set beside their pins (from route-10).
 - The global route's estimate of clk_core was 1.1 ns worse than the flow's extraction of the routed
   wires in route-05 G, so repair at global route works on pessimistic figures there.
 - The tree stage's balance reads placement estimates of the branch wires, which the global route
@@ -140,20 +149,19 @@ Known weaknesses:
   parasitics state) in route-08 P, Q and R's first forms, although a test of the same sequence with
   one balance round ran through; the pclk balance now follows the leaf balance's route and reads the
   placement estimate, which does not see the route's detours.
-- All sixteen scan pins sit on the west edge between 500 and 540 um, while each chain is a band of
-  registers from south to north, so the chains of the upper bands start and end up to 2 mm from
-  their pins: in the functional mode scan_out[3] misses its 3.0 ns budget by 0.620 ns and the scan
-  inputs of chains 6 and 7 miss by 0.35 ns in signoff-06. Ending each chain on its register nearest
-  its pin was tried on R's placement and brought chains 2 to 7 no nearer than 1.5 mm; the pins would
-  have to move to their bands, which changes the floorplan and the placement.
-- The DFI read-valid input reaches 64 and more register enables of the read buffer and gearbox
-  through about 2.7 ns of logic and buffers, and their leaves arrive before the clk_mem mean that the
-  input delay is counted from: 192 of signoff-06's 268 setup misses.
-- The arcs table (doc/liberty_arcs.rst) gives clk_fab_out's block figure as 0.217 ns at ss, the
-  port's delay from its own gate: the views script reads the arrival of the clock generated on the
-  pin, whose source latency the timer leaves at 0 there. The clock report gives 5.010 ns from the
-  clk_mem pin and the Liberty view 4.722 ns. R's views had the same figure (0.214 ns); the table of
-  release 1.0 (4.554 ns) came from G's views.
+- In S all sixteen scan pins sat on the west edge between 500 and 540 um, so scan_out[3] missed its
+  3.0 ns budget by 0.620 ns and the scan inputs of chains 6 and 7 by 0.35 ns (signoff-06). The scan
+  stage now moves each chain's pins level with its ends (e856fb6), which no routed run has judged;
+  in T's global route scan_out[5] still missed by 0.51 ns, its last register being on the detoured
+  north branch.
+- In S the DFI read-valid input reached 192 register enables through about 2.7 ns of logic and
+  buffers (192 of signoff-06's 268 setup misses). The read inputs are now registered at their pins
+  (d3a8934) and those registers placed beside the pins; in T's global route no DFI input path misses,
+  but no routed run has judged them. The read order's bound of 30 clk_mem cycles for TRDDATA_EN plus
+  tphy_rdlat is derived in the specification and not run by the bench.
+- The arcs table (doc/liberty_arcs.rst) gave clk_fab_out's block figure as 0.217 ns at ss until the
+  port report read the port's driver (0c6f7e7); S's port reports were written again with that script
+  for the table.
 - The flow's own routed reports read the clock tree, delay and fanout tree nets without wires until
   0804ef3 (the SPEF reader took their inner nodes for pins of the cells of the same name), so the
   flow's routed figures of route-06 and route-07 (runs/) are wrong for those nets; sign-off's figures
@@ -163,7 +171,10 @@ Known weaknesses:
   setup at the end of global route was about 0.3 ns worse than J's. The stage report after the final
   step routes every net again, so it does not show the balanced clock routes.
 - Each full global route moves the clock wires, so hold repaired in one session at one corner does
-  not hold after the next full route (route-06).
+  not hold after the next full route (route-06), and in route-10 T three full routes after the repair
+  rounds detoured the north branch 580 um past the balance (clk_core -2.19 ns in the stage report).
+  A small overflow is now left to the detailed route instead (1f0540a); whether the detailed route
+  clears it has not been seen.
 - A full global route writes its congestion report even when it ends with no overflow; the stage
   reads an overflow from its own error, and clears the report before each reroute it judges.
 - Shift-mode hold costs 2,200 to 3,000 buffers at ff (2,214 in G, 2,968 in J), because chains are stitched by location before
