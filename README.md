@@ -161,7 +161,9 @@ Known weaknesses:
   tphy_rdlat is derived in the specification and not run by the bench.
 - The arcs table (doc/liberty_arcs.rst) gave clk_fab_out's block figure as 0.217 ns at ss until the
   port report read the port's driver (0c6f7e7); S's port reports were written again with that script
-  for the table.
+  for the table. It now shows the Liberty view's clk_fab_out arc below the block's routed latency by
+  0.288 ns at ss (4.722 against 5.010 ns), 0.159 ns at tt and 0.105 ns at ff; the cause was not
+  looked into.
 - The flow's own routed reports read the clock tree, delay and fanout tree nets without wires until
   0804ef3 (the SPEF reader took their inner nodes for pins of the cells of the same name), so the
   flow's routed figures of route-06 and route-07 (runs/) are wrong for those nets; sign-off's figures
