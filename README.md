@@ -99,7 +99,7 @@ Open (signoff/pending, runs/signoff-06.rst, runs/route-09.rst, runs/signoff-02.r
 - antennas: 1 net on S (ratio 435.94); 21 on R, 24 on G
 - `make eco` is now a targeted ECO (runs/eco-02.rst): slew at ss, the clock gate behind the clock-pin slew at tt and hold at ff and tt, each a session of one corner, then a reroute of the changed nets; on S its edits took slew from 34 pins to 1 and hold at ff to +0.022 ns on the steps' own timing, but the reroute stood at about 500 markers and was stopped, so S's last few misses are not yet taken, and the ECO stays outside the chain to the layout (the final stage reads the routed database). The former ECO (runs/eco-01.rst) is `make eco-broad`
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
-- CI takes 32 to 43 minutes (2,000 s in a rehearsal on a clean clone of d8daf35, 1,933 s on one of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 29 minutes at eight threads (1,750 s in S, 2,448 s beside the function checks in the rehearsal of bb6b352, which passed in 2,711 s) and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
+- CI takes 32 to 43 minutes (2,000 s in a rehearsal on a clean clone of d8daf35, 1,933 s on one of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 29 to 37 minutes at eight threads (1,750 s in S, 2,233 s in route-10 T with the DFI input registers, 2,448 s beside the function checks in the rehearsal of bb6b352, which passed in 2,711 s) and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
 - cells after routing: 104,441 placed in S, about 2.7 times the planned 38,000
 
 Known weaknesses:
