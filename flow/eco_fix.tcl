@@ -1,6 +1,6 @@
 source flow/common.tcl
 set step $::env(ECO_STEP)
-if {$step ni {slew clock hold route check}} {
+if {$step ni {slew hold route check}} {
   error "eco: no step $step"
 }
 set corner [lindex $corners 0]
@@ -24,12 +24,14 @@ file mkdir $flow_dir/reports
 set eco_hold_margin 0.02
 set eco_hold_buffers 0.05
 set eco_slew_margin 5
+# a new buffer that the placer puts farther than this from the point the repair chose is taken out again:
+# on route-09 S three repeaters landed 110 to 135 um off, in rows whose wires then carried most markers
+set eco_buffer_reach 20
 # the first route of the changed nets stops early: on route-09 S it stood at 492 markers from its fourth
 # iteration on, and the nets named in markers are then routed again from their guides in a route of their own
 set eco_route_iterations 10
-# sign-off's limit on clock pins at tt, less a margin for the extraction after the reroute
+# sign-off's limit on clock pins at tt
 set clock_pin_slew_limit 0.150
-set clock_pin_slew_target 0.146
 
 proc pin_signature {net} {
   set pins {}
@@ -54,7 +56,7 @@ proc cell_state {} {
 
 # legalize new and moved cells only
 # every other cell is locked around the placer and set free again after it
-proc legalize_new {cells} {
+proc legalize_new {cells {reach 0}} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -76,13 +78,39 @@ proc legalize_new {cells} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
+  set far {}
   foreach {inst location} $free {
     lassign $location x y
     lassign [$inst getLocation] legal_x legal_y
+    set moved [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / 1000.0}]
     puts [format "eco: placed %s (%s) at %.2f %.2f, %.2f um from its first place" [$inst getName] \
-      [[$inst getMaster] getName] [expr {$legal_x / 1000.0}] [expr {$legal_y / 1000.0}] \
-      [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / 1000.0}]]
+      [[$inst getMaster] getName] [expr {$legal_x / 1000.0}] [expr {$legal_y / 1000.0}] $moved]
+    if {$reach > 0 && $moved > $reach && ![dict exists $cells [$inst getName]]} {
+      lappend far $inst
+    }
   }
+
+  # far buffers out again
+  # the loads of the buffer's output go back to its input net, which then has its pins of before
+  set removed {}
+  foreach inst $far {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getBTerms]]} continue
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  if {[llength $removed]} {
+    puts "eco: [llength $removed] new buffers placed more than $reach um from their points taken out: $removed"
+  }
+  return [llength $removed]
 }
 
 proc count_markers {drc_report} {
@@ -177,6 +205,7 @@ if {$step eq "route"} {
     $iterm connect $net
   }
   global_route -end_incremental
+  summary "[strip_split_pins] nets with a wire split on a worker's edge at a pin routed again"
   set misread [reroute_routed $drc_report $eco_route_iterations]
   check_antennas
   set antenna_nets [ant::antenna_violation_count]
@@ -251,47 +280,19 @@ set hold_before [expr {[sta::worst_slack_cmd min] * 1e9}]
 if {$step eq "slew"} {
   set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-}
 
-# clock pin slew at tt
-# an eight-register clone of sdlclkp_4, the largest gate, reaches 150 ps at about 47 fF, and the one over
-# (u_arbiter.cg_core_ctrl_c1) has 28 fF of wire because its output pin sits at the east end of the cell,
-# off its registers. Such a gate is moved so that its output pin stands at the median of its clock
-# pins. A second clone would bring the slew down further but clocks its registers about 70 ps earlier
-# at ss, and the arbiter's deficit registers behind this one have 27 ps of setup slack. Note that the
-# move hands the gate's enable, test enable and leaf nets to the router; on route-09 S the test enable
-# net then carried the most markers of a reroute that did not converge
-if {$step eq "clock"} {
-  set moved {}
+  # a driver that the repair sized up to a wider master goes back to its own, since the wider cell
+  # overlaps its neighbours' wires; on route-09 S the nets around two such drivers carried 101 markers
+  set reverted 0
   foreach inst [$block getInsts] {
-    if {![string match *sdlclkp* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm GCLK]
-    set net [$output getNet]
-    if {$net eq "NULL"} continue
-    set worst 0.0
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set pin [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-      set box [$iterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {$worst <= $clock_pin_slew_target} continue
-    set xs [lsort -integer $xs]
-    set ys [lsort -integer $ys]
-    set middle [expr {[llength $xs] / 2}]
-    set box [$output getBBox]
-    set location [$inst getLocation]
-    set dx [expr {[lindex $xs $middle] - ([$box xMin] + [$box xMax]) / 2}]
-    set dy [expr {[lindex $ys $middle] - ([$box yMin] + [$box yMax]) / 2}]
-    $inst setLocation [expr {[lindex $location 0] + $dx}] [expr {[lindex $location 1] + $dy}]
-    summary [format "clock gate %s moved by %.1f, %.1f um, clock pin slew %.4f ns over %s registers" [$inst getName] \
-      [expr {$dx / 1000.0}] [expr {$dy / 1000.0}] $worst [llength $xs]]
-    lappend moved $net
+    set name [$inst getName]
+    if {![dict exists $cells $name]} continue
+    set master [[ord::get_db] findMaster [lindex [dict get $cells $name] 0]]
+    if {$master eq [$inst getMaster] || [$master getWidth] == [[$inst getMaster] getWidth]} continue
+    $inst swapMaster $master
+    incr reverted
   }
+  summary "$reverted drivers sized to a wider master set back"
 }
 
 # hold at one corner and mode
@@ -299,7 +300,7 @@ if {$step eq "hold"} {
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffers
 }
 
-legalize_new $cells
+set rejected [legalize_new $cells $eco_buffer_reach]
 
 # wires of the changed nets
 set changed 0
@@ -326,23 +327,12 @@ foreach net [$block getNets] {
   incr changed
 }
 sta::delays_invalid
-summary [format "%d cells added, %d resized, %d nets to route again; setup %.3f to %.3f, hold %.3f to %.3f ns" \
-  $added $resized $changed $setup_before [expr {[sta::worst_slack_cmd max] * 1e9}] $hold_before \
+summary [format "%d cells added (%d taken out again), %d resized, %d nets to route again; setup %.3f to %.3f, hold %.3f to %.3f ns" \
+  $added $rejected $resized $changed $setup_before [expr {[sta::worst_slack_cmd max] * 1e9}] $hold_before \
   [expr {[sta::worst_slack_cmd min] * 1e9}]]
-if {$step eq "clock"} {
-  foreach net $moved {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set pin [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
-      }
-    }
-    summary [format "clock pin slew behind %s %.4f ns on the placement estimate" [$net getName] $worst]
-  }
-}
 if {$step eq "slew"} {
   report_check_types -max_slew -max_capacitance -violators
-  summary "pins over the slew or capacitance limit: $violators before, [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] after"
+  set after [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  summary "pins over the slew or capacitance limit: $violators before, $after after"
 }
 write_db $work

@@ -85,3 +85,66 @@ proc reroute_routed {drc_report {iterations 64}} {
   }
   error "detailed route of the routed database still stops on pin access or misread wires after twelve attempts"
 }
+
+# wires split on the first iteration's worker boundaries
+# the router writes a wire that crosses a worker's edge as two pieces that meet on the edge. Read back in
+# a later session, a piece that ends on a pin which straddles that edge makes the router look for the pin's
+# access point in the worker beyond it, and it stops on a pin without an access point (DRT-1231) when
+# every access point lies on the other side. Such nets lose their wires before the route, at the cost of
+# routing them again from their guides. The first iteration's workers are seven gcells square
+proc strip_split_pins {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set x0 [lindex $xs 0]
+  set y0 [lindex $ys 0]
+  set step_x [expr {7 * ([lindex $xs 1] - $x0)}]
+  set step_y [expr {7 * ([lindex $ys 1] - $y0)}]
+  set decoder [odb::dbWireDecoder]
+  set stripped {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set edge_x [expr {$x0 + int(ceil(double([$box xMin] - $x0) / $step_x)) * $step_x}]
+      set edge_y [expr {$y0 + int(ceil(double([$box yMin] - $y0) / $step_y)) * $step_y}]
+      if {$edge_x > [$box xMax]} {
+        set edge_x ""
+      }
+      if {$edge_y > [$box yMax]} {
+        set edge_y ""
+      }
+      if {$edge_x ne "" || $edge_y ne ""} {
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $edge_x $edge_y]
+      }
+    }
+    if {![llength $pins]} continue
+    set split 0
+    $decoder begin [$net getWire]
+    while {!$split && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode == $odb::dbWireDecoder_POINT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint_ext] x y
+      } else {
+        continue
+      }
+      foreach pin $pins {
+        lassign $pin x_min y_min x_max y_max edge_x edge_y
+        if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max && ($x eq $edge_x || $y eq $edge_y)} {
+          set split 1
+          break
+        }
+      }
+    }
+    if {$split} {
+      lappend stripped $net
+    }
+  }
+  foreach net $stripped {
+    odb::dbWire_destroy [$net getWire]
+  }
+  return [llength $stripped]
+}
