@@ -24,8 +24,8 @@ file mkdir $flow_dir/reports
 set eco_hold_margin 0.02
 set eco_hold_buffers 0.05
 set eco_slew_margin 5
-# a new buffer that the placer puts farther than this from the point the repair chose is taken out again:
-# on route-09 S three repeaters landed 110 to 135 um off, in rows whose wires then carried most markers
+# a new buffer that the placer puts farther than this from the point the repair chose is taken out again;
+# on route-09 S three repeaters landed 110 to 135 um off, where they did little for the slew
 set eco_buffer_reach 20
 # the first route of the changed nets stops early: on route-09 S it stood at 492 markers from its fourth
 # iteration on, and the nets named in markers are then routed again from their guides in a route of their own

@@ -336,10 +336,23 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - n/a
      - 514 router markers when stopped
      - not read
+   * - eco-03
+     - route-09 S's routed database and extractions; ``make eco`` at dd247d2 with the earlier stages held as built, four threads
+     - ECO edit steps and reroute, 9_eco.odb written (not read by the final stage)
+     - 7
+     - 66,378
+     - 104,441 in S, 14 cells added (8 repeaters, 5 hold buffers, 1 diode)
+     - not read
+     - -0.396 / -3.95 routed (flow extraction; S -0.396 / -3.33)
+     - -0.783 / -80.96 routed (flow extraction; S -0.786 / -81.00)
+     - +0.014 clk_core at ff routed (flow extraction; S -0.024)
+     - n/a
+     - 0 router markers
+     - not read
 
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
 route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, signoff-03.rst, route-07.rst, signoff-04.rst, eco-01.rst,
-route-08.rst, signoff-05.rst, route-09.rst, signoff-06.rst and eco-02.rst. final.png is the routed layout of route-05 G
+route-08.rst, signoff-05.rst, route-09.rst, signoff-06.rst, eco-02.rst and eco-03.rst. final.png is the routed layout of route-05 G
 (signoff-02); place.png is G's placement (J's is the same) and grt_congestion.png the congestion of G's global route.
 route-06_final.png is the routed layout of route-06 J (signoff-03), route-07_final.png that of route-07 L
 (signoff-04), route-08_final.png that of route-08 R (signoff-05) and route-09_final.png that of route-09 S
