@@ -137,6 +137,22 @@ proc require_clean {drc_report} {
   }
 }
 
+# a net without guides is left open by the router with no marker, so open nets stop the eco as well
+proc require_wires {} {
+  global flow_dir
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    write_db $flow_dir/9_eco_markers.odb
+    error "eco: [llength $open] nets without wires after the reroute (9_eco_markers.odb): [lrange $open 0 19]"
+  }
+}
+
 proc summary {line} {
   global flow_dir step mode corner
   set file [open $flow_dir/reports/eco_steps.txt a]
@@ -191,22 +207,19 @@ if {$step eq "route"} {
   set stripped [llength $unrouted]
   summary "$stripped nets without wires to route"
 
-  # guides of the changed nets
+  # guides
   # the edit steps leave the global route alone: in a hold step the repair's trial edits marked 64 nets
   # with unchanged pins dirty, clock nets among them, and the incremental route then took their wires.
-  # Here only the nets without wires are marked, by taking one pin off and putting it back
+  # An incremental global route in this session, with no global route before it, gave the new nets no
+  # guides, and the detailed router then left them open without a marker (13 nets in eco-03's first
+  # make eco). The whole design is routed globally instead; nets that keep their wires keep them
   foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
-  global_route -start_incremental
-  foreach net $unrouted {
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
+  global_route -allow_congestion
   summary "[strip_split_pins] nets with a wire split on a worker's edge at a pin routed again"
   set misread [reroute_routed $drc_report $eco_route_iterations]
+  require_wires
   check_antennas
   set antenna_nets [ant::antenna_violation_count]
   summary "routed, [count_markers $drc_report] router markers, $misread nets routed again for markers or pin access, $antenna_nets antenna nets"
@@ -221,6 +234,7 @@ if {$step eq "route"} {
     repair_antennas_held $antenna_diode -iterations 1 -ratio_margin 10 -diode_only
     legalize_new $cells
     set misread [reroute_routed $drc_report $eco_route_iterations]
+    require_wires
     check_antennas
     set before $antenna_nets
     set antenna_nets [ant::antenna_violation_count]
