@@ -338,16 +338,16 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - not read
    * - eco-03
      - route-09 S's routed database and extractions; ``make eco`` at dd247d2 with the earlier stages held as built, four threads
-     - ECO edit steps and reroute, 9_eco.odb written (not read by the final stage)
+     - ECO edit steps and reroute; 9_eco.odb of dd247d2 has the 13 new nets open, the route step of 9655d4a stopped in its antenna round (DRT-0352)
      - 7
      - 66,378
      - 104,441 in S, 14 cells added (8 repeaters, 5 hold buffers, 1 diode)
      - not read
-     - -0.396 / -3.95 routed (flow extraction; S -0.396 / -3.33)
-     - -0.783 / -80.96 routed (flow extraction; S -0.786 / -81.00)
-     - +0.014 clk_core at ff routed (flow extraction; S -0.024)
+     - -0.396 / -3.95 on dd247d2's database with 13 nets open (flow extraction; S -0.396 / -3.33)
+     - -0.783 / -80.96 on the same database (S -0.786 / -81.00)
+     - +0.014 clk_core at ff on the same database (S -0.024)
      - n/a
-     - 0 router markers
+     - 0 router markers in both routes, 13 nets open in the first
      - not read
 
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,

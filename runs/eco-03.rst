@@ -27,8 +27,8 @@ are left alone. The final stage still reads 9_route.odb.
      - only new cells move; a new buffer placed more than 20 um from its point is taken out again
    * - route
      - ss
-     - guides for the nets without wires, then the nets whose wires end on a worker's edge inside a pin
-       lose theirs, the detailed route, up to three antenna rounds
+     - a global route of the whole design for guides, then the nets whose wires end on a worker's edge
+       inside a pin lose theirs, the detailed route, a check for open nets, up to three antenna rounds
    * - reports
      - ss, ff, tt
      - the flow's routed reports on a fresh extraction, and the slew at every clock pin at tt
@@ -73,6 +73,16 @@ x = 1,014.300 um. The route step now takes the wires off every net whose wire ha
 edge inside one of its pins before the detailed route: 139 nets on S, found in 13 s, both of eco-02's
 nets among them. They are routed again from their guides.
 
+Open nets without a marker. The first ``make eco`` of this form ended with 0 markers, yet 13 nets of
+its 9_eco.odb had no wires: the output nets of the 8 repeaters and the 5 hold buffers. The incremental
+global route (``global_route -start_incremental`` and ``-end_incremental`` around the marked nets), run
+in a session with no global route before it, printed nothing and gave these new nets no guides, and the
+detailed router left them open without a marker. Nets that only changed their pins kept their old
+guides and were routed. The new nets of the earlier attempts below, and of eco-02, had no guides either, so their marker counts
+say nothing about those nets. The route
+step now runs a global route of the whole design (with ``-allow_congestion``), which leaves the wires of
+the routed nets alone, and stops the ECO when a net with two or more pins has no wires after a route.
+
 Route attempts
 --------------
 
@@ -109,13 +119,20 @@ database and its ss, ff and tt extractions.
      - 139
      - 1,059, 77, 0
      - 1 antenna net; stopped in the antenna round's pin access to free the cores for ``make eco``
-   * - ``make eco``
+   * - ``make eco`` at dd247d2
      - as above
      - 30
      - 139
      - 1,059, 92, 77, 0
      - 0 markers; one antenna round (one diode beside ``_098302_``), 0 markers after it and 1 antenna
-       net left; 9_eco.odb written
+       net left; 9_eco.odb written, but with the 13 new nets open
+   * - route step again at 9655d4a, on the same edits, by hand
+     - as above
+     - 30
+     - 139
+     - 1,154, 98, 70, 0
+     - 0 markers, no open net, 2 antenna nets; in the antenna round the router stopped on
+       ``[ERROR DRT-0352] Input route guides are congested.`` and 9_eco.odb was not written
 
 A first hold-only session with the former route step was stopped during its pin access, once the cause
 of the stops had been found. The hold step at ff in the functional mode inserts five buffers when the
@@ -138,11 +155,14 @@ after 25 minutes of routing. Its summary::
   route func ss_100C_1v60: routed, 0 router markers, 0 nets routed again for markers or pin access, 1 antenna nets
   route func ss_100C_1v60: antenna round 1: 1 nets before, 1 after, 0 router markers
 
-Both columns are the flow's routed reports in the functional mode on a fresh extraction of each
-database (S's from route-09, the ECO's from ``make eco``), except where noted.
+That database has the 13 new nets open, so the right column below is not a routed result: the new
+nets carry no parasitics, and every path through a repeater or hold buffer is timed without its output
+wire. The route step at 9655d4a, which routes those nets, stopped in its antenna round, so no routed
+report of a complete ECO database exists. The figures are the flow's routed reports in the functional
+mode on a fresh extraction of each database.
 
 ====================================  ==============================  ==============================
-Item                                  S, routed                       eco-03, routed
+Item                                  S, routed                       first make eco, 13 nets open
 ====================================  ==============================  ==============================
 router markers                        0                               0
 hold at ff, clk_core                  -0.024 ns (1 endpoint)          +0.014 ns
@@ -153,7 +173,7 @@ setup at ss, clk_core                 -0.396 ns, -3.33 ns, 30         -0.396 ns,
 setup at ss, clk_fab                  -0.184 ns, -0.35 ns, 2          -0.184 ns, -0.35 ns, 2
 pins over 0.5 ns at ss                34                              29
 pins over the limits at ff            0                               0
-clock-pin slew at tt                  150.13 ps at 8 of 13,424 pins    150.13 ps at 8 of 13,424 pins
+clock-pin slew at tt                  150.13 ps at 8 of 13,424 pins   150.13 ps at 8 of 13,424 pins
 antenna nets (flow's check)           1, net37776, 435.94 at          1, net37776, 570.65 at
                                       ``_098302_/A1`` (sign-off)      ``access_write_data[6]_reg/SCD``
 cells added                           none                            8 repeaters, 5 hold buffers,
@@ -165,6 +185,14 @@ Setup rows give the worst slack, the total and the count of failing endpoints.
 What failed and what was not checked
 ------------------------------------
 
+- The ECO has no complete routed database on S. With the whole global route, the first route of the
+  changed and split nets ends with 0 markers and no open net, but ``repair_antennas`` in the antenna
+  round routes globally once more and the detailed router then refuses the guides
+  (``[ERROR DRT-0352] Input route guides are congested.``). The whole global route ran with
+  ``-allow_congestion`` and ended with
+  ``[WARNING GRT-0115] Global routing finished with congestion.`` A way round (the antenna round on
+  the first route's guides, or diodes without a new global route) was not tried.
+- The figures in the results come from a database with 13 open nets and are not routed results.
 - The clock-pin slew at tt is not fixed. The clock gate stays where it is, so the eight pins behind
   ``u_arbiter.cg_core_ctrl_c1`` still read 150.13 ps against 150 (the check step on 9_eco.odb). No other
   fix was tried.
@@ -178,9 +206,9 @@ What failed and what was not checked
   net's reroute moved the long met1 piece to its other load (570.65 at
   ``access_write_data[6]_reg/SCD`` in the flow's check, against 435.94 at ``_098302_/A1`` in S). A
   second round was not run, since the first did not lower the count.
-- clk_core setup at ss lost 0.62 ns of total slack and ten more endpoints fail, at the same worst
-  slack. The 139 nets routed again for the split wires include four clock nets (``clock_delay_370``,
-  ``clock_delay_91`` and two ``clock_tree`` nets) and reset fanout nets; which change moved these
+- In the first make eco's database, clk_core setup at ss lost 0.62 ns of total slack and ten more
+  endpoints fail, at the same worst slack. The 139 nets routed again for the split wires include four
+  clock nets (``clock_delay_370``, ``clock_delay_91`` and two ``clock_tree`` nets) and reset fanout nets; which change moved these
   endpoints was not traced.
 - Not run on 9_eco.odb: sign-off, the clock report, the shift mode's routed reports, equivalence and
   the gate-level bench. The final stage still reads 9_route.odb, so the ECO stays outside the chain to

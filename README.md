@@ -88,7 +88,7 @@ Open (signoff/pending, runs/signoff-06.rst, runs/route-09.rst, runs/signoff-02.r
 - slew over 0.5 ns at 34 pins at ss, none at tt and ff (signoff-06): two nets with eleven antenna diodes each, a few write buffer SRAM data pins and logic pins
 - the clock tree: on S's routed database insertion 5.262 ns at ss against 3.5, clk_core skew 0.627 and scan_clk 0.630 against 0.6, one crossing 0.413 ns against 0.4; at ff every item passes; eight tree designs and the wall split all miss 3.5 ns at ss
 - antennas: 1 net on S (ratio 435.94); 21 on R, 24 on G
-- `make eco` is a targeted ECO (runs/eco-03.rst) that moves and widens no placed cell: repeaters for slew at ss and hold buffers at ff and tt, each a session of one corner, then a reroute of the changed nets and of the nets whose wire is split on a worker's edge at a pin. On S it routed with 0 markers and wrote 9_eco.odb, taking hold at ff from -0.024 to +0.014 ns and slew at ss from 34 pins to 29, with the clock-pin slew at tt and the antenna net as they were and clk_core's setup TNS at ss from -3.33 to -3.95 ns. Sign-off has not read it, and the ECO stays outside the chain to the layout (the final stage reads the routed database). Its first form, with a moved clock gate and wider drivers (runs/eco-02.rst), stood at about 500 markers. The former ECO (runs/eco-01.rst) is `make eco-broad`
+- `make eco` is a targeted ECO (runs/eco-03.rst) that moves and widens no placed cell: repeaters for slew at ss and hold buffers at ff and tt, each a session of one corner, then a reroute of the changed nets and of the nets whose wire is split on a worker's edge at a pin. On S its first route now ends with 0 markers and no stop, but its antenna round stops on congested guides (DRT-0352), so it has no complete database yet and stays outside the chain to the layout (the final stage reads the routed database). Its first form, with a moved clock gate and wider drivers (runs/eco-02.rst), stood at about 500 markers. The former ECO (runs/eco-01.rst) is `make eco-broad`
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
 - CI takes 32 to 43 minutes (2,000 s in a rehearsal on a clean clone of d8daf35, 1,933 s on one of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 29 minutes at eight threads (1,750 s in S, 2,448 s beside the function checks in the rehearsal of bb6b352, which passed in 2,711 s) and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
 - cells after routing: 104,441 placed in S, about 2.7 times the planned 38,000
@@ -238,7 +238,7 @@ synthesised netlist and placed database equal route-09 S's byte for byte.
 | `make early` | `signoff run --early` on the placed database |
 | `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree with its leaf balance, global route (a route step, which balances the leaves again on its first route, and an antenna step), detailed route (on 14 pinned threads, ROUTE_THREADS), fill and GDS |
 | `make scan-sim`, `clock-report` | shift through every chain; clock targets at ss and ff in both modes |
-| `make eco` | targeted ECO on the routed database, a session for each corner and mode against its routed extraction: repeaters for slew at ss, hold at ff and tt in both modes, then a reroute of the changed nets with antenna rounds (runs/eco-03.rst); outside the chain until sign-off has read its database |
+| `make eco` | targeted ECO on the routed database, a session for each corner and mode against its routed extraction: repeaters for slew at ss, hold at ff and tt in both modes, then a reroute of the changed nets with antenna rounds (runs/eco-03.rst); outside the chain, since its antenna round on S stops |
 | `make eco-broad` | the former ECO (runs/eco-01.rst): clock leaf balance, then a repair of the whole design, outside the chain |
 | `make picture` | layout picture of the final database |
 | `make layer-rc` | per-layer wire values fitted to sign-off's ss extraction (flow/layer_rc.tcl) |
