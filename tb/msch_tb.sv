@@ -790,6 +790,7 @@ module msch_tb;
 
   // traffic
   bit streaming[4];
+  bit stream_held[4];
 
   task automatic wait_idle(input real timeout_ns);
     realtime limit = $realtime + timeout_ns;
@@ -809,7 +810,7 @@ module msch_tb;
                         input int beats, input logic [3:0] id, input logic [3:0] qos, input int depth);
     int offset = 0;
     while (streaming[port]) begin
-      if ((write ? write_queue[port].size() : read_queue[port].size()) < depth) begin
+      if (!stream_held[port] && (write ? write_queue[port].size() : read_queue[port].size()) < depth) begin
         push(make_burst(port, write, base + offset, beats, 3, BURST_INCR, id, qos, 1));
         offset = (offset + beats * 8) % span;
       end
@@ -982,6 +983,34 @@ module msch_tb;
     wait_idle(20000.0);
     buffer_slots();
     responses_per_class();
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE & ~CTRL_REFRESH);
+    apb_write(TIMING0, {2'b0, 6'd63, 2'b0, 6'd15, 2'b0, 6'd48, 2'b0, 6'd63});
+    apb_write(CTRL, CTRL_RUN & ~CTRL_REFRESH);
+    id_across_channels(1, 301);
+    id_across_channels(0, 303);
+    wait_idle(20000.0);
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+    apb_write(TIMING0, 32'h140F0505);
+    apb_write(CTRL, CTRL_RUN);
+  endtask
+
+  // A burst whose ID is outstanding on the other channel of its port joins that class, whatever its
+  // AxQOS. With tRP and tRCD raised, a class 0 burst of port 2 to a closed row of bank 0 holds back the
+  // responses of its client for about 30 core cycles, while the open row of bank 1 takes the others
+  // at once. A burst with AxQOS 15 whose ID a younger class 0 burst holds must return behind it. The
+  // other channel's address lines are left carrying AxQOS 15 and an idle ID, whose class the port
+  // still computes while that channel is idle.
+  task automatic id_across_channels(input bit write, input int slow_row);
+    axi_burst bursts[$];
+    axi_burst other = make_burst(2, !write, {5'b0, 13'd302, 3'd1, 11'b0}, 2, 3, BURST_INCR, 4'd7, 4'd15, 1);
+    push(other);
+    wait_done(other, 5000.0);
+    bursts.push_back(make_burst(2, write, {5'b0, 13'(slow_row), 3'd0, 11'b0}, 2, 3, BURST_INCR, 4'd3, 4'd0, 1));
+    bursts.push_back(make_burst(2, write, {5'b0, 13'd302, 3'd1, 7'd1, 4'b0}, 2, 3, BURST_INCR, 4'd4, 4'd0, 1));
+    bursts.push_back(make_burst(2, write, {5'b0, 13'd302, 3'd1, 7'd2, 4'b0}, 2, 3, BURST_INCR, 4'd4, 4'd15, 1));
+    foreach (bursts[i]) push(bursts[i]);
+    foreach (bursts[i]) wait_done(bursts[i], 10000.0);
+    #2000;
   endtask
 
   // one column at a time through every buffer slot of every client, so each slot is the last one filled
@@ -1898,10 +1927,10 @@ module msch_tb;
       stream(1, 0, {5'b0, 13'd333, 3'd2, 11'b0}, 2048, 128, 4'd1, 4'd0, 2);
     join_none
     #2000;
-    for (int gap = 0; gap < 2; gap++) window_order(3, 2, gap);
     apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE & ~CTRL_REFRESH);
-    apb_write(TIMING0, {2'b0, 6'd63, 2'b0, 6'd44, 2'b0, 6'd5, 2'b0, 6'd40});
+    apb_write(TIMING0, {2'b0, 6'd63, 2'b0, 6'd44, 2'b0, 6'd5, 2'b0, 6'd60});
     apb_write(CTRL, CTRL_RUN & ~CTRL_REFRESH);
+    for (int gap = 0; gap < 4; gap++) window_order(3, 2, gap);
     for (int gap = 0; gap < 2; gap++) window_order(1, 4, gap);
     streaming = '{0, 0, 0, 0};
     for (int c = 0; c < 8; c++) apb_write(QUANTUM + 12'(4 * c), 32'd256);
@@ -1916,26 +1945,32 @@ module msch_tb;
   // Same-bank order in a client's window. Helpers keep row 310 of bank 4 and row 300 of bank 5 open
   // with waiting hits, so the client's misses to rows 311 of both banks wait for AGE_LIMIT. The
   // client first fills its lowest window slots with such misses, then a column to bank 6 takes the
-  // next slot, and a burst of further misses ends in bank 5 one or more slots higher. For the higher
-  // slots tRCD is raised, so that the bank 6 column is still waiting when that burst arrives. Once it
-  // has issued, a read of the open row of bank 5 takes its slot and must still wait for the older
-  // miss of its bank. The model holds each client's reads of a bank to their AR order.
+  // next slot, and a burst of further misses ends in bank 5 one or more slots higher. tRCD is raised
+  // and each gap reads a new row of bank 6, so that the bank 6 column is still waiting when that burst
+  // arrives. Once it has issued, a read of the open row of bank 5 takes its slot and must still wait
+  // for the older miss of its bank. The model holds each client's reads of a bank to their AR order.
+  // The port's own stream is held meanwhile, since its long bursts would otherwise keep the client's
+  // bursts at the AR channel until the slots below had issued.
   task automatic window_order(input int client, input int slot, input int gap);
     axi_burst bursts[$];
     axi_burst behind;
-    realtime start_ns = $realtime;
+    realtime start_ns;
     int port = client / 2;
     logic [3:0] qos = client % 2 ? 4'd15 : 4'd0;
     logic [3:0] id = 4'(8 * (client % 2) + gap);
+    stream_held[port] = 1;
+    while (pending(port) != 0) @(posedge clk_fab_out);
+    start_ns = $realtime;
     bursts.push_back(make_burst(port, 0, {5'b0, 13'd311, 3'd4, 7'd0, 4'b0}, 2 * slot, 3, BURST_INCR, id, qos, 1));
-    bursts.push_back(make_burst(port, 0, {5'b0, 13'd320, 3'd6, 7'(gap), 4'b0}, 2, 3, BURST_INCR, id, qos, 1));
+    bursts.push_back(make_burst(port, 0, {5'b0, 13'(320 + gap), 3'd6, 7'(gap), 4'b0}, 2, 3, BURST_INCR, id, qos, 1));
     bursts.push_back(make_burst(port, 0, {5'b0, 13'd311, 3'd5, 11'b0} - 16 * gap, 2 * gap + 2, 3, BURST_INCR, id, qos, 1));
     foreach (bursts[i]) push(bursts[i]);
-    while (command_time(5, 6, 320, gap, start_ns) < 0.0 && $realtime < start_ns + 5000.0) @(posedge clk_fab_out);
+    while (command_time(5, 6, 320 + gap, gap, start_ns) < 0.0 && $realtime < start_ns + 5000.0) @(posedge clk_fab_out);
     behind = make_burst(port, 0, {5'b0, 13'd300, 3'd5, 7'(64 + 8 * slot + gap), 4'b0}, 2, 3, BURST_INCR, id, qos, 1);
     push(behind);
     bursts.push_back(behind);
     foreach (bursts[i]) wait_done(bursts[i], 20000.0);
+    stream_held[port] = 0;
     #500;
   endtask
 
