@@ -77,7 +77,7 @@ README. SRAM timing rests on their typical-only views.
 Closed:
 - specification, port interface, review table, protocol models and integration notes (doc/); RTL freeze at 45f635f, with the arbiter's pick restructured after freeze for the clk_core misses of route-03's placement (2e1d1d6, behaviour unchanged: every bench log and DFI command trace equal)
 - RTL of every unit at full size, with all ten SRAM macros
-- testbench: all 12 runs pass, with 100% of lines and 99.5% of branches covered; mutants 28 of 30 (bar 85%) and 19 of 20 in control logic (bar 70%) on the restructured RTL; every bench check that had not been seen to fail fails on its broken input (`make sim-faults`); the message model passes
+- testbench: all 12 runs pass, with 100% of lines and 99.5% of branches covered; mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in sign-off's mutants check of the RTL of d3a8934 with the bench of 4546b94; every bench check that had not been seen to fail fails on its broken input (`make sim-faults`); the message model passes
 - constraints for the func and shift modes; the flow from RTL to GDS with the outline fixed at 7,440,330 um2; the floorplan and scan check
 - scan stitching into eight chains with a shift simulation, the placed clock tree and the clock report, each with its check on a bad input
 - the routed block: route-05 G routed with no router marker, GDS and a whole sign-off run (signoff-02, recorded in runs/signoff.csv); design, size, structure, bench, equivalence, crossings, coverage, the grid, gate-level simulation, parasitics, corners, placement, mutants, power, macros, rtl, IR drop, exceptions, constraints, sdc, routing and LVS pass there, and DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database
@@ -107,11 +107,38 @@ Known weaknesses:
   gave, and reached 39.2%. Its floor is now the rate derived in the specification (section Rows
   that alternate in one bank) for one row change per column, 28.5%. In steady state the copy runs
   exactly at that rate, 14 core cycles per read and write pair.
-- Three drawn mutants survive and change nothing at the ports: release_valid without reset, the
-  port 1 B pointer bit and the core reset gate's phase_run term. The three drawn in the
-  restructured window and arbiter logic are caught by `test=fill_direction`.
+- Three drawn mutants survive in sign-off's mutants check of the bench of 4546b94. By the reasons
+  below none changes what is seen at the ports, although no proof was made:
+  - `release_valid` of the write buffer without reset. The register then loads read_issue on every
+    clk_core edge, in reset too. read_issue comes from the arbiter's column command register, which
+    is held low in reset, and core_rst_n rises only after two clk_core edges in reset, at which
+    release_valid has loaded that low value. While it is high in reset it only opens the clocks of
+    the read data register and of the lap bits, and those bits and wbuf_rd_valid are held by their
+    own reset.
+  - Bit 1 of port 1's class 1 B record pointer (`write_burst_get`) inverted at the register output.
+    The register holds its value through its own output, so it reloads the inverted bit and flips
+    it on every clk_core edge without a response, and the bit reads true on every second edge. A B
+    response is pushed only in the last clk_core cycle of a clk_fab cycle, and the divider phase
+    after reset is fixed, so every push reads the true pointer.
+  - The `!phase_run` term of the core reset synchronizer's clock gate stuck at 0. Every stage of
+    that synchronizer is cleared asynchronously while rst_n is low, and the phase counter holds
+    clk_core's phase low in reset, so without the term the synchronizer is not clocked in reset but
+    is already clear. After release it samples phase_run first on the first clk_core edge in both
+    cases. The term only matters to a simulation that starts with the synchronizer's clear low and
+    never sees it fall.
+- The two survivors drawn after d3a8934 are caught. `test=read_latency` catches the term of the
+  other channel's skid in a port's ID record, whose class select, when inverted, lets an idle skid
+  that shows class 1 clear the class 0 hit of a burst whose ID is outstanding. On each channel in
+  turn, a class 0 burst and then a burst with AxQOS 15 of the same ID are sent while the other
+  channel's address lines carry AxQOS 15, and the second burst must return behind an older class 0
+  burst. `test=copy_16k` catches the same-bank pair of client 3, slot 2. Its case for that slot had
+  stopped forming after d3a8934, because port 1's own stream kept the client's bursts at the AR
+  channel until the slots below had issued. The stream is now held during the case, tRCD is raised
+  for both clients and the older bank 5 miss is placed in each of slots 3 to 6.
 - The twelve bench runs take about 30 s together on an idle core and 39.9 s were measured under
-  load, near the 40 s that sign-off asks for, since gate-level runs and mutants repeat them.
+  load, near the 40 s that sign-off asks for, since gate-level runs and mutants repeat them. With the
+  cases of 4546b94 they took 26.4 s in sign-off's bench check, against 26.5 s for the bench before
+  them in a check run just before on the same load (1,650 against 1,645 us simulated).
 - Round-robin pointers of the write and read buffer ports and the R class turn are not checked for
   fairness by any bench run.
 - The gearbox is placed in the middle, since regions that held it in the south band made timing
