@@ -77,7 +77,7 @@ README. SRAM timing rests on their typical-only views.
 Closed:
 - specification, port interface, review table, protocol models and integration notes (doc/); RTL freeze at 45f635f, with the arbiter's pick restructured after freeze for the clk_core misses of route-03's placement (2e1d1d6, behaviour unchanged: every bench log and DFI command trace equal)
 - RTL of every unit at full size, with all ten SRAM macros
-- testbench: all 12 runs pass, with 100% of lines and 99.5% of branches covered; mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in sign-off's mutants check of the RTL of d3a8934 with the bench of 4546b94; every bench check that had not been seen to fail fails on its broken input (`make sim-faults`); the message model passes
+- testbench: all 12 runs pass, with 100% of lines and 99.5% of branches (445 of 447) covered and mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in sign-off's coverage and mutants checks of the RTL of d3a8934 with the bench of 4546b94; every bench check that had not been seen to fail fails on its broken input (`make sim-faults`); the message model passes
 - constraints for the func and shift modes; the flow from RTL to GDS with the outline fixed at 7,440,330 um2; the floorplan and scan check
 - scan stitching into eight chains with a shift simulation, the placed clock tree and the clock report, each with its check on a bad input
 - the routed block: route-05 G routed with no router marker, GDS and a whole sign-off run (signoff-02, recorded in runs/signoff.csv); design, size, structure, bench, equivalence, crossings, coverage, the grid, gate-level simulation, parasitics, corners, placement, mutants, power, macros, rtl, IR drop, exceptions, constraints, sdc, routing and LVS pass there, and DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database
@@ -117,9 +117,9 @@ Known weaknesses:
     own reset.
   - Bit 1 of port 1's class 1 B record pointer (`write_burst_get`) inverted at the register output.
     The register holds its value through its own output, so it reloads the inverted bit and flips
-    it on every clk_core edge without a response, and the bit reads true on every second edge. A B
-    response is pushed only in the last clk_core cycle of a clk_fab cycle, and the divider phase
-    after reset is fixed, so every push reads the true pointer.
+    it on every clk_core edge that pushes no class 1 response, and the bit reads true on every
+    second edge. A B response is pushed only in the last clk_core cycle of a clk_fab cycle, and the
+    divider phase after reset is fixed, so every push reads the true pointer.
   - The `!phase_run` term of the core reset synchronizer's clock gate stuck at 0. Every stage of
     that synchronizer is cleared asynchronously while rst_n is low, and the phase counter holds
     clk_core's phase low in reset, so without the term the synchronizer is not clocked in reset but
