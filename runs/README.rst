@@ -336,6 +336,19 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 0 after the last of three full routes
      - n/a
      - 901,127 cells before the tree
+   * - route-10 U
+     - T's tree database; ``make grt`` on a clean clone of 1f0540a (a small reroute overflow left to the detailed route), eight threads
+     - global route (route-10.rst)
+     - 7
+     - 66,224
+     - 83,697 before the tree
+     - 49.6% before the tree
+     - -0.953 / -141.7 (all clocks) on the saved routes
+     - -0.111 on the saved routes (window gate enables)
+     - +0.141 at ss on the saved routes
+     - 1 gcell over by one track, left to the detailed route
+     - n/a
+     - 901,127 cells before the tree
    * - eco-02
      - route-09 S's routed database and extractions; flow/eco_fix.tcl as committed with its record, steps outside make, four threads
      - ECO edit steps; reroute stopped at 514 router markers

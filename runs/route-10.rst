@@ -20,7 +20,7 @@ synthesis with the fixes below.
    * - U
      - ``make grt`` on a clean clone of 1f0540a with a copy of T's build folder up to the tree stage,
        so that only the global route ran again, eight threads
-     - global route
+     - global route, 110 min; the route step's saved routes judged, not routed further
 
 DFI read data at the pins
 -------------------------
@@ -119,3 +119,34 @@ a full route. The report written at T's end held three gcells, each one track ov
 the Q1 macro. The route step now also writes the timing of the routes that it saves
 (reports/grt_route_step.txt), because the stage report routes every net again. U runs the global route
 again from T's tree database with that rule.
+
+Run U
+-----
+
+U repeats T's global route from T's tree database with the new rule. Its first route and balance
+equal T's (757 delay cells, latest 5.826 ns), and both reroutes overflowed by one track in a few
+gcells, which now stand::
+
+  grt: repair round 1, 3 gcells over by at most 1 tracks left to the detailed route at 5934 s
+  grt: repair round 2, 1 gcells over by at most 1 tracks left to the detailed route at 6554 s
+
+No full route ran, so the clock wires are the balanced ones. The north branch's guides span 65 gcell
+boxes down to y = 1,821 um (T: 184 boxes down to 1,718 um). Timing on the saved routes
+(reports/grt_route_step.txt), against T's stage report:
+
+=====================  ======================  ======================
+ss, func               T, stage report         U, saved routes
+=====================  ======================  ======================
+clk_core setup WNS     -2.194                  -0.953 (``u_arbiter.block_entries[42]``)
+clk_fab setup          -1.705                  -0.825 (``axi0_rdata[46]``)
+clk_mem setup          -0.512 (``scan_out[5]``)  -0.111 (window gate enables)
+hold, worst            -0.599                  +0.141
+setup TNS              -647.7                  -141.7
+=====================  ======================  ======================
+
+U's worst paths are the arbiter's block entries, which the second round's timing repair left at
+-0.891 ns, and port 0's read data across the die, as in S. No DFI input and no scan port is among
+the three worst clk_mem endpoints. U keeps clk_core and clk_fab far from the 0.1 ns that a detailed
+route should start from, so it was not routed. Not checked on U: the clock report, the stage
+report's fresh route (it routes every net again and would show a different clock), and the
+detailed router's handling of the one gcell left over.
