@@ -37,8 +37,11 @@ Its run T, `make views` on a clean clone of 0c6f7e7, met setup at the tree stage
 every clock (S: -0.688 ns on clk_mem over 196 endpoints), but each repair round of its global route
 ended in a full route that moved the balanced clock wires, and the north branch detoured 580 um
 (clk_core -2.19 ns in the stage report), so T was stopped as its detailed route began. The global
-route now leaves a small overflow to the detailed route (1f0540a), and run U repeats T's global route
-with that rule; nothing of route-10 is routed or signed off.
+route now leaves a small overflow to the detailed route (1f0540a). Run U repeated T's global route
+with that rule: no full route ran, hold is met and setup on the saved routes is -0.953 ns (clk_core,
+the arbiter's block entries), -0.825 ns (clk_fab, port 0 read data) and -0.111 ns (clk_mem, window
+gate enables), still too far from met for a detailed route. Nothing of route-10 is routed or signed
+off.
 
 <img src="runs/route-09_final.png" width="420" alt="routed layout of msch, route-09 S: write buffers west, read buffers east, queues north centre">
 
