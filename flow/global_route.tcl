@@ -61,23 +61,57 @@ proc stage_time {what} {
   global stage_start
   puts "grt: $what at [expr {[clock seconds] - $stage_start}] s"
 }
+# a small overflow (at most small_overflow_gcells gcells, each at most small_overflow_tracks tracks over)
+# is left to the detailed route: in route-10 T each reroute overflowed in three gcells by one track at
+# the queue macro's top edge, and the three full routes after them moved the clock nets balanced on the
+# first route (the north branch from clock_tree_0_1 detoured 580 um south, 0.77 pF, and clk_core's setup
+# at ss went to -2.19 ns in the stage report); route-11 X stopped on its first route with two gcells one
+# track over at the same edge. Every route runs with congestion allowed and is judged here from its
+# congestion report; a larger overflow stops the stage
+set small_overflow_gcells 20
+set small_overflow_tracks 2
+proc judge_overflow {what} {
+  global congestion small_overflow_gcells small_overflow_tracks
+  if {![file exists $congestion] || [file size $congestion] == 0} {
+    stage_time "$what, no overflow"
+    return 0
+  }
+  set gcells 0
+  set worst 0
+  set file [open $congestion]
+  foreach line [split [read $file] \n] {
+    if {[regexp {overflow:(\d+)} $line -> amount]} {
+      incr gcells
+      set worst [expr {max($worst, $amount)}]
+    }
+  }
+  close $file
+  if {$gcells == 0} {
+    error "grt: the congestion report after $what has no overflow line"
+  }
+  set small [expr {$gcells <= $small_overflow_gcells && $worst <= $small_overflow_tracks}]
+  stage_time "$what, $gcells gcells over by at most $worst tracks[expr {$small ? { left to the detailed route} : {}}]"
+  return [expr {!$small}]
+}
+proc routed {what message} {
+  if {$message ne "" && ![string match *GRT-0116* $message] && ![string match *GRT-0115* $message]} {
+    error $message
+  }
+  if {[judge_overflow $what]} {
+    congestion_picture
+    error "global route overflow $what"
+  }
+}
 proc full_route {what} {
   global congestion
   file delete -force $congestion
-  if {[catch {global_route -congestion_iterations 100 -congestion_report_file $congestion -verbose} message]} {
-    congestion_picture
-    error "global route overflow $what: $message"
-  }
-  stage_time "full route $what, no overflow"
+  catch {global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $congestion -verbose} message
+  routed "full route $what" $message
 }
 
 if {$step eq "route"} {
-  set overflow [catch {global_route -congestion_iterations 50 -congestion_report_file $congestion -verbose} message]
-  if {$overflow} {
-    congestion_picture
-    error "global route overflow: $message"
-  }
-  stage_time "first route"
+  catch {global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $congestion -verbose} message
+  routed "first route" $message
   # the worst paths on the first route, before any repair, for the run record
   estimate_parasitics -global_routing
   report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 3 > $flow_dir/reports/grt_first_setup_paths.txt
@@ -153,8 +187,6 @@ if {$step eq "route"} {
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
   set design_margins {-slew_margin 20 -cap_margin 20 -max_wire_length 1000}
   set rounds 2
-  set small_overflow_gcells 20
-  set small_overflow_tracks 2
   set round 0
   set full_routes 0
   set unrepaired 0
@@ -180,32 +212,7 @@ if {$step eq "route"} {
     if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
       if {![string match *GRT-0116* $message]} { error $message }
     }
-    set overflow [expr {[file exists $congestion] && [file size $congestion] > 0}]
-    stage_time "repair round $round, reroute [expr {$overflow ? {overflowed} : {with no overflow}}]"
-    # a small overflow is left to the detailed route: in route-10 T each reroute overflowed in three
-    # gcells by one track at the queue macro's top edge, and the three full routes after them moved the
-    # clock nets balanced on the first route (the north branch from clock_tree_0_1 detoured 580 um
-    # south, 0.77 pF, and clk_core's setup at ss went to -2.19 ns in the stage report)
-    if {$overflow} {
-      set gcells 0
-      set worst 0
-      set file [open $congestion]
-      foreach line [split [read $file] \n] {
-        if {[regexp {overflow:(\d+)} $line -> amount]} {
-          incr gcells
-          set worst [expr {max($worst, $amount)}]
-        }
-      }
-      close $file
-      if {$gcells == 0} {
-        error "grt: the congestion report after repair round $round has no overflow line"
-      }
-      set small [expr {$gcells <= $small_overflow_gcells && $worst <= $small_overflow_tracks}]
-      stage_time "repair round $round, $gcells gcells over by at most $worst tracks[expr {$small ? { left to the detailed route} : {}}]"
-      if {$small} {
-        set overflow 0
-      }
-    }
+    set overflow [judge_overflow "repair round $round, reroute"]
     if {!$overflow} {
       if {$round >= $rounds} break
       continue
