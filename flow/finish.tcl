@@ -1,5 +1,5 @@
 source flow/common.tcl
-read_db $flow_dir/9_route.odb
+read_db $flow_dir/9_eco.odb
 
 # names
 set renamed [rename_nets_apart]

@@ -126,7 +126,7 @@ $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/stamps/route FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/eco_fix.tcl flow/reroute.tcl flow/timing_report.tcl flow/stage_report.tcl \
 	  flow/extract.tcl constraints/func.sdc constraints/shift.sdc)
 
-$(FLOW_DIR)/stamps/final: $(FLOW_DIR)/stamps/route FORCE
+$(FLOW_DIR)/stamps/final: $(FLOW_DIR)/stamps/eco FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/finish.tcl flow/stream_gds.py)
 
 $(FLOW_DIR)/6_scan.odb: $(FLOW_DIR)/stamps/scan $(FLOW_DIR)/5_place.odb
@@ -161,7 +161,8 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/8_grt.odb
 	$(call run_stage,9_route_slow,REPORT_DB=$@ REPORT_STAGE=route $(SLOW) $(OPENROAD) flow/timing_report.tcl)
 	$(call run_stage,9_route_fast,REPORT_DB=$@ REPORT_STAGE=route $(FAST) $(OPENROAD) flow/timing_report.tcl)
 
-# targeted eco on the routed database, outside the chain to the layout; each step is a session of one
+# targeted eco on the routed database, in the chain to the layout since route-12 (on route-11 W it ended
+# with 0 router markers and 0 antenna nets, and took the hold misses at ff away); each step is a session of one
 # corner and mode against that corner's routed extraction: slew and capacitance at ss by repeaters only,
 # hold at ff and tt in both modes, then one reroute of the nets that changed with the route stage's antenna
 # rounds, and the reports. The clock gates stay where they are (a moved gate's nets carried most of
@@ -189,7 +190,7 @@ eco-broad: $(FLOW_DIR)/9_route.odb
 	$(call run_stage,9_eco_balance,ECO_STEP=balance $(SLOW) $(ECO_SPEF) $(OPENROAD) flow/eco.tcl)
 	$(call run_stage,9_eco_broad,ECO_STEP=repair $(SLOW) $(ECO_SPEF) $(OPENROAD) flow/eco.tcl)
 
-$(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/stamps/final $(FLOW_DIR)/9_route.odb
+$(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/stamps/final $(FLOW_DIR)/9_eco.odb
 	$(call run_stage,10_final,$(SLOW) PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) flow/finish.tcl)
 
 # per-layer wire values correlated with sign-off's slow-corner extraction of the final layout; the
