@@ -70,6 +70,13 @@ proc stage_time {what} {
 # congestion report; a larger overflow stops the stage
 set small_overflow_gcells 20
 set small_overflow_tracks 2
+# the incremental sessions route the nets that each repair step changes, and with an overflow standing
+# (a small one is left to the detailed route, above) every such update ran the router's congestion
+# iterations over the whole grid again, 50 by default: route-12 X's first design repair of round 1 ran
+# for more than three hours in FastRouteCore::getOverflow2Dmaze under RepairDesign::makeRepeater,
+# against about 85 minutes for a whole round of route-11 W, whose sessions had no overflow. The
+# incremental updates take a few congestion iterations; each session's end routes with the full 50
+set incremental_congestion_iterations 3
 proc judge_overflow {what} {
   global congestion small_overflow_gcells small_overflow_tracks
   if {![file exists $congestion] || [file size $congestion] == 0} {
@@ -128,16 +135,16 @@ if {$step eq "route"} {
   set block [ord::get_db_block]
   source flow/clock_balance.tcl
   proc route_new_cells {} {
-    global congestion
+    global congestion incremental_congestion_iterations
     detailed_placement
     if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
       if {![string match *GRT-0116* $message]} { error $message }
     }
     estimate_parasitics -global_routing
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion -congestion_iterations $incremental_congestion_iterations
   }
   set_case_analysis 0 [get_ports scan_mode]
-  global_route -start_incremental -allow_congestion
+  global_route -start_incremental -allow_congestion -congestion_iterations $incremental_congestion_iterations
   # ten rounds: on route-08 P's tree the sixth round still placed 120 cells, with the spread falling by
   # about 0.2 ns a round (2.014 to 0.867 ns)
   balance_leaves route_new_cells 10 "route balance"
@@ -157,7 +164,7 @@ if {$step eq "route"} {
   # read from the placement estimate, which holds the leaf balance's cells but not the route's
   # detours: read on the first route's wires right after the leaf balance, every timing query stopped
   # on EST-0104 (route-08 Q and R)
-  global_route -start_incremental -allow_congestion
+  global_route -start_incremental -allow_congestion -congestion_iterations $incremental_congestion_iterations
   balance_pclk {detailed_placement; estimate_parasitics -placement} "route pclk balance"
   if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
     if {![string match *GRT-0116* $message]} { error $message }
@@ -197,7 +204,7 @@ if {$step eq "route"} {
   while {1} {
     incr round
     estimate_parasitics -global_routing
-    global_route -start_incremental -allow_congestion
+    global_route -start_incremental -allow_congestion -congestion_iterations $incremental_congestion_iterations
     repair_design {*}$design_margins
     if {$full_routes < 2} {
       # buffer removal is left out: on trial E it took the buffers off the long AXI read-data nets, and
