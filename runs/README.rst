@@ -414,6 +414,19 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 2 gcells over by one track at the first route (stops the stage)
      - n/a
      - 938,928 cells before the tree
+   * - route-11 W, ECO (route-12)
+     - W's routed database; ``make final NUM_THREADS=4 ROUTE_THREADS=10`` on W's clone with a7b8804 (the ECO in the chain) applied, four threads
+     - ECO and final (GDS), sign-off run signoff-09 (route-12.rst, signoff-09.rst)
+     - 7
+     - 69,753
+     - 86,953 before the tree
+     - 50.0% before the tree
+     - -0.346 / -18.30 on the ECO database (flow extraction); sign-off -0.667 over 158 endpoints (all clocks, clk_fab leads)
+     - -0.115 / -0.72 (flow extraction)
+     - +0.022 at ff in both modes (sign-off); +0.289 at ss
+     - n/a
+     - 0 router markers, 0 antenna nets
+     - 1,272,860 in the final netlist (sign-off)
    * - eco-02
      - route-09 S's routed database and extractions; flow/eco_fix.tcl as committed with its record, steps outside make, four threads
      - ECO edit steps; reroute stopped at 514 router markers
@@ -444,7 +457,7 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
 route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, signoff-03.rst, route-07.rst, signoff-04.rst, eco-01.rst,
 route-08.rst, signoff-05.rst, route-09.rst, signoff-06.rst, eco-02.rst, route-10.rst, eco-03.rst,
-signoff-07.rst, route-11.rst and signoff-08.rst. final.png is the routed layout of route-05 G
+signoff-07.rst, route-11.rst, signoff-08.rst, route-12.rst and signoff-09.rst. final.png is the routed layout of route-05 G
 (signoff-02); place.png is G's placement (J's is the same) and grt_congestion.png the congestion of G's global route.
 route-06_final.png is the routed layout of route-06 J (signoff-03), route-07_final.png that of route-07 L
 (signoff-04), route-08_final.png that of route-08 R (signoff-05), route-09_final.png that of route-09 S

@@ -12,8 +12,11 @@ because its pending row ``msch:clocks`` had nothing failing under it ("remove th
 at tt now passes); open on their pending rows: slack and electrical; not applicable: frozen, rebuilt,
 levels, faults, record. The run is recorded in runs/signoff.csv. The row was removed afterwards and
 the clocks check run again alone (``signoff run --only clocks`` with an output folder of its own);
-that run had not ended when this record was written, so no result of it stands here. No second whole
-run was made.
+that run had not ended when this record was written. Run again alone in the next session on W's build folder
+(``signoff run --only clocks``, three jobs, 2,823 s; started in the checkout at f7d9b53, which was
+switched during the run to a branch that changes the RTL, synthesis and the global route stage, not
+the constraints), the clocks check passed, 19 of 19 items. Signoff-09 (runs/signoff-09.rst) is the next whole run, on W's
+database after the ECO.
 
 Against signoff-07 (route-10 U):
 
