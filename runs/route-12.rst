@@ -78,28 +78,35 @@ Runs
        X's placement and tree stage databases kept
      - global route
    * - Y
-     - ``make grt NUM_THREADS=4`` on a clean clone of e7f3708 (r13), empty build folder
+     - ``make grt NUM_THREADS=4`` on a clean clone of e7f3708 (r13), empty build folder; its global
+       route started again at 200b42e (below)
+     - synthesis to the global route
+   * - Z
+     - ``make place``, ``make cts`` and ``make grt``, four threads, on a clean clone of 6eef021
+       (branch r14: r13 with the select copies held beside the column registers in placement),
+       empty build folder
      - synthesis to the global route
 
 Placement and tree stage
 ------------------------
 
-==================  ==========================  ==========================  ==========================
-ss, func            V (route-11)                X (route-11)                Y
-==================  ==========================  ==========================  ==========================
-synthesized cells   69,763                      70,747                      70,943
-placed cells        86,953                      87,447                      87,211
-placement clk_core  +0.197                      +0.516                      +0.286
-placement clk_fab   +1.379                      +1.015                      +1.529
-placement clk_mem   +0.817                      +0.473                      -0.423 (1 endpoint)
-tree clk_core       +0.014                      +0.120                      +0.028
-tree clk_fab        +0.213                      +0.335                      +0.276
-tree clk_mem        +0.032                      +0.002                      0.000
-tree hold           +0.327                      +0.386                      +0.288
-==================  ==========================  ==========================  ==========================
+==================  ================  ================  ================  ================
+ss, func            V (route-11)      X (route-11)      Y                 Z
+==================  ================  ================  ================  ================
+synthesized cells   69,763            70,747            70,943            70,943
+placed cells        86,953            87,447            87,211            87,710
+placement clk_core  +0.197            +0.516            +0.286            +0.789
+placement clk_fab   +1.379            +1.015            +1.529            +1.868
+placement clk_mem   +0.817            +0.473            -0.423 (1)        -0.620 (2)
+tree clk_core       +0.014            +0.120            +0.028            +0.358
+tree clk_fab        +0.213            +0.335            +0.276            +0.419
+tree clk_mem        +0.032            +0.002            0.000             -0.038 (1)
+tree hold           +0.327            +0.386            +0.288            +0.327
+==================  ================  ================  ================  ================
 
-Y's one clk_mem miss at placement is a DFI write data register fed from the gearbox's
-``late_low_needed`` through seven repeaters; the tree stage's repair met it.
+Y's and Z's clk_mem misses are DFI write data registers at the south pins fed from the gearbox's
+``late_low_needed`` through a chain of repeaters (seven in Y); Y's tree stage met it, Z's left it at
+-0.038 ns at one endpoint.
 
 Where the copies went. On Y's placement port 0's 17 copies sit at x 711 to 824 um, beside their
 originals, not beside the column registers (x about 2,180 um): the placer kept them by the logic that
@@ -148,3 +155,52 @@ before the reroute. The two SRAM output nets over their capacitance limit are un
 buffer sits about 20 um above the pin, but the router took the stub of ``u_wb0`` ``dout1[0]`` east
 along met3 for 160 um and back, and those stubs are kept from every repair. Commit a7b8804 puts the
 ECO into the chain: the final stage reads 9_eco.odb.
+
+The incremental sessions' congestion passes
+-------------------------------------------
+
+X's second global route (X's clone at eb9b4d2) and Y (e7f3708) both reached the first design repair
+of round 1 and stayed in it: X for about 2 h 38 min and Y for about 1 h 40 min when they were stopped, without a
+line of output after the repair's first row, where route-11 W's whole first round had taken about 85
+minutes (U's 95). A stack of X's session, read with gdb while it ran::
+
+  grt::FastRouteCore::check2DEdgesUsage()
+  grt::FastRouteCore::getOverflow2Dmaze(int*, int*)
+  grt::FastRouteCore::run()
+  grt::GlobalRouter::findRouting(...)
+  grt::GlobalRouter::updateDirtyRoutes(bool)
+  est::EstimateParasitics::ensureWireParasitic(...)
+  rsz::Resizer::resizeToTargetSlew(...)
+  rsz::RepairDesign::makeRepeater(...)
+
+Every repeater that the repair places routes its nets again through the incremental session, and
+each such update ran the router's overflow passes over the whole grid, up to 50 of them by default,
+while an overflow stood. X's first route left two gcells one track over (which f82c988 lets stand);
+Y's first route had none, and Y was as slow, so an overflow must arise during the repair or the
+passes are not the whole cause; this was not settled. W's sessions were opened without
+``-allow_congestion`` (83aff65 came after W). Both runs were stopped; 17e89d8 opens every incremental
+session with three congestion iterations (the session's end routes with the full 50), and both were
+started again from their tree stage databases (``make grt``, four threads each). Stacks read 10 and
+37 minutes into Y's restarted repair were still in the router's overflow scans under the repair's
+parasitic updates (``getOverflow2D``, ``check2DEdgesUsage``), so the change has not shown a gain.
+
+Z: the copies held beside the column registers
+----------------------------------------------
+
+Since Y's placement kept port 0's copies beside their originals, 6eef021 (branch r14) runs a first
+global placement without timing (90 s), holds each port's 17 copies at the centre of that port's
+column registers through the timing-driven placement, and sets them free for legalization. In Z the
+copies ended at x 2,171 to 2,633 um, beside their column registers (port 0: 2,187 um against 2,155).
+Placement took 3,180 s (Y 2,613 s). Z has the best clk_core and clk_fab of the four at placement and
+at the tree stage (table above). Read on the placement estimate with the same script as above, the
+select to ``axi0_rdata[48]`` arrives 6.10 ns after the launching clock pin (Y 6.07 ns): the beat still
+crosses back west from the column registers' mux, and the gain is in the select logic's inputs.
+
+State at this record
+--------------------
+
+The restarted global routes of X and Y were still in their first round's design repair when this
+record was written (about 1 h 30 min in each), and Z's global route had just started. No global route
+figure of route-12 exists yet, and no route-12 database was routed. Each of these runs is judged at
+its global route in a later record; r12, r13 and r14 are merged with their placement and tree stage
+figures as their only physical evidence.

@@ -8,20 +8,18 @@ and a direct command register for DRAM initialization. The block is one flat lev
 a 83.33 MHz core clock divided from clk_mem by clock gates, and ten SRAM macros hold the queues and
 the write and read data buffers.
 
-The design is not signed off. The latest routed database judged whole is route-11 W
-(runs/route-11.rst), by sign-off run signoff-08 (runs/signoff-08.rst): 26 checks pass with the locked
-limits compared, among them `rtl`, DRC (0 violations), LVS, equivalence, antenna, crossings and the
-gate-level bench (81.2% workload on the routed netlist), and every item of the clocks check, clock-pin
-slew at tt included; the run's verdict is SIGNOFF FAIL only because the pending row for clocks had
-nothing failing under it, and the row has been removed since (the clocks check run again alone had
-not ended when this was written). Slack and electrical stay open on their pending rows: setup at ss -0.667 ns over 158
-endpoints (port 0's read data across the die), hold -0.008 ns and -0.023 ns at ff at seven endpoints,
-slew at 55 pins at ss and two SRAM output pins over their capacitance limit. The project's clock report
-misses insertion (5.343 ns against 3.5), clk_core and scan_clk skew (0.658 ns against 0.6) and one
-crossing (0.422 ns against 0.4) at ss; scan-sim, four-state and the floorplan check pass. The run
-before it, route-10 U (signoff-07), ended SIGNOFF OPEN with 26 checks passing and setup at -0.814 ns
-over 284 endpoints; its figures and release 1.1's (route-09 S, signoff-06) fill the table below.
-Release 1.1 is not signed off; release 1.0 (route-05 G, signoff-02) came before it.
+The design is not signed off. The latest routed database judged whole is route-11 W after the
+targeted ECO of route-12 (runs/route-12.rst), by sign-off run signoff-09 (runs/signoff-09.rst):
+SIGNOFF OPEN, 27 checks pass with the locked limits compared, among them `clocks` (every item,
+clock-pin slew at tt included), `rtl`, DRC (0 violations), LVS, equivalence, antenna, crossings and
+the gate-level bench (81.2% workload on the final netlist), and hold is met at every corner in both
+modes. Slack and electrical stay open on their pending rows: setup at ss -0.667 ns over 158 endpoints
+(port 0's read data across the die leads), slew at 50 pins at ss and two SRAM output pins over their
+capacitance limit. The project's clock report misses insertion (5.343 ns against 3.5), clk_core and
+scan_clk skew (0.658 ns against 0.6) and one crossing (0.422 ns against 0.4) at ss; scan-sim,
+four-state and the floorplan check pass. Signoff-08 judged W before the ECO (hold missed at ff at
+seven endpoints) and ended SIGNOFF FAIL on a stale pending row alone. Release 1.1 (route-09 S,
+signoff-06) and release 1.0 (route-05 G, signoff-02) are not signed off.
 
 Route-10 registers the DFI read data and valid bits at their pins (d3a8934), sets those registers
 beside their pins, moves each scan chain's pins level with its ends (e856fb6) and leaves a small
@@ -50,34 +48,34 @@ report and insertion 5.343 ns against U's 5.622; it adds two SRAM output capacit
 
 ## Targets and results
 
-W's figures are in runs/signoff-08.rst and above; the table was not rewritten for them. Layout
-figures in the table come from the two whole sign-off runs: signoff-07 (runs/signoff-07.rst) on route-10
-U, run at commit d199640 in a checkout of the project on U's build folder, which make built on a clean
-clone (runs/route-10.rst), and signoff-06 (runs/signoff-06.rst) on route-09 S, the database of release
-1.1, run at commit 6d09e43 on S's build folder. Each was recorded by its run in runs/signoff.csv,
-which now holds signoff-08's figures (W); release 1.0's (signoff-02) are in runs/signoff-02.rst. Clock
-report figures come from `make clock-report` on the same databases. Bench figures come from the RTL
-and testbench committed with this README (the RTL of route-11, d9eeb4f and later; U's and S's RTL
-gave the same figures on the RTL). SRAM timing rests on their typical-only views.
+Layout figures in the table come from the two latest whole sign-off runs: signoff-09
+(runs/signoff-09.rst) on route-11 W after the ECO of route-12, run at commit a7b8804 in a checkout of
+the project on W's build folder (W's clone at e3491ad with a7b8804 applied built the ECO and the final
+stage, runs/route-12.rst), and signoff-07 (runs/signoff-07.rst) on route-10 U, run at commit d199640
+on U's build folder. Each was recorded by its run in runs/signoff.csv, which now holds signoff-09's
+figures; release 1.1's (signoff-06, route-09 S) are in runs/signoff-06.rst and release 1.0's
+(signoff-02) in runs/signoff-02.rst. Clock report figures come from `make clock-report` on the same
+databases. Bench figures come from the RTL and testbench committed with this README (the RTL of
+route-11; branch r13's RTL gave the same figures). SRAM timing rests on their typical-only views.
 
-| Target | Requirement | Result, U (signoff-07) | Result, S (signoff-06, release 1.1) |
+| Target | Requirement | Result, W after the ECO (signoff-09) | Result, U (signoff-07) |
 |---|---|---|---|
-| Setup at ss_100C_1v60 | met | func -0.814 ns (284 of 31,763 endpoints, 72.5 ns in all: the arbiter's closing bits to its block entries, `issue_entry` and deficits, the window's insert to its wait counts, port 0's read data), no output among them (miss); met at tt and ff and in shift; recovery met | func -0.861 ns (268 of 31,666 endpoints, 115.7 ns in all; 192 from the DFI read-valid input `dfi_rddata_valid_w0`), output -0.620 ns at scan_out[3] (miss); met at tt and ff and in shift; recovery met |
-| Hold at every corner | met | func met at ss, -0.022 ns at tt (4 endpoints), -0.055 ns at ff (10) at scan data pins; shift -0.002 ns at ss, -0.096 ns at tt (39), -0.071 ns at ff (73), scan and AXI write data inputs (miss) | met at ss and tt in both modes; -0.024 ns at ff at one endpoint in both modes (`entry_bank_select[22]` SCD) (miss) |
-| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 5.622 ns to registers, 5.521 to clk_fab_out at ss (miss); 2.120 at ff | 5.262 ns to registers, 5.010 to clk_fab_out at ss (miss); 1.990 at ff |
-| Skew within each domain | at most 0.6 ns | at ss clk_core 0.627, scan_clk 0.627 (miss); clk_fab 0.439, clk_mem 0.533, pclk 0.162; all met at ff | at ss clk_core 0.627, scan_clk 0.630 (miss); clk_fab 0.499, clk_mem 0.514, pclk 0.068; all met at ff |
-| Crossing flops, clk_mem against divided clocks | within 0.4 ns | 0.450 ns clk_fab to clk_core and 0.405 ns clk_core to clk_mem at ss (miss); met at ff | up to 0.413 ns at ss (one pair, clk_core to clk_mem; miss), the rest within 0.396; at most 0.153 at ff |
-| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 151.66 ps at 7 of 13,449 pins (miss) | 150.13 ps at 8 of 13,384 pins (miss) |
-| Scan port skew, shift mode (sign-off's rule) | at most 1.2 ns | met | met: the pclk tree's mean 6.574 ns against 6.578 ns for the clk_mem tree at ss |
+| Setup at ss_100C_1v60 | met | func -0.667 ns (158 of 32,556 endpoints, 22.8 ns in all: port 0's read pointer to its read data and column valid bits across the die, the row pick into the ACT mask copies, the insert's source bank to the window's wait counts), no output among them (miss); met at tt and ff and in shift; recovery met | func -0.814 ns (284 of 31,763 endpoints, 72.5 ns in all: the arbiter's closing bits to its block entries, `issue_entry` and deficits, the window's insert to its wait counts, port 0's read data) (miss); met at tt and ff and in shift; recovery met |
+| Hold at every corner | met | met in both modes at ss, tt and ff (worst +0.022 ns at ff) | func met at ss, -0.022 ns at tt (4 endpoints), -0.055 ns at ff (10); shift -0.002 ns at ss, -0.096 ns at tt (39), -0.071 ns at ff (73) (miss) |
+| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 5.343 ns to registers, 5.168 to clk_fab_out at ss (miss); 2.011 at ff | 5.622 ns to registers, 5.521 to clk_fab_out at ss (miss); 2.120 at ff |
+| Skew within each domain | at most 0.6 ns | at ss clk_core 0.658, scan_clk 0.658 (miss); clk_fab 0.480, clk_mem 0.479, pclk 0.164; all met at ff | at ss clk_core 0.627, scan_clk 0.627 (miss); clk_fab 0.439, clk_mem 0.533, pclk 0.162; all met at ff |
+| Crossing flops, clk_mem against divided clocks | within 0.4 ns | 0.422 ns clk_core to clk_mem at ss (miss), the rest within 0.390; at most 0.162 at ff | 0.450 ns clk_fab to clk_core and 0.405 ns clk_core to clk_mem at ss (miss); met at ff |
+| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 147.42 ps, 0 of 13,783 pins over (met) | 151.66 ps at 7 of 13,449 pins (miss) |
+| Scan port skew, shift mode (sign-off's rule) | at most 1.2 ns | met | met |
 | Divider phase after reset | fixed, clk_fab rises with clk_core | fixed, restart 6 clk_mem edges after release in 21 trials (bench `test=reset_pulses`) | same |
 | Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL, bench `test=read_latency`) | same |
-| Sustained workload | at least 80% of peak | 81.2% on U's routed netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; gatesim logs of signoff-07), 81.2% on the RTL (bench `test=workload`) | 80.8% on S's routed netlist (gatesim of signoff-06), before the read inputs were registered |
+| Sustained workload | at least 80% of peak | 81.2% on W's final netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; signoff-09), 81.2% on the RTL (bench `test=workload`) | 81.2% on U's routed netlist (signoff-07) |
 | Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | same |
-| Static IR drop per rail | at most 3% | 0.05% on VPWR, 0.08% on VGND (1.39 mV), ideal supplies on the met5 pins | 0.055% and 0.083% (1.49 mV) |
+| Static IR drop per rail | at most 3% | 0.057% on VPWR, 0.088% on VGND (1.58 mV), ideal supplies on the met5 pins | 0.05% and 0.08% (1.39 mV) |
 | DRC and LVS (sign-off) | clean | 0 DRC violations, LVS passes (SRAMs as black boxes; density not checked) | same |
-| Antenna rules (sign-off) | clean | met: no net breaks a rule | 1 net, ratio 435.94 against 400 (net37776 on met1) (miss) |
-| Slew and capacitance (sign-off) | at most 0.5 ns, SRAM outputs at most 27.56 fF | slew 19 pins over at ss, 4 at tt, 1 at ff, led by the children of the clk_mem tree's north branch (1.071 ns at ss); capacitance met (miss) | slew 34 pins over at ss (two nets with eleven antenna diodes each, up to 0.603 ns; a few write buffer SRAM data pins), none at tt and ff; capacitance met (miss) |
-| Placed standard cells | about 38,000 | 104,317 cell instances in the final netlist; 66,214 synthesized; route-11's RTL synthesizes to 69,763 (miss: the arbiter, window and ports exceed their estimates) | 104,441 placed cells after routing; 66,368 synthesized (miss) |
+| Antenna rules (sign-off) | clean | met: no net breaks a rule | met |
+| Slew and capacitance (sign-off) | at most 0.5 ns, SRAM outputs at most 27.56 fF | slew 50 pins over at ss (repeater and SRAM data pins, up to 0.829 ns), none at tt and ff; capacitance 2 SRAM output pins over at ss and tt (142 fF and 32.91 fF), 1 at ff (miss) | slew 19 pins over at ss, 4 at tt, 1 at ff, led by the clk_mem tree's north branch (1.071 ns at ss); capacitance met (miss) |
+| Placed standard cells | about 38,000 | 67,653 cells in the final netlist apart from buffers and ties (sign-off's size check); 69,753 synthesized (miss: the arbiter, window and ports exceed their estimates) | 66,214 synthesized (miss) |
 | LOOKAHEAD_DEPTH | 6 to 10, nearest 38,000 cells | 7 (6 gives 77.5% in the sustained workload), runs/place-04.rst | same |
 
 ## Status
@@ -98,23 +96,25 @@ Closed:
 - the sustained workload on the routed netlist: 80.8% of peak in sign-off's gate-level runs of route-09 S's final netlist (signoff-06), as of route-05 G's (signoff-02) and route-06 J's (signoff-03), as on the RTL
 - route-10 U, built by make on a clean clone through global route and routed with ten threads, judged whole as signoff-07: 26 checks pass with `lock`, among them antenna (no net breaks a rule), `rtl`, DRC with 0 violations, LVS, equivalence and the gate-level bench (81.2% workload); scan-sim, four-state and the floorplan check pass on its final database; the DFI read input and scan_out misses of S are gone
 - route-11 W, route-11's RTL and tree on a new placement, routed with ten threads and judged whole as signoff-08: 26 checks pass with `lock`, every item of the clocks check among them (clock-pin slew at tt met), DRC with 0 violations, LVS, equivalence, `rtl`, antenna and the gate-level bench (81.2%); scan-sim, four-state and the floorplan check pass on its final database
+- route-11 W after the targeted ECO, which is in the chain to the layout since route-12 and ran to its end on W (0 router markers, 0 antenna nets), judged whole as signoff-09: 27 checks pass with `lock`, among them `clocks`, antenna, DRC with 0 violations, LVS, equivalence, `rtl` and the gate-level bench (81.2%); hold is met at every corner in both modes; scan-sim, four-state and the floorplan check pass on its final database
 - releases 1.0 and 1.1 (below), neither signed off
 
-Open (signoff/pending, runs/signoff-08.rst, runs/signoff-07.rst, runs/route-11.rst, runs/route-10.rst):
-- setup at ss: -0.667 ns in signoff-08 over 158 endpoints (22.8 ns in all): port 0's read pointer to its read data and column valid bits across the die, the row pick into the ACT mask copies (the copies' inputs now carry the broadcast), the insert's source bank to the window's wait counts; U (signoff-07) had -0.814 ns over 284 endpoints, led by the arbiter's closing bits, which route-11's copies took out
-- hold: -0.008 ns at ff at 2 func endpoints and -0.023 ns at ff at 5 shift endpoints (AXI write data inputs into port 1's beat skid), met at ss and tt (signoff-08)
-- slew over 0.5 ns at 55 pins at ss, none at tt and ff, repeater and SRAM data pins up to 0.829 ns; two SRAM output nets over their 27.56 fF limit (`u_wb0` `dout1[0]` 142 fF, `u_q0` `dout0[27]` 32.91 fF), cause not looked into (signoff-08)
-- the clock tree: on W's routed database insertion 5.343 ns at ss against 3.5, clk_core and scan_clk skew 0.658 against 0.6, one crossing 0.422 ns against 0.4 (U: 5.622, 0.627, 0.627, 0.450; S: 5.262, 0.627, 0.630, 0.413); at ff every item passes; eight tree designs, the wall split and route-11's north branch under the wall all miss 3.5 ns at ss
-- `make eco` is a targeted ECO (runs/eco-03.rst) that moves and widens no placed cell: repeaters for slew at ss and hold buffers at ff and tt, each a session of one corner, then a reroute of the changed nets and of the nets whose wire is split on a worker's edge at a pin. On S its first route now ends with 0 markers and no stop, but its antenna round stops on congested guides (DRT-0352), so it has no complete database yet and stays outside the chain to the layout (the final stage reads the routed database). Its first form, with a moved clock gate and wider drivers (runs/eco-02.rst), stood at about 500 markers. The former ECO (runs/eco-01.rst) is `make eco-broad`
+Open (signoff/pending, runs/signoff-09.rst, runs/route-12.rst, runs/signoff-08.rst, runs/route-11.rst):
+- setup at ss: -0.667 ns in signoff-09 over 158 endpoints (22.8 ns in all): port 0's read pointer to its read data and column valid bits across the die, the row pick into the ACT mask copies (the copies' inputs now carry the broadcast), the insert's source bank to the window's wait counts; U (signoff-07) had -0.814 ns over 284 endpoints, led by the arbiter's closing bits, which route-11's copies took out. Port 0's read data select now works from copies of its registers on branch r13 (runs/route-12.rst), not yet on a routed database
+- slew over 0.5 ns at 50 pins at ss, none at tt and ff, repeater and SRAM data pins up to 0.829 ns; two SRAM output nets over their 27.56 fF limit (`u_wb0` `dout1[0]` 142 fF, `u_q0` `dout0[27]` 32.91 fF): the router took the stub from the pin to its buffer, which every repair leaves alone, 160 um east along met3 and back (signoff-09)
+- the clock tree: on W's final database insertion 5.343 ns at ss against 3.5, clk_core and scan_clk skew 0.658 against 0.6, one crossing 0.422 ns against 0.4 (U: 5.622, 0.627, 0.627, 0.450; S: 5.262, 0.627, 0.630, 0.413); at ff every item passes; eight tree designs, the wall split and route-11's north branch under the wall all miss 3.5 ns at ss
+- `make eco` (runs/eco-03.rst, runs/route-12.rst) is in the chain to the layout since route-12 and ran to its end on W: it met hold everywhere, but its slew step kept 3 of its 9 repeaters (the others landed more than 20 um from their points), it repairs no setup and cannot reach the two SRAM output stubs. The former ECO (runs/eco-01.rst) is `make eco-broad`
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
 - CI takes 32 to 43 minutes (2,000 s in a rehearsal on a clean clone of d8daf35, 1,933 s on one of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 29 to 37 minutes at eight threads (1,750 s in S, 2,233 s in route-10 T with the DFI input registers, 2,448 s beside the function checks in the rehearsal of bb6b352, which passed in 2,711 s) and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
 - cells after routing: 104,441 placed in S, about 2.7 times the planned 38,000
 
 Known weaknesses:
-- signoff-08's recorded verdict is SIGNOFF FAIL, for the stale clocks row alone; no whole run was
-  made after the row was removed.
+- signoff-08's recorded verdict is SIGNOFF FAIL, for the stale clocks row alone; the clocks check
+  run alone afterwards passed, and signoff-09 is the next whole run (on W after the ECO).
 - W's two SRAM output nets over their capacitance limit (142 and 32.91 fF) had been held by a
-  buffer beside each pin since signoff-02; what changed in W was not looked into.
+  buffer beside each pin since signoff-02; in W the router took the stub of `u_wb0` `dout1[0]` 160 um
+  east along met3 and back to its buffer about 20 um above the pin. Why the router left the short
+  way was not looked into.
 - Route-10 U and route-11 W were sent to the detailed route with clk_core 0.95 ns and 0.76 ns short
   of met at global route, against the flow's rule of about 0.1 ns, to have routed and signed-off
   databases with their fixes within one session; both records say so.
