@@ -38,11 +38,14 @@ select -count @phase_registers
 # the arbiter's per-client copies of its bank masks (rtl/msch_arbiter.sv) load the same next state as
 # the originals, and are kept apart from them and from each other the same way (with the originals
 # free, one copy of each was merged into its original)
-# the window's per-client copies of its wait thresholds (rtl/msch_window.sv) the same
+# the window's per-client copies of its wait thresholds (rtl/msch_window.sv) and the bank tracker's of its
+# ready and open bits (rtl/msch_bank_tracker.sv) the same
 select -set mask_copies w:u_arbiter.*_mask_copy w:u_arbiter.closing w:u_arbiter.grant_row_select \
   w:u_arbiter.grant_pre_select w:u_arbiter.grant_act_select w:u_window.*_threshold_copy %u %u %u %u %u \
+  w:u_bank_tracker.*_ready_copy w:u_bank_tracker.open_state_copy w:u_bank_tracker.act_ready \
+  w:u_bank_tracker.read_ready w:u_bank_tracker.write_ready w:u_bank_tracker.open_state %u %u %u %u %u %u \
   %ci1 {t:$aldff} {t:$adff} %u %i
-select -assert-min 10 @mask_copies
+select -assert-min 14 @mask_copies
 setattr -set keep 1 @mask_copies
 
 # generic synthesis, flat

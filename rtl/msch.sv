@@ -308,6 +308,10 @@ module msch #(
   logic [BANKS-1:0]               write_ready;
   logic                           refresh_due;
   logic                           refresh_ready;
+  logic [CLIENTS-1:0][BANKS-1:0]  act_ready_copy;
+  logic [CLIENTS-1:0][BANKS-1:0]  read_ready_copy;
+  logic [CLIENTS-1:0][BANKS-1:0]  write_ready_copy;
+  logic [CLIENTS-1:0][BANKS-1:0]  open_state_copy;
 
   // grant in P1
   logic                           grant_row_valid;
@@ -726,6 +730,10 @@ module msch #(
     .write_ready       (write_ready),
     .refresh_due       (refresh_due),
     .refresh_ready     (refresh_ready),
+    .act_ready_copy    (act_ready_copy),
+    .read_ready_copy   (read_ready_copy),
+    .write_ready_copy  (write_ready_copy),
+    .open_state_copy   (open_state_copy),
     .grant_row_valid   (grant_row_valid),
     .grant_row_kind    (grant_row_kind),
     .grant_row_bank    (grant_row_bank),
@@ -786,7 +794,11 @@ module msch #(
     .read_ready         (read_ready),
     .write_ready        (write_ready),
     .refresh_due        (refresh_due),
-    .refresh_ready      (refresh_ready)
+    .refresh_ready      (refresh_ready),
+    .act_ready_copy     (act_ready_copy),
+    .read_ready_copy    (read_ready_copy),
+    .write_ready_copy   (write_ready_copy),
+    .open_state_copy    (open_state_copy)
   );
 
   // data buffers

@@ -34,6 +34,10 @@ module msch_arbiter
   input  logic [BANKS-1:0]              pre_ready,
   input  logic [BANKS-1:0]              read_ready,
   input  logic [BANKS-1:0]              write_ready,
+  input  logic [CLIENTS-1:0][BANKS-1:0] act_ready_copy,
+  input  logic [CLIENTS-1:0][BANKS-1:0] read_ready_copy,
+  input  logic [CLIENTS-1:0][BANKS-1:0] write_ready_copy,
+  input  logic [CLIENTS-1:0][BANKS-1:0] open_state_copy,
   input  logic                          refresh_due,
   input  logic                          refresh_ready,
 
@@ -188,10 +192,10 @@ module msch_arbiter
   logic [CLIENTS-1:0][BANKS-1:0] client_row_pending;
 
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client_masks
-    assign client_read_ok[c] = read_ready & ~closing_mask_copy[c] & ~row_select_mask_copy[c];
-    assign client_write_ok[c] = write_ready & ~closing_mask_copy[c] & ~row_select_mask_copy[c];
-    assign client_act_pick_ok[c] = (act_ready | pre_select_mask_copy[c]) & ~act_select_mask_copy[c];
-    assign client_row_pending[c] = ~bank_open | closing_mask_copy[c];
+    assign client_read_ok[c] = read_ready_copy[c] & ~closing_mask_copy[c] & ~row_select_mask_copy[c];
+    assign client_write_ok[c] = write_ready_copy[c] & ~closing_mask_copy[c] & ~row_select_mask_copy[c];
+    assign client_act_pick_ok[c] = (act_ready_copy[c] | pre_select_mask_copy[c]) & ~act_select_mask_copy[c];
+    assign client_row_pending[c] = ~open_state_copy[c] | closing_mask_copy[c];
   end
 
   // entry classes

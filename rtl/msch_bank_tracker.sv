@@ -39,7 +39,13 @@ module msch_bank_tracker
   output logic [BANKS-1:0]       read_ready,
   output logic [BANKS-1:0]       write_ready,
   output logic                   refresh_due,
-  output logic                   refresh_ready
+  output logic                   refresh_ready,
+
+  // per-client copies of the state that every window entry reads in the arbiter
+  output logic [CLIENTS-1:0][BANKS-1:0] act_ready_copy,
+  output logic [CLIENTS-1:0][BANKS-1:0] read_ready_copy,
+  output logic [CLIENTS-1:0][BANKS-1:0] write_ready_copy,
+  output logic [CLIENTS-1:0][BANKS-1:0] open_state_copy
 );
 
   // A command granted in P0 cycle a updates this state at the end of its P1
@@ -264,6 +270,10 @@ module msch_bank_tracker
       read_ready <= '0;
       write_ready <= '0;
       refresh_ready <= 1'b0;
+      act_ready_copy <= '0;
+      read_ready_copy <= '0;
+      write_ready_copy <= '0;
+      open_state_copy <= '0;
     end else begin
       open_state <= open_next;
       act_wait <= act_wait_next;
@@ -281,7 +291,14 @@ module msch_bank_tracker
         pre_ready[b] <= open_next[b] && pre_wait_next[b] == 6'd0;
         read_ready[b] <= open_next[b] && col_wait_next[b] == 6'd0 && read_wait_next == 6'd0;
         write_ready[b] <= open_next[b] && col_wait_next[b] == 6'd0 && write_wait_next == 6'd0;
+        for (int c = 0; c < CLIENTS; c++) begin
+          act_ready_copy[c][b] <= !open_next[b] && act_wait_next[b] == 6'd0 && rrd_wait_next == 6'd0
+                                  && faw_wait_next[3] == 6'd0 && !refresh_pending_next;
+          read_ready_copy[c][b] <= open_next[b] && col_wait_next[b] == 6'd0 && read_wait_next == 6'd0;
+          write_ready_copy[c][b] <= open_next[b] && col_wait_next[b] == 6'd0 && write_wait_next == 6'd0;
+        end
       end
+      open_state_copy <= {CLIENTS{open_next}};
       refresh_ready <= refresh_pending_next && open_next == '0 && act_wait_next == '0;
     end
   end
@@ -318,5 +335,16 @@ module msch_bank_tracker
 
   assign bank_open = open_state;
   assign refresh_due = refresh_pending;
+
+  // The arbiter's entries each compare their bank with these bits, one register for all 56 entries
+  // spread across the window's width: in route-10 U at global route act_ready led the row pick's
+  // setup paths at ss (to act_pick_entry_q, -0.485 ns over 27 endpoints), and in route-11 V, with the
+  // arbiter's own masks copied, act_pick_entry_q was the worst endpoint after the first repair round
+  // (-0.399 ns). Each client's entries read copies of their own, loaded with the same next state;
+  // synthesis keeps them apart (flow/synth.tcl)
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_copy_check
+    assert property (@(posedge core_clock) act_ready_copy[c] == act_ready && read_ready_copy[c] == read_ready
+                                           && write_ready_copy[c] == write_ready && open_state_copy[c] == open_state);
+  end
 
 endmodule
