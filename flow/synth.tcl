@@ -47,6 +47,15 @@ select -set mask_copies w:u_arbiter.*_mask_copy w:u_arbiter.closing w:u_arbiter.
   %ci1 {t:$aldff} {t:$adff} %u %i
 select -assert-min 14 @mask_copies
 setattr -set keep 1 @mask_copies
+# each AXI port's copies of the registers that choose the read beat's column and half
+# (rtl/msch_axi_port.sv), for the read data select beside the column registers, the same (without the
+# burst records' bit 3, burst_half, each record's copy was merged into it)
+select -set select_copies w:u_port*.*_select_copy w:u_port*.column_read_pointer w:u_port*.drain_active \
+  w:u_port*.drain_address w:u_port*.column_class w:u_port*.read_burst_get w:u_port*.*burst_half \
+  %u %u %u %u %u %u %ci1 {t:$aldff} {t:$adff} {t:$dff} %u %u %i
+select -assert-min 56 @select_copies
+setattr -set keep 1 @select_copies
+select -count @select_copies
 
 # generic synthesis, flat
 synth -top msch -flatten -noabc -run coarse:fine

@@ -313,7 +313,6 @@ module msch_axi_port
   logic [1:0] column_valid;
   logic [1:0] column_class;
   logic [127:0] column_data [2];
-  logic [127:0] column_head;
   logic column_grant_pointer;
   logic column_land_pointer;
   logic column_read_pointer;
@@ -332,6 +331,15 @@ module msch_axi_port
   logic [4:0] drain_next_address;
   logic read_push;
   logic read_last;
+  // copies of the registers that choose the beat's half of the column, for the read data select
+  logic column_read_pointer_select_copy;
+  logic drain_active_select_copy;
+  logic drain_half_select_copy;
+  logic [1:0] column_class_select_copy;
+  logic [1:0][1:0] read_burst_get_select_copy;
+  logic [2*BURSTS-1:0] burst_half_copies;
+  logic select_class;
+  logic beat_half;
   logic column_pop;
   read_beat_t read_beat;
   logic read_skid_valid;
@@ -887,12 +895,22 @@ module msch_axi_port
   for (genvar c = 0; c < 2; c++) begin : g_read_class
     for (genvar i = 0; i < BURSTS; i++) begin : g_read_burst
       read_burst_t entry;
+      // the address's bit 3 is held in a register of its own beside its copy, so that synthesis can
+      // keep the two apart without keeping the record's other bits
+      logic burst_half;
+      logic burst_half_select_copy;
 
       always_ff @(posedge clk_read_burst[c*BURSTS+i]) begin
         entry <= read_burst_in;
+        burst_half <= read_burst_in.address[3];
+        burst_half_select_copy <= read_burst_in.address[3];
       end
 
-      assign read_burst[c*BURSTS+i] = entry;
+      always_comb begin
+        read_burst[c*BURSTS+i] = entry;
+        read_burst[c*BURSTS+i].address[3] = burst_half;
+      end
+      assign burst_half_copies[c*BURSTS+i] = burst_half_select_copy;
       assign read_burst_id[c*BURSTS+i] = entry.id;
     end
   end
@@ -962,6 +980,7 @@ module msch_axi_port
       read_burst_put <= '0;
       read_burst_fetch <= '0;
       read_burst_get <= '0;
+      read_burst_get_select_copy <= '0;
     end else begin
       if (enq_valid) begin
         enq_valid <= !enq_ready;
@@ -988,6 +1007,7 @@ module msch_axi_port
       if (read_push && read_last) begin
         read_burst_valid[{current_class, read_burst_get[current_class]}] <= 1'b0;
         read_burst_get[current_class] <= read_burst_get[current_class] + 2'd1;
+        read_burst_get_select_copy[current_class] <= read_burst_get[current_class] + 2'd1;
       end
     end
   end
@@ -1021,6 +1041,7 @@ module msch_axi_port
   always_ff @(posedge clk_read) begin
     if (fetch_grant) begin
       column_class[column_grant_pointer] <= fetch_class;
+      column_class_select_copy[column_grant_pointer] <= fetch_class;
     end
   end
 
@@ -1045,14 +1066,32 @@ module msch_axi_port
                                         {7'd0, current_mask});
   assign drain_next_address = drain_next_walk[4:0];
 
-  assign column_head = column_data[column_read_pointer];
   assign read_last = current_beats_left == 8'd0;
   assign read_push = fab_end && !read_skid_valid && column_valid[column_read_pointer];
   assign column_pop = read_push && (read_last || drain_next_address[4] != current_address[4]);
 
+  // the read data select
+  // the column registers sit beside the read buffer, and the burst records and drain state beside the
+  // port's AR pins; the select worked from those reached across the die and back within the
+  // clk_core-to-clk_fab half of a fabric cycle (signoff-08: u_port0.column_read_pointer to
+  // axi0_rdata[48], -0.667 ns at ss, 5 ns of select logic before 3 ns of wire back to the read data
+  // registers). The select works from copies of the registers that choose the column and the half,
+  // which load the same next state as their originals and are free to sit beside the column registers
+  assign select_class = column_class_select_copy[column_read_pointer_select_copy];
+  assign beat_half = drain_active_select_copy ? drain_half_select_copy
+      : burst_half_copies[{select_class, read_burst_get_select_copy[select_class]}];
+
+  assert property (@(posedge clk_core)
+                   column_read_pointer_select_copy == column_read_pointer
+                   && drain_active_select_copy == drain_active
+                   && read_burst_get_select_copy == read_burst_get);
+  assert property (@(posedge clk_core)
+                   !column_valid[column_read_pointer] || beat_half == current_address[3]);
+
   always_comb begin
     read_beat.id = current_burst.id;
-    read_beat.data = current_address[3] ? column_head[127:64] : column_head[63:0];
+    read_beat.data = beat_half ? column_data[column_read_pointer_select_copy][127:64]
+                               : column_data[column_read_pointer_select_copy][63:0];
     read_beat.last = read_last;
     read_beat.qos_class = current_class;
   end
@@ -1061,6 +1100,7 @@ module msch_axi_port
     if (read_push) begin
       drain_class <= current_class;
       drain_address <= drain_next_address;
+      drain_half_select_copy <= drain_next_address[3];
       drain_beats_left <= current_beats_left - 8'd1;
     end
   end
@@ -1075,7 +1115,9 @@ module msch_axi_port
       column_grant_pointer <= 1'b0;
       column_land_pointer <= 1'b0;
       column_read_pointer <= 1'b0;
+      column_read_pointer_select_copy <= 1'b0;
       drain_active <= 1'b0;
+      drain_active_select_copy <= 1'b0;
     end else begin
       if (fetch_start) begin
         fetch_active <= 1'b1;
@@ -1098,10 +1140,12 @@ module msch_axi_port
       if (column_pop) begin
         column_valid[column_read_pointer] <= 1'b0;
         column_read_pointer <= !column_read_pointer;
+        column_read_pointer_select_copy <= !column_read_pointer;
       end
 
       if (read_push) begin
         drain_active <= !read_last;
+        drain_active_select_copy <= !read_last;
       end
     end
   end
