@@ -111,6 +111,19 @@ boundaries. The four ports share the enqueue path, the write buffer's port 0 and
 port 1. Each of these takes one column per core cycle in round-robin order among the ports, which
 matches the ports' combined rate.
 
+A port's two column registers take the read buffer's 128-bit read data and sit beside the read
+buffer, while its burst records and drain state sit beside its AR pins. The R beat's 64 bits are
+selected by the column pointer and the beat's address bit 3, which comes from the drain state or from
+the head burst's record. Formed from the originals, that select crossed the die to the column
+registers and the beat crossed back to the read data registers within the clk_core-to-clk_fab half
+of a fabric cycle (signoff-08, route-11 W: ``u_port0.column_read_pointer`` to ``axi0_rdata[48]``,
+-0.667 ns at ss). The select therefore works from copies of the registers that choose it: the column
+pointer, the drain's active bit and address bit 3, the column classes, the burst get indexes and each
+burst record's address bit 3, each loaded with the same next state as its original. The record's bit
+is held in a register of its own beside its copy. Two assertions in the port check the copies that
+are reset against their originals on every core edge and, while a column waits, the half chosen from
+the copies against the drain's own. Synthesis keeps the copies apart from their originals.
+
 Queues and window
 =================
 
@@ -336,6 +349,12 @@ cycle a and a later one at offset o2 in cycle a + n are 4n + o2 - o1 tCK apart, 
 needs n = ceil((S - o2 + o1) / 4) core cycles. For example, ACT to RD needs 4n + 2 >= tRCD, so
 n = ceil((tRCD - 2) / 4). A row and a column command to the same bank are never granted in one
 cycle, so each same-bank spacing is at least one cycle.
+
+The tracker's ACT, read and write ready bits and open bits per bank are read by every window entry in
+the arbiter. Each client's entries read copies of their own, loaded with the same next state and
+reset with the originals (in route-10 U ``act_ready`` led the row pick's setup paths at ss on the
+global route, -0.485 ns over 27 endpoints). An assertion checks each client's copies against the
+originals on every core edge, and synthesis keeps them apart.
 
 .. list-table::
    :header-rows: 1
