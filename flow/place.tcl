@@ -46,7 +46,49 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_max_transition 1.5 [current_design]
+
+# read data select copies
+# each AXI port's copies of the registers that choose the R beat's column and half exist for the data
+# select beside the column registers, which the read buffer's data pulls to the east edge; global
+# placement left port 0's copies beside their originals at the port's AR pins (route-12 Y, x about
+# 750 um against 2,180 um), by the logic that loads them. A first placement without timing finds each
+# port's column registers; the copies are then held at the centre of their port's column registers
+# through the placement proper and set free for its legalization
+global_placement -density $place_density -pad_left 1 -pad_right 1
+set select_copies {}
+foreach port {0 1 2 3} {
+  set sx 0
+  set sy 0
+  set columns 0
+  set copies {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "u_port${port}.column_data*" $name]} {
+      set box [$inst getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+      incr columns
+    } elseif {[string match "u_port${port}.*select_copy*" $name]} {
+      lappend copies $inst
+    }
+  }
+  if {$columns != 256 || [llength $copies] != 17} {
+    error "place: port $port has $columns column registers and [llength $copies] select copies (256 and 17 expected)"
+  }
+  set x [expr {$sx / $columns}]
+  set y [expr {$sy / $columns}]
+  foreach inst $copies {
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend select_copies $inst
+  }
+  puts [format "place: port %d select copies held at %.1f %.1f um" $port [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+place_step "select copies"
 global_placement -timing_driven -routability_driven -density $place_density -pad_left 1 -pad_right 1
+foreach inst $select_copies {
+  $inst setPlacementStatus PLACED
+}
 place_step "global placement"
 set_max_transition 0.5 [current_design]
 estimate_parasitics -placement
