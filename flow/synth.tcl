@@ -38,12 +38,24 @@ select -count @phase_registers
 # the arbiter's per-client copies of its bank masks (rtl/msch_arbiter.sv) load the same next state as
 # the originals, and are kept apart from them and from each other the same way (with the originals
 # free, one copy of each was merged into its original)
-# the window's per-client copies of its wait thresholds (rtl/msch_window.sv) the same
+# the window's per-client copies of its wait thresholds (rtl/msch_window.sv) and the bank tracker's of its
+# ready and open bits (rtl/msch_bank_tracker.sv) the same
 select -set mask_copies w:u_arbiter.*_mask_copy w:u_arbiter.closing w:u_arbiter.grant_row_select \
   w:u_arbiter.grant_pre_select w:u_arbiter.grant_act_select w:u_window.*_threshold_copy %u %u %u %u %u \
+  w:u_bank_tracker.*_ready_copy w:u_bank_tracker.open_state_copy w:u_bank_tracker.act_ready \
+  w:u_bank_tracker.read_ready w:u_bank_tracker.write_ready w:u_bank_tracker.open_state %u %u %u %u %u %u \
   %ci1 {t:$aldff} {t:$adff} %u %i
-select -assert-min 10 @mask_copies
+select -assert-min 14 @mask_copies
 setattr -set keep 1 @mask_copies
+# each AXI port's copies of the registers that choose the read beat's column and half
+# (rtl/msch_axi_port.sv), for the read data select beside the column registers, the same (without the
+# burst records' bit 3, burst_half, each record's copy was merged into it)
+select -set select_copies w:u_port*.*_select_copy w:u_port*.column_read_pointer w:u_port*.drain_active \
+  w:u_port*.drain_address w:u_port*.column_class w:u_port*.read_burst_get w:u_port*.*burst_half \
+  %u %u %u %u %u %u %ci1 {t:$aldff} {t:$adff} {t:$dff} %u %u %i
+select -assert-min 56 @select_copies
+setattr -set keep 1 @select_copies
+select -count @select_copies
 
 # generic synthesis, flat
 synth -top msch -flatten -noabc -run coarse:fine
