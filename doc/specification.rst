@@ -898,12 +898,19 @@ route estimate is crowded; in route-05 they halved the total negative slack at t
 route (-996.7 ns against -1,967.9 ns) and cut the worst clk_fab path from -2.728 ns to -0.580 ns,
 for 25% more placed wire length (runs/route-05.rst).
 
+Each AXI port's read data select copies (see AXI ports) are held at the centre of their port's column
+registers through the timing-driven placement, and set free for its legalization; the centre comes
+from a first global placement without timing. Left free, the placement kept port 0's copies beside
+their originals at the port's AR pins (route-12 Y), by the logic that loads them.
+
 The global route stage routes and repairs in one session: after the first route, two rounds repair
 slew, capacitance, setup and hold at ss on the routed parasitics and route the changed nets again; a
 reroute that leaves an overflow of more than 20 gcells, or of more than two tracks in one gcell, is
 followed by a full route and another round, so that no full route goes to detailed routing
 unrepaired. A smaller overflow is left to the detailed route, because a full route moves the clock
-wires that the balance measured on the first route (route-10 T, runs/route-10.rst). The design repair keeps a 20% margin on slew and capacitance,
+wires that the balance measured on the first route (route-10 T, runs/route-10.rst); the first route
+and every full route are judged by the same rule (route-12). The incremental sessions are opened with
+congestion allowed and three congestion iterations per update. The design repair keeps a 20% margin on slew and capacitance,
 repeats wires of more than 1 mm, and runs again after each round's timing repair: in route-06 J the
 routed slew was 1.07 times the global route's estimate at the median and 1.21 times at the 95th
 percentile, the antenna diodes added about 5% of a net's load, and 806 of the 2,061 pins that
@@ -912,6 +919,12 @@ that followed the last design repair. A second session repairs the antennas on t
 at tt and ff and in the shift mode is repaired at the tree stage only: repairing it again after global
 route, in a session for each corner and mode, needed a full route in each, which moved the clock
 wires, and left setup at ss 2.4 ns worse (runs/route-06.rst).
+
+After the detailed route, a targeted ECO on the routed database (``make eco``, in the chain to the
+layout since route-12) adds repeaters for slew at ss and hold buffers at ff and tt in both modes,
+each in a session of one corner and mode against that corner's routed extraction, moves and widens
+no placed cell, and routes the changed nets again; the final stage reads its database. On route-11 W
+it met hold at every corner in both modes (signoff-09).
 
 Every SRAM has pins on all four sides. Port 0 data are on the bottom edge and its controls on the
 left, and port 1 data are on the top edge with its address spread over the other three sides. Each
