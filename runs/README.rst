@@ -427,6 +427,45 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - n/a
      - 0 router markers, 0 antenna nets
      - 1,272,860 in the final netlist (sign-off)
+   * - route-12 X
+     - X's placement and tree (route-11); ``make grt`` on X's clone at eb9b4d2, then again at 8e57ed0 (three congestion iterations per incremental update), four threads
+     - global route: first route stood with 2 gcells one track over; stopped in round 1's design repair after 2 h 38 min; the second start was still in it at landing (route-12.rst)
+     - 7
+     - 70,747
+     - 87,447 before the tree
+     - 50.1% before the tree
+     - +0.516 at placement; +0.120 after the tree; -4.915 / -2,210.5 (all clocks) at the first route
+     - +0.002 after the tree
+     - +0.386 after the tree
+     - 2 gcells over by one track at the first route, left to the detailed route
+     - n/a
+     - 938,928 cells before the tree
+   * - route-12 Y
+     - e7f3708 (r13: read data select copies); ``make grt`` on a clean clone, four threads; global route started again at 200b42e
+     - global route: stopped in round 1's design repair after about 1 h 40 min; the second start was still in it at landing (route-12.rst)
+     - 7
+     - 70,943
+     - 87,211 before the tree
+     - 50.1% before the tree
+     - +0.286 at placement; +0.028 after the tree; -2.392 / -743.2 (all clocks) at the first route
+     - -0.423 (1 endpoint) at placement; 0.000 after the tree
+     - +0.288 after the tree
+     - none at the first route
+     - n/a
+     - 934,424 cells before the tree
+   * - route-12 Z
+     - 6eef021 (r14: the select copies held beside the column registers in placement); ``make place``, ``make cts``, ``make grt`` on a clean clone, four threads
+     - tree stage; global route started at landing (route-12.rst)
+     - 7
+     - 70,943
+     - 87,710 before the tree
+     - 50.2% before the tree
+     - +0.789 at placement; +0.358 after the tree
+     - -0.620 (2 endpoints) at placement; -0.038 (1) after the tree
+     - +0.327 after the tree
+     - n/a
+     - n/a
+     - 943,208 cells before the tree
    * - eco-02
      - route-09 S's routed database and extractions; flow/eco_fix.tcl as committed with its record, steps outside make, four threads
      - ECO edit steps; reroute stopped at 514 router markers

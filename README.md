@@ -44,6 +44,21 @@ against the same 0.1 ns rule and for the same reason as U, has setup misses at s
 endpoints (sum 72.5 to 22.8 ns), hold misses from 132 to 7, the north branch gone from the slew
 report and insertion 5.343 ns against U's 5.622; it adds two SRAM output capacitance misses.
 
+Route-12 (runs/route-12.rst) works on signoff-08's remaining misses. The targeted ECO is in the
+chain to the layout (a7b8804): on W's routed database it ran to its end with 0 router markers and 0
+antenna nets and met hold at every corner in both modes, which signoff-09 confirms. Port 0's read data
+select, formed at the AR pins and carried across the die to the column registers beside the read
+buffer and back, now works from copies of the registers that choose the column and half (e7f3708),
+held beside the column registers in placement (6eef021); the bank tracker's ready and open bits are
+copied per client as well (8a0027c). The global route judges its first route by the small-overflow
+rule of its reroutes (f82c988). The bench's twelve runs pass with the same figures (81.2%, 7.5
+cycles) and sign-off's function checks pass on this RTL. On their placement and tree stage, runs Y
+(the copies free) and Z (the copies held) meet every clock but clk_mem at one or two DFI write data
+endpoints (Z: clk_core +0.789 and +0.358 ns, clk_fab +1.868 and +0.419 ns at placement and tree).
+No route-12 run reached the end of its global route in this session: the first round's design repair
+ran for hours inside the global router's overflow passes (route-12.rst), so route-12's merged RTL and
+placement have not been judged at global route, routed or signed off; the figures above are W's.
+
 <img src="runs/route-11_final.png" width="420" alt="routed layout of msch, route-11 W: write buffers west, read buffers east, queues north centre">
 
 ## Targets and results
@@ -55,8 +70,8 @@ stage, runs/route-12.rst), and signoff-07 (runs/signoff-07.rst) on route-10 U, r
 on U's build folder. Each was recorded by its run in runs/signoff.csv, which now holds signoff-09's
 figures; release 1.1's (signoff-06, route-09 S) are in runs/signoff-06.rst and release 1.0's
 (signoff-02) in runs/signoff-02.rst. Clock report figures come from `make clock-report` on the same
-databases. Bench figures come from the RTL and testbench committed with this README (the RTL of
-route-11; branch r13's RTL gave the same figures). SRAM timing rests on their typical-only views.
+databases. Bench figures come from the RTL and testbench committed with this README (route-12's RTL,
+e7f3708 and later; route-11's RTL, W's, gave the same figures). SRAM timing rests on their typical-only views.
 
 | Target | Requirement | Result, W after the ECO (signoff-09) | Result, U (signoff-07) |
 |---|---|---|---|
@@ -83,7 +98,7 @@ route-11; branch r13's RTL gave the same figures). SRAM timing rests on their ty
 Closed:
 - specification, port interface, review table, protocol models and integration notes (doc/); RTL freeze at 45f635f, with the arbiter's pick restructured after freeze for the clk_core misses of route-03's placement (2e1d1d6, behaviour unchanged: every bench log and DFI command trace equal)
 - RTL of every unit at full size, with all ten SRAM macros
-- testbench: all 12 runs pass, with 100% of lines and 99.5% of branches (445 of 447) covered and mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in sign-off's coverage and mutants checks of the RTL of d3a8934 with the bench of 4546b94; every bench check that had not been seen to fail fails on its broken input (`make sim-faults`); the message model passes
+- testbench: all 12 runs pass, with 100% of lines (1,351) and 99.6% of branches (449 of 451) covered and mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in sign-off's coverage and mutants checks of route-12's RTL (e7f3708; no later commit changes the RTL) with the bench of 4546b94; every bench check that had not been seen to fail fails on its broken input (`make sim-faults`); the message model passes
 - constraints for the func and shift modes; the flow from RTL to GDS with the outline fixed at 7,440,330 um2; the floorplan and scan check
 - scan stitching into eight chains with a shift simulation, the placed clock tree and the clock report, each with its check on a bad input
 - the routed block: route-05 G routed with no router marker, GDS and a whole sign-off run (signoff-02, recorded in runs/signoff.csv); design, size, structure, bench, equivalence, crossings, coverage, the grid, gate-level simulation, parasitics, corners, placement, mutants, power, macros, rtl, IR drop, exceptions, constraints, sdc, routing and LVS pass there, and DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database
@@ -105,7 +120,7 @@ Open (signoff/pending, runs/signoff-09.rst, runs/route-12.rst, runs/signoff-08.r
 - the clock tree: on W's final database insertion 5.343 ns at ss against 3.5, clk_core and scan_clk skew 0.658 against 0.6, one crossing 0.422 ns against 0.4 (U: 5.622, 0.627, 0.627, 0.450; S: 5.262, 0.627, 0.630, 0.413); at ff every item passes; eight tree designs, the wall split and route-11's north branch under the wall all miss 3.5 ns at ss
 - `make eco` (runs/eco-03.rst, runs/route-12.rst) is in the chain to the layout since route-12 and ran to its end on W: it met hold everywhere, but its slew step kept 3 of its 9 repeaters (the others landed more than 20 um from their points), it repairs no setup and cannot reach the two SRAM output stubs. The former ECO (runs/eco-01.rst) is `make eco-broad`
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
-- CI takes 32 to 43 minutes (2,000 s in a rehearsal on a clean clone of d8daf35, 1,933 s on one of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 29 to 37 minutes at eight threads (1,750 s in S, 2,233 s in route-10 T with the DFI input registers, 2,448 s beside the function checks in the rehearsal of bb6b352, which passed in 2,711 s) and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
+- CI takes 32 to 48 minutes (2,878 s on the landing of f7d9b53; route-12's placement adds a first placement without timing, 90 s at four threads; 2,000 s in a rehearsal on a clean clone of d8daf35, 1,933 s on one of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 29 to 37 minutes at eight threads (1,750 s in S, 2,233 s in route-10 T with the DFI input registers, 2,448 s beside the function checks in the rehearsal of bb6b352, which passed in 2,711 s) and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
 - cells after routing: 104,441 placed in S, about 2.7 times the planned 38,000
 
 Known weaknesses:
@@ -129,18 +144,21 @@ Known weaknesses:
   from reductions over all 56 entries. Route-11's RTL synthesizes to 69,763 cells, 3,539 more than
   route-10's.
 - Port 0's read data crosses the die from the column registers beside the read buffers to its pins
-  on the north-west (-0.715 ns on W's saved routes, -0.544 ns routed in U); no fix has been made.
+  on the north-west (-0.667 ns in signoff-09). Route-12's select copies shorten the select's logic
+  but the beat still crosses back west from the column registers' mux (6.10 ns from the launching
+  clock on Z's placement estimate against 6.07 in Y and 8.35 in V); not yet seen at global route.
+- The global route's first repair round can run for hours: route-12's runs X and Y sat in its first
+  design repair for 1.5 to 2.6 hours inside the router's overflow passes, which every repeater's
+  parasitic update calls; three congestion iterations per update (17e89d8) did not show a gain.
 - The read buffer's registered ready bit takes the test enable into its function, because the lap
   bits' gates are held open in the test mode; its assertion stopped `test=init_gate` in that mode
   before the term was added.
 - The assertions that hold each copy equal to its original, and the read buffer's ready bit to the
   bit formed from the lap and the tail, are checked in the project's Verilator bench; whether
   sign-off's bench evaluates them was not looked into.
-- The bank tracker's ready and open bits are still one register for all entries in the arbiter (U:
-  -0.485 ns over 27 endpoints at global route). Per-client copies of them are on branch r12 (8a0027c,
-  bench passing); its run X met every clock at placement (+0.516 ns clk_core) and at the tree stage
-  but stopped at its first global route on two gcells one track over, since the stage's small-overflow
-  rule covers the reroutes only (runs/route-11.rst). r12 is not merged.
+- The bank tracker's per-client copies (8a0027c) are merged with route-12; their run X met every
+  clock at placement and at the tree stage, and its global route has not ended (runs/route-11.rst,
+  runs/route-12.rst).
 - `test=copy_16k` first had a floor of 40% of the port rate, which no rule of the specification
   gave, and reached 39.2%. Its floor is now the rate derived in the specification (section Rows
   that alternate in one bank) for one row change per column, 28.5%. In steady state the copy runs
@@ -314,9 +332,9 @@ synthesised netlist and placed database equal route-09 S's byte for byte.
 | `make synth`, `floorplan`, `tap`, `pdn`, `place` | the flow, one database per stage under build/flow |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree with its leaf balance, global route (a route step, which balances the leaves again on its first route, and an antenna step), detailed route (on 14 pinned threads, ROUTE_THREADS), fill and GDS |
+| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree with its leaf balance, global route (a route step, which balances the leaves again on its first route, and an antenna step), detailed route (on 14 pinned threads, ROUTE_THREADS), the targeted ECO (`make eco`), fill and GDS |
 | `make scan-sim`, `clock-report` | shift through every chain; clock targets at ss and ff in both modes |
-| `make eco` | targeted ECO on the routed database, a session for each corner and mode against its routed extraction: repeaters for slew at ss, hold at ff and tt in both modes, then a reroute of the changed nets with antenna rounds (runs/eco-03.rst); outside the chain, since its antenna round on S stops |
+| `make eco` | targeted ECO on the routed database, a session for each corner and mode against its routed extraction: repeaters for slew at ss, hold at ff and tt in both modes, then a reroute of the changed nets with antenna rounds (runs/eco-03.rst); in the chain since route-12: the final stage reads its database |
 | `make eco-broad` | the former ECO (runs/eco-01.rst): clock leaf balance, then a repair of the whole design, outside the chain |
 | `make picture` | layout picture of the final database |
 | `make layer-rc` | per-layer wire values fitted to sign-off's ss extraction (flow/layer_rc.tcl) |
