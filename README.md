@@ -115,7 +115,7 @@ Closed:
 - releases 1.0 and 1.1 (below), neither signed off
 
 Open (signoff/pending, runs/signoff-09.rst, runs/route-12.rst, runs/signoff-08.rst, runs/route-11.rst):
-- setup at ss: -0.667 ns in signoff-09 over 158 endpoints (22.8 ns in all): port 0's read pointer to its read data and column valid bits across the die, the row pick into the ACT mask copies (the copies' inputs now carry the broadcast), the insert's source bank to the window's wait counts; U (signoff-07) had -0.814 ns over 284 endpoints, led by the arbiter's closing bits, which route-11's copies took out. Port 0's read data select now works from copies of its registers on branch r13 (runs/route-12.rst), not yet on a routed database
+- setup at ss: -0.667 ns in signoff-09 over 158 endpoints (22.8 ns in all): port 0's read pointer to its read data and column valid bits across the die, the row pick into the ACT mask copies (the copies' inputs now carry the broadcast), the insert's source bank to the window's wait counts; U (signoff-07) had -0.814 ns over 284 endpoints, led by the arbiter's closing bits, which route-11's copies took out. Port 0's read data select works from copies of its registers since route-12 (merged, runs/route-12.rst), not yet judged at global route or on a routed database
 - slew over 0.5 ns at 50 pins at ss, none at tt and ff, repeater and SRAM data pins up to 0.829 ns; two SRAM output nets over their 27.56 fF limit (`u_wb0` `dout1[0]` 142 fF, `u_q0` `dout0[27]` 32.91 fF): the router took the stub from the pin to its buffer, which every repair leaves alone, 160 um east along met3 and back (signoff-09)
 - the clock tree: on W's final database insertion 5.343 ns at ss against 3.5, clk_core and scan_clk skew 0.658 against 0.6, one crossing 0.422 ns against 0.4 (U: 5.622, 0.627, 0.627, 0.450; S: 5.262, 0.627, 0.630, 0.413); at ff every item passes; eight tree designs, the wall split and route-11's north branch under the wall all miss 3.5 ns at ss
 - `make eco` (runs/eco-03.rst, runs/route-12.rst) is in the chain to the layout since route-12 and ran to its end on W: it met hold everywhere, but its slew step kept 3 of its 9 repeaters (the others landed more than 20 um from their points), it repairs no setup and cannot reach the two SRAM output stubs. The former ECO (runs/eco-01.rst) is `make eco-broad`
