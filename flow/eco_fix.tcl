@@ -213,7 +213,8 @@ if {$step eq "route"} {
   # An incremental global route in this session, with no global route before it, gave the new nets no
   # guides, and the detailed router then left them open without a marker (13 nets in eco-03's first
   # make eco). The whole design is routed globally instead; nets that keep their wires keep them
-  foreach {layer adjustment} $layer_adjustments {
+  source flow/route_settings.tcl
+  foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   global_route -allow_congestion

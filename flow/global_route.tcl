@@ -38,7 +38,8 @@ if {$step eq "route"} {
 
 # layers
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
-foreach {layer adjustment} $layer_adjustments {
+source flow/route_settings.tcl
+foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
@@ -70,13 +71,14 @@ proc stage_time {what} {
 # congestion report; a larger overflow stops the stage
 set small_overflow_gcells 20
 set small_overflow_tracks 2
-# the incremental sessions route the nets that each repair step changes, and with an overflow standing
-# (a small one is left to the detailed route, above) every such update ran the router's congestion
-# iterations over the whole grid again, 50 by default: route-12 X's first design repair of round 1 ran
-# for more than three hours in FastRouteCore::getOverflow2Dmaze under RepairDesign::makeRepeater,
-# against about 85 minutes for a whole round of route-11 W, whose sessions had no overflow. The
-# incremental updates take a few congestion iterations; each session's end routes with the full 50
-set incremental_congestion_iterations 3
+# every change that a repair makes on global route parasitics routes its nets again through the
+# router's incremental update before the next estimate, and while any overflow stands each update runs
+# the congestion iterations of the session's last full route over the whole grid: route-12 X's, Y's and
+# Z's first design repair ran for hours in those passes (FastRouteCore::getOverflow2Dmaze and
+# Graph2D::updateCongestionHistory under RepairDesign::makeRepeater). The router configures its
+# iterations at a full route only; -congestion_iterations given with -start_incremental is not used
+# (route-13, probe d: with 0 the updates still ran the overflow loop). The reserves of
+# flow/route_settings.tcl let the first route end with no overflow
 proc judge_overflow {what} {
   global congestion small_overflow_gcells small_overflow_tracks
   if {![file exists $congestion] || [file size $congestion] == 0} {
@@ -135,16 +137,16 @@ if {$step eq "route"} {
   set block [ord::get_db_block]
   source flow/clock_balance.tcl
   proc route_new_cells {} {
-    global congestion incremental_congestion_iterations
+    global congestion
     detailed_placement
     if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
       if {![string match *GRT-0116* $message]} { error $message }
     }
     estimate_parasitics -global_routing
-    global_route -start_incremental -allow_congestion -congestion_iterations $incremental_congestion_iterations
+    global_route -start_incremental -allow_congestion
   }
   set_case_analysis 0 [get_ports scan_mode]
-  global_route -start_incremental -allow_congestion -congestion_iterations $incremental_congestion_iterations
+  global_route -start_incremental -allow_congestion
   # ten rounds: on route-08 P's tree the sixth round still placed 120 cells, with the spread falling by
   # about 0.2 ns a round (2.014 to 0.867 ns)
   balance_leaves route_new_cells 10 "route balance"
@@ -164,7 +166,7 @@ if {$step eq "route"} {
   # read from the placement estimate, which holds the leaf balance's cells but not the route's
   # detours: read on the first route's wires right after the leaf balance, every timing query stopped
   # on EST-0104 (route-08 Q and R)
-  global_route -start_incremental -allow_congestion -congestion_iterations $incremental_congestion_iterations
+  global_route -start_incremental -allow_congestion
   balance_pclk {detailed_placement; estimate_parasitics -placement} "route pclk balance"
   if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
     if {![string match *GRT-0116* $message]} { error $message }
@@ -204,7 +206,7 @@ if {$step eq "route"} {
   while {1} {
     incr round
     estimate_parasitics -global_routing
-    global_route -start_incremental -allow_congestion -congestion_iterations $incremental_congestion_iterations
+    global_route -start_incremental -allow_congestion
     repair_design {*}$design_margins
     if {$full_routes < 2} {
       # buffer removal is left out: on trial E it took the buffers off the long AXI read-data nets, and

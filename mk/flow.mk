@@ -117,13 +117,13 @@ $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/stamps/scan FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/cts.tcl flow/clock_balance.tcl flow/repair.tcl flow/stage_report.tcl constraints/func.sdc)
 
 $(FLOW_DIR)/stamps/grt: $(FLOW_DIR)/stamps/cts FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/global_route.tcl flow/clock_balance.tcl flow/stage_report.tcl)
+	$(call stamp,$< $(OPENROAD_SETUP) flow/route_settings.tcl flow/global_route.tcl flow/clock_balance.tcl flow/stage_report.tcl)
 
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/grt FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/timing_report.tcl flow/extract.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/stamps/route FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/eco_fix.tcl flow/reroute.tcl flow/timing_report.tcl flow/stage_report.tcl \
+	$(call stamp,$< $(OPENROAD_SETUP) flow/route_settings.tcl flow/eco_fix.tcl flow/reroute.tcl flow/timing_report.tcl flow/stage_report.tcl \
 	  flow/extract.tcl constraints/func.sdc constraints/shift.sdc)
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/stamps/eco FORCE
