@@ -8,6 +8,11 @@ if {$step ni {route final}} {
 read_db [expr {$step eq "route" ? "$flow_dir/7_cts.odb" : $::env(GRT_INPUT)}]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+# the repair reads the routes back as a parasitic file, whose reader drops the wires of a net named
+# after an instance (flow/common.tcl)
+if {$step eq "route"} {
+  puts "grt: [rename_nets_apart] nets renamed apart from their instances"
+}
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 set_dont_use $dont_use
@@ -203,10 +208,21 @@ if {$step eq "route"} {
   # leaves stands (see below), and with it the first parasitic estimate of the next round's repair
   # stopped route-11 V on GRT-0232 (routing congestion too high) as it routed that round's first
   # changed nets; the overflow is judged from the congestion report at the end of each reroute
+  # the repair reads the routes as a parasitic file and the nets that it changes are estimated from
+  # the placement, as the ECO does on its extraction, so that no change waits for the router: on the
+  # router's own estimates every change was routed again through its incremental update, which rebuilds
+  # and scans the whole grid's usage (FastRouteCore::getOverflow2D, getOverflow2Dmaze, check2DEdgesUsage)
+  # and took 30 minutes and more for a first design repair even with no overflow (route-13 runs r17 and
+  # r18 on Z's tree database, stopped). Read this way, Z's first round took under three minutes and left
+  # 664 pins over slew and -0.935 ns on its rerouted nets (probe o), from 20,671 and -1.780 ns. The
+  # changed nets are routed at the round's end and the next round reads the routes again
+  set spef $flow_dir/reports/grt_repair.spef
   while {1} {
     incr round
-    estimate_parasitics -global_routing
+    estimate_parasitics -global_routing -spef_file $spef
     global_route -start_incremental -allow_congestion
+    estimate_parasitics -placement
+    read_spef $spef
     repair_design {*}$design_margins
     if {$full_routes < 2} {
       # buffer removal is left out: on trial E it took the buffers off the long AXI read-data nets, and
