@@ -252,6 +252,29 @@ if {$step eq "route"} {
   if {$unrepaired} {
     puts "grt: the last full route has no repair after it"
   }
+
+  # closing timing repair on the router's estimates
+  # the routes read back as a parasitic file time faster than the router's own estimates of the same
+  # routes (Z's first route: -1.221 against -1.781 ns at ss, probe o), and the stage is judged on the
+  # estimates, on which route-13 r19's two rounds left clk_core at -1.266 ns. Setup and hold are repaired
+  # on them once more; each change is routed through the incremental update, which the few changes of a
+  # timing repair can afford, and the reroute is judged as the rounds' are
+  if {!$unrepaired} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental -allow_congestion
+    repair_timing -setup -skip_buffer_removal -repair_tns 100 -max_passes 10
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+    detailed_placement
+    check_placement -verbose
+    file delete -force $congestion
+    if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
+      if {![string match *GRT-0116* $message]} { error $message }
+    }
+    if {[judge_overflow "closing timing repair, reroute"]} {
+      full_route "after the closing timing repair"
+      puts "grt: the full route after the closing timing repair has no repair after it"
+    }
+  }
   estimate_parasitics -global_routing
   # timing on the routes that the step saves, since the stage report routes every net again
   report_checks -path_delay max -group_path_count 3 -format end -digits 3 > $flow_dir/reports/grt_route_step.txt
