@@ -909,8 +909,18 @@ reroute that leaves an overflow of more than 20 gcells, or of more than two trac
 followed by a full route and another round, so that no full route goes to detailed routing
 unrepaired. A smaller overflow is left to the detailed route, because a full route moves the clock
 wires that the balance measured on the first route (route-10 T, runs/route-10.rst); the first route
-and every full route are judged by the same rule (route-12). The incremental sessions are opened with
-congestion allowed and three congestion iterations per update. The design repair keeps a 20% margin on slew and capacitance,
+and every full route are judged by the same rule (route-12). The global router keeps reserves of its
+own (flow/route_settings.tcl: met1 0.20, none on met2 to met4), used by the global route and the ECO's
+global route; with the placement's reserves (met1 0.25, 0.05 on the others) route-12 Z's first route
+kept 5 gcells one track over at the Q1 macro's pin row, whose gcells hold 0.8 um of the macro and have
+0 to 3 vertical tracks, and every change of the repair that followed re-ran the router's congestion
+iterations over the whole grid while that overflow stood (runs/route-13.rst). Each round reads the
+routes back as a parasitic file over a placement estimate, so that the nets it changes are estimated
+from the placement and no change waits for the router's incremental update, which rebuilds and scans
+the whole grid's usage for every change; the round's changed nets are routed at its end. After the
+rounds, setup and hold are repaired once more on the router's own estimates, which time the same
+routes slower than the file read back (-1.781 against -1.221 ns on Z's first route), with each
+change routed through the incremental update. The design repair keeps a 20% margin on slew and capacitance,
 repeats wires of more than 1 mm, and runs again after each round's timing repair: in route-06 J the
 routed slew was 1.07 times the global route's estimate at the median and 1.21 times at the 95th
 percentile, the antenna diodes added about 5% of a net's load, and 806 of the 2,061 pins that

@@ -466,6 +466,32 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - n/a
      - n/a
      - 943,208 cells before the tree
+   * - route-13 r19
+     - df1c6f4 (the router's own reserves, the repair rounds on the routes read back as a parasitic file); ``make grt`` on a copy of route-12 Z's build folder, eight threads
+     - global route in 577 s and 287 s (route-13.rst); detailed route started
+     - 7
+     - 70,943
+     - 105,714 at global route, diodes included
+     - not read
+     - -1.125 / -116.23 at global route (router's estimates)
+     - -0.501 (30 endpoints)
+     - +0.183
+     - none on the first route; 10 gcells by one track on the report's route
+     - n/a
+     - 1,228,152 cells at global route
+   * - route-13 r20
+     - 125b7cf (r19 with a closing setup and hold repair on the router's estimates); ``make grt`` on a copy of route-12 Z's build folder, six threads
+     - global route in 1,082 s and 526 s (route-13.rst); detailed route started, seven threads
+     - 7
+     - 70,943
+     - 105,778 at global route, diodes included
+     - not read
+     - -0.239 / -6.09 at global route (router's estimates); clk_fab +0.177
+     - -0.617 (10 endpoints)
+     - +0.175
+     - none on the first route; 12 gcells by one track on the report's route
+     - n/a
+     - 1,229,567 cells at global route
    * - eco-02
      - route-09 S's routed database and extractions; flow/eco_fix.tcl as committed with its record, steps outside make, four threads
      - ECO edit steps; reroute stopped at 514 router markers
@@ -496,7 +522,7 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
 route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, signoff-03.rst, route-07.rst, signoff-04.rst, eco-01.rst,
 route-08.rst, signoff-05.rst, route-09.rst, signoff-06.rst, eco-02.rst, route-10.rst, eco-03.rst,
-signoff-07.rst, route-11.rst, signoff-08.rst, route-12.rst and signoff-09.rst. final.png is the routed layout of route-05 G
+signoff-07.rst, route-11.rst, signoff-08.rst, route-12.rst, signoff-09.rst and route-13.rst. final.png is the routed layout of route-05 G
 (signoff-02); place.png is G's placement (J's is the same) and grt_congestion.png the congestion of G's global route.
 route-06_final.png is the routed layout of route-06 J (signoff-03), route-07_final.png that of route-07 L
 (signoff-04), route-08_final.png that of route-08 R (signoff-05), route-09_final.png that of route-09 S

@@ -59,6 +59,21 @@ No route-12 run reached the end of its global route in this session: the first r
 ran for hours inside the global router's overflow passes (route-12.rst), so route-12's merged RTL and
 placement have not been judged at global route, routed or signed off; the figures above are W's.
 
+Route-13 (runs/route-13.rst) finds why those global routes stalled. Every change that the route
+step's repair made on the router's estimates was routed again through the router's incremental update,
+which scans the whole grid's usage for each change and, while any overflow stands, re-runs the last
+full route's 50 congestion iterations; Z's first route kept 5 gcells one track over at the Q1 macro's
+pin row with the placement's layer reserves, and its passes took nets round the north band (-4.992 ns).
+The global router now keeps reserves of its own (met1 0.20, none on met2 to met4; the first route of Z
+ends with no overflow in 2.5 minutes), each repair round reads the routes back as a parasitic file and
+estimates the nets that it changes from the placement, and a closing setup and hold repair runs on the
+router's own estimates (721e75c, df1c6f4, 125b7cf). On Z's tree-stage database the global route stage
+of run r20 took 27 minutes (W's 1 h 41 min) and judges route-12's RTL and placement for the first
+time: clk_core -0.239 ns over 99 endpoints (the insert's source row to the window's wait counts),
+clk_fab +0.177 ns (port 0's read data, W's worst path, meets), clk_mem -0.617 ns over 10 DFI write data
+endpoints, hold met, 638 pins over 0.5 ns of slew. No route-13 database has been routed to the end or
+signed off; the target table's figures stay W's and U's.
+
 <img src="runs/route-11_final.png" width="420" alt="routed layout of msch, route-11 W: write buffers west, read buffers east, queues north centre">
 
 ## Targets and results
@@ -114,8 +129,8 @@ Closed:
 - route-11 W after the targeted ECO, which is in the chain to the layout since route-12 and ran to its end on W (0 router markers, 0 antenna nets), judged whole as signoff-09: 27 checks pass with `lock`, among them `clocks`, antenna, DRC with 0 violations, LVS, equivalence, `rtl` and the gate-level bench (81.2%); hold is met at every corner in both modes; scan-sim, four-state and the floorplan check pass on its final database
 - releases 1.0 and 1.1 (below), neither signed off
 
-Open (signoff/pending, runs/signoff-09.rst, runs/route-12.rst, runs/signoff-08.rst, runs/route-11.rst):
-- setup at ss: -0.667 ns in signoff-09 over 158 endpoints (22.8 ns in all): port 0's read pointer to its read data and column valid bits across the die, the row pick into the ACT mask copies (the copies' inputs now carry the broadcast), the insert's source bank to the window's wait counts; U (signoff-07) had -0.814 ns over 284 endpoints, led by the arbiter's closing bits, which route-11's copies took out. Port 0's read data select works from copies of its registers since route-12 (merged, runs/route-12.rst), not yet judged at global route or on a routed database
+Open (signoff/pending, runs/signoff-09.rst, runs/route-13.rst, runs/route-12.rst, runs/signoff-08.rst, runs/route-11.rst):
+- setup at ss: -0.667 ns in signoff-09 over 158 endpoints (22.8 ns in all): port 0's read pointer to its read data and column valid bits across the die, the row pick into the ACT mask copies (the copies' inputs now carry the broadcast), the insert's source bank to the window's wait counts; U (signoff-07) had -0.814 ns over 284 endpoints, led by the arbiter's closing bits, which route-11's copies took out. Port 0's read data select works from copies of its registers since route-12 (merged, runs/route-12.rst); at route-13 r20's global route port 0's read data meets (clk_fab +0.177 ns), clk_core misses by 0.239 ns over 99 endpoints (the insert's source row to the window's wait counts, port 1's column pointer to its select copy) and clk_mem by 0.617 ns at 10 DFI write data endpoints fed from the gearbox's `late_high_needed`; not yet routed to the end or signed off
 - slew over 0.5 ns at 50 pins at ss, none at tt and ff, repeater and SRAM data pins up to 0.829 ns; two SRAM output nets over their 27.56 fF limit (`u_wb0` `dout1[0]` 142 fF, `u_q0` `dout0[27]` 32.91 fF): the router took the stub from the pin to its buffer, which every repair leaves alone, 160 um east along met3 and back (signoff-09)
 - the clock tree: on W's final database insertion 5.343 ns at ss against 3.5, clk_core and scan_clk skew 0.658 against 0.6, one crossing 0.422 ns against 0.4 (U: 5.622, 0.627, 0.627, 0.450; S: 5.262, 0.627, 0.630, 0.413); at ff every item passes; eight tree designs, the wall split and route-11's north branch under the wall all miss 3.5 ns at ss
 - `make eco` (runs/eco-03.rst, runs/route-12.rst) is in the chain to the layout since route-12 and ran to its end on W: it met hold everywhere, but its slew step kept 3 of its 9 repeaters (the others landed more than 20 um from their points), it repairs no setup and cannot reach the two SRAM output stubs. The former ECO (runs/eco-01.rst) is `make eco-broad`
@@ -124,6 +139,15 @@ Open (signoff/pending, runs/signoff-09.rst, runs/route-12.rst, runs/signoff-08.r
 - cells after routing: 104,441 placed in S, about 2.7 times the planned 38,000
 
 Known weaknesses:
+- The route step's repair rounds read the routes back as a parasitic file, which times the same routes
+  faster than the router's own estimates (Z's first route: 14,058 pins over slew and -1.221 ns read
+  back, 20,671 and -1.781 ns on the estimates; the wire capacitance read back matches the file net by
+  net); why the two differ was not found, and which is nearer sign-off's extraction has not been
+  measured. The closing repair on the estimates repairs setup and hold only, so route-13 r20 ends its
+  global route with 638 pins over slew on the estimates (W: 100).
+- The global router's reserves (met1 0.20, none on met2 to met4) are lower than before; route-04 B's
+  reroute had failed on GRT-0228 with none on met3 and met4, before the reroutes allowed congestion.
+  Whether the detailed route converges as before is judged on r19 and r20 (runs/route-13.rst).
 - signoff-08's recorded verdict is SIGNOFF FAIL, for the stale clocks row alone; the clocks check
   run alone afterwards passed, and signoff-09 is the next whole run (on W after the ECO).
 - W's two SRAM output nets over their capacitance limit (142 and 32.91 fF) had been held by a
@@ -146,10 +170,13 @@ Known weaknesses:
 - Port 0's read data crosses the die from the column registers beside the read buffers to its pins
   on the north-west (-0.667 ns in signoff-09). Route-12's select copies shorten the select's logic
   but the beat still crosses back west from the column registers' mux (6.10 ns from the launching
-  clock on Z's placement estimate against 6.07 in Y and 8.35 in V); not yet seen at global route.
-- The global route's first repair round can run for hours: route-12's runs X and Y sat in its first
-  design repair for 1.5 to 2.6 hours inside the router's overflow passes, which every repeater's
-  parasitic update calls; three congestion iterations per update (17e89d8) did not show a gain.
+  clock on Z's placement estimate against 6.07 in Y and 8.35 in V); at route-13 r20's global route
+  port 0's read data meets (clk_fab +0.177 ns).
+- The global route's repair rounds ran for hours in route-12 (X, Y, Z): each change re-ran the
+  router's congestion iterations while an overflow stood. Route-13 takes the overflow away with the
+  router's own reserves and reads the routes back as a parasitic file for the rounds (r20's stage: 27
+  minutes); the closing repair on the router's estimates still routes each change through the
+  incremental update (681 passes in 8.5 minutes in r20), and a design repair there would cost more.
 - The read buffer's registered ready bit takes the test enable into its function, because the lap
   bits' gates are held open in the test mode; its assertion stopped `test=init_gate` in that mode
   before the term was added.
