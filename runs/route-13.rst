@@ -151,20 +151,20 @@ Global route figures
 From each run's grt stage report (``flow/stage_report.tcl`` on the report's full route, the router's
 estimates, ss, functional mode), against route-11 W's (runs/route-11.rst) and route-12 Z's tree stage:
 
-===========================  ==============  ==============  ==============  ==============
-ss, func                     W (route-11)    Z tree stage    r19             r20
-===========================  ==============  ==============  ==============  ==============
-route step                   5,878 s         n/a             577 s           1,082 s
-antenna and report step      211 s           n/a             287 s           526 s
-clk_core setup WNS / TNS     -0.549 / -4.22  +0.358          -1.125 / -116.2 -0.239 / -6.09
-clk_core failing endpoints   42              0               488             99
-clk_fab setup WNS            -0.603 (44)     +0.419          +0.161          +0.177
-clk_mem setup WNS / TNS      -0.158 / -0.19  -0.038          -0.501 / -5.32  -0.617 / -1.54
-hold WNS                     +0.255          +0.327          +0.183          +0.175
-pins over 0.5 ns of slew     100             not read        616             638
-pins over capacitance        3               not read        4               5
-report route overflow        not read        n/a             10 gcells by 1  12 gcells by 1
-===========================  ==============  ==============  ==============  ==============
+===========================  ================  ================  ================  ================
+ss, func                     W (route-11)      Z tree stage      r19               r20
+===========================  ================  ================  ================  ================
+route step                   5,878 s           n/a               577 s             1,082 s
+antenna and report step      211 s             n/a               287 s             526 s
+clk_core setup WNS / TNS     -0.549 / -4.22    +0.358            -1.125 / -116.2   -0.239 / -6.09
+clk_core failing endpoints   42                0                 488               99
+clk_fab setup WNS            -0.603 (44)       +0.419            +0.161            +0.177
+clk_mem setup WNS / TNS      -0.158 / -0.19    -0.038            -0.501 / -5.32    -0.617 / -1.54
+hold WNS                     +0.255            +0.327            +0.183            +0.175
+pins over 0.5 ns of slew     100               not read          616               638
+pins over capacitance        3                 not read          4                 5
+report route overflow        not read          n/a               10 gcells by 1    12 gcells by 1
+===========================  ================  ================  ================  ================
 
 r20's worst paths: clk_core, ``insert_source_row[9]`` to the window's wait counts (-0.24 ns) and port
 1's column pointer to its drain-active select copy (-0.18 ns); clk_mem, the gearbox's
