@@ -83,6 +83,8 @@ m      as k, the first route only                           -1.780 ns, 20,676 pi
                                                             capacitance
 n      per-net report on the placement estimate and on      see above
        a's first route (three threads)
+q      as k; four nets and the unannotated drivers read     see below the table (two threads)
+       on the estimates and read back from the file
 o      as k; the first round's repair reads the routes as   round of repair and reroute in 161 s:
        a parasitic file and estimates the nets that it      13,218 slew misses repaired on the
        changes from the placement, as the ECO does          routes' file (37 s); after the changed
@@ -94,7 +96,11 @@ o      as k; the first round's repair reads the routes as   round of repair and 
 Probes a to i and n ran the flow's reserves; k, l and m stopped after the first route. The slew and
 setup figures are on the router's estimates (``estimate_parasitics -global_routing``), which are more
 pessimistic than the same routes read back as a parasitic file (probe o: 14,058 pins over slew and
--1.221 ns read back, against 20,671 and -1.781 ns on the estimates).
+-1.221 ns read back, against 20,671 and -1.781 ns on the estimates). Net by net the two agree (probe
+q, k's route: ``net18952`` 0.2418 pF and 0.633 ns at its loads on the estimates, 0.2392 pF and 0.626
+ns read back; three other nets within 1%), and the 4,901 drivers that the file leaves unannotated are
+unloaded outputs (4,205 Q_N pins), tie cells and unused ports; where the design-wide difference comes
+from was not found.
 
 Probe f's repair on its routes (162 gcells over) had not ended after 2 h 37 min when it was stopped.
 

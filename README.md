@@ -141,9 +141,9 @@ Open (signoff/pending, runs/signoff-09.rst, runs/route-13.rst, runs/route-12.rst
 Known weaknesses:
 - The route step's repair rounds read the routes back as a parasitic file, which times the same routes
   faster than the router's own estimates (Z's first route: 14,058 pins over slew and -1.221 ns read
-  back, 20,671 and -1.781 ns on the estimates; the wire capacitance read back matches the file net by
-  net); why the two differ was not found, and which is nearer sign-off's extraction has not been
-  measured. The closing repair on the estimates repairs setup and hold only, so route-13 r20 ends its
+  back, 20,671 and -1.781 ns on the estimates), although net by net the two agree within about 1%
+  (four nets read in probe q); where the design-wide difference comes from was not found, and which
+  is nearer sign-off's extraction has not been measured. The closing repair on the estimates repairs setup and hold only, so route-13 r20 ends its
   global route with 638 pins over slew on the estimates (W: 100).
 - The global router's reserves (met1 0.20, none on met2 to met4) are lower than before; route-04 B's
   reroute had failed on GRT-0228 with none on met3 and met4, before the reroutes allowed congestion.
