@@ -83,14 +83,14 @@ m      as k, the first route only                           -1.780 ns, 20,676 pi
                                                             capacitance
 n      per-net report on the placement estimate and on      see above
        a's first route (three threads)
-q      as k; four nets and the unannotated drivers read     see below the table (two threads)
-       on the estimates and read back from the file
 o      as k; the first round's repair reads the routes as   round of repair and reroute in 161 s:
        a parasitic file and estimates the nets that it      13,218 slew misses repaired on the
        changes from the placement, as the ECO does          routes' file (37 s); after the changed
                                                             nets' reroute, with no overflow, 664
                                                             pins over slew, 7 over capacitance,
                                                             -0.935 ns, TNS -74.7 ns
+q      as k; four nets and the unannotated drivers read     see below the table (two threads)
+       on the estimates and read back from the file
 =====  ==================================================  ========================================
 
 Probes a to i and n ran the flow's reserves; k, l and m stopped after the first route. The slew and
