@@ -181,6 +181,10 @@ ns better on clk_core and 0.78 ns on clk_fab, 0.46 ns worse on clk_mem, and has 
 misses: the rounds repair slew against the routes read back as a file, which time them faster than
 the router's estimates, and the closing repair on the estimates repairs setup and hold only.
 
+route-13_grt_congestion.png is r20's routing congestion on the report's full route (the flow's
+``congestion_picture``, scaled to 800 pixels wide): the band above the queue macros, the channels
+between them and the window and arbiter cluster at the centre are the fullest.
+
 State at this record
 --------------------
 
