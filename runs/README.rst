@@ -527,4 +527,5 @@ signoff-07.rst, route-11.rst, signoff-08.rst, route-12.rst, signoff-09.rst and r
 route-06_final.png is the routed layout of route-06 J (signoff-03), route-07_final.png that of route-07 L
 (signoff-04), route-08_final.png that of route-08 R (signoff-05), route-09_final.png that of route-09 S
 (signoff-06), route-10_final.png that of route-10 U (signoff-07) and route-11_final.png that of
-route-11 W (signoff-08).
+route-11 W (signoff-08). route-13_grt_congestion.png is the congestion of route-13 r20's global
+route.
