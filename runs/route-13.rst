@@ -191,5 +191,18 @@ State at this record
 r19's and r20's global route databases were sent to the detailed route (``make route``, eight and seven
 threads, on different cores) with the misses above, against the flow's rule of about 0.1 ns, to see
 whether the lower reserves route as before and to have a routed route-12 database within the session.
-r19's first detailed route iteration had 137,692 violations (W's 109,376). Neither had finished when
-this record was written; their outcome is in a later record.
+Router violations at the end of each iteration, as far as they had come when this record was written:
+
+=========  ===========================================================================
+Run        Violations after iterations 0, 1, 2, ...
+=========  ===========================================================================
+W          109,376; 62,438; 59,399; 9,826; 1,375; 224; 37; 34; 34; 0 (33 min 31 s, ten
+           threads, runs/route-11.rst)
+r19        137,692; 81,764; 75,798; 17,970; 4,552; 2,555; 1,816; 1,580; (running, about
+           14 minutes an iteration for the first four on eight threads)
+r20        137,865; 80,898; 76,317; (running)
+=========  ===========================================================================
+
+r19 converges more slowly than W from its fourth iteration on: the lower reserves leave the detailed
+router more to resolve. Neither had finished; their outcome, and whether the reserves need to come
+back up on some layers, is for a later record.

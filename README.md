@@ -68,7 +68,7 @@ The global router now keeps reserves of its own (met1 0.20, none on met2 to met4
 ends with no overflow in 2.5 minutes), each repair round reads the routes back as a parasitic file and
 estimates the nets that it changes from the placement, and a closing setup and hold repair runs on the
 router's own estimates (721e75c, df1c6f4, 125b7cf). On Z's tree-stage database the global route stage
-of run r20 took 27 minutes (W's 1 h 41 min) and judges route-12's RTL and placement for the first
+of run r20 (at 125b7cf, six threads) took 27 minutes (W's 1 h 41 min) and judges route-12's RTL and placement for the first
 time: clk_core -0.239 ns over 99 endpoints (the insert's source row to the window's wait counts),
 clk_fab +0.177 ns (port 0's read data, W's worst path, meets), clk_mem -0.617 ns over 10 DFI write data
 endpoints, hold met, 638 pins over 0.5 ns of slew. No route-13 database has been routed to the end or
@@ -147,7 +147,9 @@ Known weaknesses:
   global route with 638 pins over slew on the estimates (W: 100).
 - The global router's reserves (met1 0.20, none on met2 to met4) are lower than before; route-04 B's
   reroute had failed on GRT-0228 with none on met3 and met4, before the reroutes allowed congestion.
-  Whether the detailed route converges as before is judged on r19 and r20 (runs/route-13.rst).
+  r19's detailed route converges more slowly than W's: 1,580 router violations after eight
+  iterations, where W had 34 after seven (runs/route-13.rst); r19 and r20 were still routing at this
+  landing.
 - signoff-08's recorded verdict is SIGNOFF FAIL, for the stale clocks row alone; the clocks check
   run alone afterwards passed, and signoff-09 is the next whole run (on W after the ECO).
 - W's two SRAM output nets over their capacitance limit (142 and 32.91 fF) had been held by a
