@@ -198,11 +198,15 @@ Run        Violations after iterations 0, 1, 2, ...
 =========  ===========================================================================
 W          109,376; 62,438; 59,399; 9,826; 1,375; 224; 37; 34; 34; 0 (33 min 31 s, ten
            threads, runs/route-11.rst)
-r19        137,692; 81,764; 75,798; 17,970; 4,552; 2,555; 1,816; 1,580; (running, about
-           14 minutes an iteration for the first four on eight threads)
-r20        137,865; 80,898; 76,317; (running)
+r19        137,692; 81,764; 75,798; 17,970; 4,552; 2,555; 1,816; 1,580; 1,394; 1,019;
+           790; 754; 561; 267; 194; 183 (iteration 16 running at 14:39, 2 h 26 min after
+           the start; about 14 minutes an iteration for the first four on eight threads)
+r20        137,865; 80,898; 76,317; 17,906; 5,169; 2,687; 1,954; 1,603; 1,265; 1,056;
+           817; 712; 441; 343 (iteration 14 running, seven threads)
 =========  ===========================================================================
 
 r19 converges more slowly than W from its fourth iteration on: the lower reserves leave the detailed
-router more to resolve. Neither had finished; their outcome, and whether the reserves need to come
-back up on some layers, is for a later record.
+router more to resolve, mostly shorts and spacing on met1 and met2 (r19's ninth iteration: 775 met1
+and 269 met2 shorts, 186 and 100 spacing violations, of 1,394). Neither had finished; their outcome,
+and whether the reserves need to come back up on met1 and met2 while met3 and met4 keep none, is for a
+later record.

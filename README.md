@@ -148,8 +148,8 @@ Known weaknesses:
 - The global router's reserves (met1 0.20, none on met2 to met4) are lower than before; route-04 B's
   reroute had failed on GRT-0228 with none on met3 and met4, before the reroutes allowed congestion.
   r19's detailed route converges more slowly than W's: 1,580 router violations after eight
-  iterations, where W had 34 after seven (runs/route-13.rst); r19 and r20 were still routing at this
-  landing.
+  iterations, where W had 34 after seven, and 183 after sixteen (mostly met1 and met2 shorts;
+  runs/route-13.rst); r19 and r20 were still routing when the session ended.
 - signoff-08's recorded verdict is SIGNOFF FAIL, for the stale clocks row alone; the clocks check
   run alone afterwards passed, and signoff-09 is the next whole run (on W after the ECO).
 - W's two SRAM output nets over their capacitance limit (142 and 32.91 fF) had been held by a
