@@ -9,10 +9,12 @@ FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) LOOKAHEAD_DEPTH=$(LO
 YOSYS := $(FLOW_ENV) taskset -c $(FLOW_CPUS) yosys -c
 OPENROAD := $(FLOW_ENV) taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit
 # the detailed route runs on a thread count of its own, pinned as well so that a route repeats exactly;
-# it leaves one of the machine's fifteen cores
-ROUTE_THREADS := 14
+# it leaves one of the machine's fifteen cores. ROUTE_CPUS (like FLOW_CPUS) only moves the pinning, so that
+# two runs in separate folders can route side by side; it is not part of any stamp
+ROUTE_THREADS ?= 14
+ROUTE_CPUS ?= 0-$(shell echo $$(( $(ROUTE_THREADS) - 1 )))
 ROUTE_OPENROAD := $(subst NUM_THREADS=$(NUM_THREADS),NUM_THREADS=$(ROUTE_THREADS),$(FLOW_ENV)) \
-  taskset -c 0-$(shell echo $$(( $(ROUTE_THREADS) - 1 ))) openroad -no_init -no_splash -exit
+  taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -exit
 
 .PHONY: synth floorplan tap pdn place early check-floorplan check-floorplan-selftest FORCE
 
