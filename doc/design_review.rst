@@ -117,9 +117,10 @@ commit that the README names.
        for client 1, and client 3's overdue miss closes it again before client 1's column has issued,
        so neither issues.
      - high
-     - The age limit applies to row misses only. A bank that it closes gets its next ACT for its
-       oldest overdue miss, and its age check is suspended until that column and up to HIT_LIMIT
-       further hits to the row have issued, or no issuable hit to the row remains.
+     - The age limit applies to row misses only. Overdue misses take the ACTs ahead of other
+       misses, the client in turn order from the turn client and its oldest overdue miss, and the
+       bank's age check is suspended until that column and up to HIT_LIMIT further hits to the row
+       have issued, or no issuable hit to the row remains.
      - ``+test=age_limit``
      - passes; the model without HIT_LIMIT fails as expected
    * - DR12

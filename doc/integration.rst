@@ -198,7 +198,7 @@ in TIMING3 and must be written while CTRL.ENABLE is 0.
      - ``dfi_wrdata_en_p*`` in cycles m + TPHY_WRLAT and m + TPHY_WRLAT + 1 after a WR in cycle m,
        with data and mask in the same cycles (tphy_wrdata = 0)
    * - TRDDATA_EN (TIMING3)
-     - 1 to 31 ``clk_mem`` cycles, reset 2
+     - 1 to 30 - tphy_rdlat ``clk_mem`` cycles, reset 2
      - ``dfi_rddata_en_p*`` in cycles m + TRDDATA_EN and m + TRDDATA_EN + 1 after a RD in cycle m
    * - read data return
      - by valid, not by latency
@@ -243,10 +243,14 @@ valid outputs must be low while it is in reset. ``presetn`` resets only the APB 
        and ``clk_fab_out`` stop low within four ``clk_mem`` cycles, with whole pulses only.
        Transactions in flight are lost, and the DRAM must be initialized again.
    * - ``rst_n`` released
-     - The clocks restart six ``clk_mem`` edges after the first rising edge that sees ``rst_n``
-       high, in the same phase after every reset. The AXI ready outputs stay low until the block's
+     - ``clk_core`` first rises on the third and ``clk_fab_out`` on the fifth ``clk_mem`` rising
+       edge after the first one that samples ``rst_n`` high, after every reset. The AXI ready outputs stay low until the block's
        ``clk_core`` and ``clk_fab`` logic has left reset and eight further ``clk_fab_out`` rising
        edges have passed, and also until software sets CTRL.ENABLE, which ``rst_n`` clears.
+   * - PHY across ``rst_n``
+     - The PHY must be reset with ``rst_n``, or must return no read data for RD commands driven
+       before ``rst_n`` fell. Read data returned after the block leaves reset with no read
+       outstanding would be written into a read buffer slot and shift the read order.
    * - APB access during ``rst_n``
      - ``apb_pready`` stays low, and the access completes once ``clk_core`` is out of reset. A read
        returns the value from before or from after the reset, and a write is applied whole or not

@@ -6,7 +6,7 @@ The block ``msch`` is the DDR2 scheduler for one x16 DDR2-667 channel. Four AXI4
 the fabric clock take bursts from the SoC, a DFI 1:2 interface on ``clk_mem`` drives the PHY, and
 an APB3 port on ``pclk`` holds the configuration, the status and a direct DRAM command register.
 This document gives what is seen at these ports and in the registers. The single parameter
-``LOOKAHEAD_DEPTH`` is 8 and changes no port.
+``LOOKAHEAD_DEPTH`` is 7 and changes no port.
 
 Each output listed here is driven from a register, except ``scan_out``, which the flow connects to
 the scan chains. Each port is driven by a sky130_fd_sc_hd__buf_4 and loaded with 10 fF when the
@@ -281,7 +281,9 @@ The class of an ID is kept while the ID has transactions outstanding. A burst wh
 write) still has outstanding transactions on its port joins the class of those transactions,
 whatever its AxQOS. A write is outstanding from its AW handshake until its B handshake, and a read
 from its AR handshake until the handshake of its last R beat. Reads and writes share this record,
-so a read and a write with the same ID on one port also stay in one class.
+so a read and a write with the same ID on one port also stay in one class. A burst whose address
+handshake falls on the same ``clk_fab_out`` edge as the B handshake or last R handshake that ends its
+ID's outstanding transactions still joins their class.
 
 Ordering
 --------
@@ -304,8 +306,9 @@ beats while the following column is still on its way from the DRAM.
 Ready and back-pressure
 -----------------------
 
-A port accepts write data only for a burst whose AW handshake has taken place, and in AW order. It
-holds ``wready`` low for W beats that arrive ahead of their address.
+A port takes W beats in the order of their bursts' AW handshakes. It can accept up to two W beats
+ahead of their burst's AW handshake and then holds ``wready`` low until that handshake. A beat whose
+handshake falls on the AW handshake's own ``clk_fab_out`` edge or later is not early.
 
 The ready outputs are low while ``rst_n`` is low. After ``rst_n`` rises they stay low until the block's
 core and fabric logic has left reset and eight further ``clk_fab_out`` rising edges have passed,
@@ -459,7 +462,8 @@ Read data
 
 If the RD command is driven in ``clk_mem`` cycle m, then ``dfi_rddata_en_p0`` and
 ``dfi_rddata_en_p1`` are high in cycles m + TRDDATA_EN and m + TRDDATA_EN + 1. TRDDATA_EN is the
-field of the TIMING3 register, and values 1 to 31 are supported.
+field of the TIMING3 register. It can be set from 1 to 30 - tphy_rdlat, so that the bound on the
+read return below holds.
 
 The block captures read data only on ``dfi_rddata_valid_w0`` and ``dfi_rddata_valid_w1``, not at a
 fixed latency. The PHY must assert both valid bits together and return the columns in the order of
@@ -671,7 +675,8 @@ Timing fields are in DRAM clocks (tCK = 3 ns) unless stated otherwise. Reset val
      -
      - [2] IDLE
      - 1
-     - All queues, buffers and ports are empty and no AXI transaction is outstanding
+     - All queues, buffers and ports are empty, no AXI transaction is outstanding and the
+       scheduler's pick pipeline is empty
    * -
      -
      -
@@ -809,7 +814,7 @@ Timing fields are in DRAM clocks (tCK = 3 ns) unless stated otherwise. Reset val
      -
      - [28:24] TRDDATA_EN
      - 2
-     - RD command to ``dfi_rddata_en``, in ``clk_mem`` cycles (1 to 31)
+     - RD command to ``dfi_rddata_en``, in ``clk_mem`` cycles (1 to 30 - tphy_rdlat)
    * - 0x060
      - AGE
      - RW
@@ -831,7 +836,9 @@ Timing fields are in DRAM clocks (tCK = 3 ns) unless stated otherwise. Reset val
        0 = off
 
 A read of DCMD returns 0 without error. STATUS.IDLE and STATUS.INIT_COMPLETE show the state of the
-block, so their reset values hold only while no traffic is present and ``dfi_init_complete`` is low.
+block, so their reset values hold only while no traffic is present, no command is in the pick
+pipeline and ``dfi_init_complete`` is low. With no traffic at all, each PRE and REF of a refresh
+still clears IDLE for a few ``clk_core`` cycles.
 
 AGE_LIMIT and DIR_LIMIT are counted coarsely. A limit below 32 is exact, and a larger one is
 reached after between seven eighths of the limit and the whole limit.
@@ -983,8 +990,10 @@ is free.
      - REF is never granted while the previous cycle's row command is still being applied, and
        only when all banks are precharged.
    * - A row miss that has waited AGE_LIMIT cycles while another client hits the bank's open row
-     - The bank is closed and its next ACT goes to the oldest overdue miss. The age limit of that
-       bank is suspended until the miss and up to HIT_LIMIT further hits to its row have issued.
+     - The bank is closed, and overdue misses take the ACTs ahead of other misses: the client is
+       taken in turn order from the turn client, and its oldest overdue miss is served. The age
+       limit of that bank is suspended until the miss and up to HIT_LIMIT further hits to its row
+       have issued.
    * - An issuable hit that has waited DIR_LIMIT cycles while the other direction streams
      - Column commands of the other direction from all clients are held until the hit has
        issued. A hit's own age never closes its row.
@@ -1009,3 +1018,6 @@ The following rules apply to the SoC around the block:
 5. The PHY must use a tphy_wrdata of 0, assert both read data valid bits together, and keep its read
    latency within the limit of the read data section.
 6. ``rst_n`` must be low for at least 24 ns and ``presetn`` for at least 120 ns.
+7. The PHY must be reset together with ``rst_n``, or must return no read data for RD commands driven
+   before ``rst_n`` fell. Data returned after the block leaves reset with no read outstanding would
+   be written into a read buffer slot and shift the read order.

@@ -28,6 +28,41 @@ exactly one 12 ns core cycle. Peak throughput is therefore one column command pe
 1.33 GB/s. Each AXI port moves 8 bytes per 24 ns ``clk_fab`` cycle, one column every four core cycles,
 so the four ports together offer the peak rate. The sustained workload must reach at least 80% of it.
 
+The sustained workload runs at the reset timing with refresh on and the reset QOS thresholds of 8.
+Every burst is INCR with 8-byte beats, and each stream sends its bursts at consecutive addresses,
+wrapping within its span. The figure is the number of column commands issued in a 24 us window,
+which opens 4 us after the streams start, divided by the core cycles in the window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 16 36 18
+
+   * - Port
+     - Direction
+     - Beats
+     - Addresses
+     - AxQOS
+   * - 0
+     - write, 2 in flight
+     - 128
+     - from 0x0010_0000, 256 KB span
+     - 0
+   * - 1
+     - read, 2 in flight
+     - 128
+     - from 0x0080_0000, 256 KB span
+     - 0
+   * - 2
+     - read and write, 1 of each in flight
+     - 64
+     - reads from 0x0100_0000 and writes from 0x0140_0000, 128 KB spans
+     - 4
+   * - 3
+     - read or write at random, 2 in flight
+     - 8
+     - random 64-byte aligned, within 1 MB from 0x0200_0000
+     - 12 for one burst in four, else 0
+
 The address map puts the column in bits [10:4] and the bank in bits [13:11] (*msch port interface*,
 section Address map). A sequential stream stays in one row for 128 columns and then moves to the next
 bank, so streams spread over the banks and the arbiter can open the next row while the current one is
@@ -219,7 +254,8 @@ A bank with an open row is marked closing when one of the following holds:
 
 A bank with an open row that no entry needs stays open. Marking a bank closing removes its entries
 from the column candidates at once, and its PRE is granted in a later P0, when its PRE ready bit is
-set. The closing bit clears with the PRE grant.
+set. The closing bit clears with the PRE grant. Closing bits are kept while ENABLE is 0, so a bank
+marked closing before or during a pause is precharged after ENABLE returns.
 
 Row grant
 ---------
@@ -482,8 +518,9 @@ after the other side has been reset. Their paths from one clock to the other are
 delay of 12 ns, one ``clk_core`` period. The held fields are stable from before the request (or
 acknowledge) is raised until after it has been seen, and the synchronizer adds at least one full
 cycle of the receiving clock, so the bound keeps them settled when sampled. The acknowledge
-synchronizer on the ``pclk`` side has no reset, so it keeps following the acknowledge while
-``presetn`` is low.
+synchronizer on the ``pclk`` side resets to 1 with ``presetn``, so after ``presetn`` the bridge starts
+an access only once it has seen the acknowledge low, two ``pclk`` edges after release at the
+earliest.
 
 Clocking
 ========
@@ -678,17 +715,18 @@ edge, the synchronizer could release before the counter had been held, and the c
 one clk_mem edge early and out of the fixed phase. Four periods cover the three edges with the setup
 window of the first. All other registers with a reset are cleared asynchronously as soon as ``rst_n``
 falls, so no pipeline needs a longer pulse. The APB handshake needs none either, because its
-``clk_core`` side restarts from the request level that the bridge still holds. After release the
-clocks restart six ``clk_mem`` edges after the first rising edge that sees ``rst_n`` high.
+``clk_core`` side restarts from the request level that the bridge still holds. After release,
+``clk_core`` first rises on the third and ``clk_fab_out`` on the fifth ``clk_mem`` rising edge after
+the first one that samples ``rst_n`` high, after every reset.
 
 ``presetn`` must be low for at least 120 ns, three ``pclk`` periods, so that a handshake cut by it has
 ended when the bridge leaves reset. The request falls at once. The register file's first synchronizer
 stage samples it within one ``clk_core`` period (12 ns), the second stage one period later (24 ns),
-and the acknowledge falls at the next edge (36 ns). The bridge's acknowledge synchronizer shows the
-low level at most two ``pclk`` periods later, one for the wait for its first edge and one for its
-second stage, which gives 36 + 40 + 40 = 116 ns. The bridge also
-waits for a low acknowledge before it raises a request, so a shorter pulse delays the next access but
-does not corrupt it.
+and the acknowledge falls at the next edge (36 ns), well inside the pulse. The bridge's acknowledge
+synchronizer is held at 1 while ``presetn`` is low and takes the acknowledge's level again on the
+first two ``pclk`` edges after release, and the bridge raises a request only after it has seen the
+acknowledge low. The first access after ``presetn`` therefore starts two ``pclk`` edges after release
+at the earliest, and a shorter pulse only delays it further, without corrupting it.
 
 Units
 =====

@@ -97,7 +97,7 @@ e7f3708 and later; route-11's RTL, W's, gave the same figures). SRAM timing rest
 | Crossing flops, clk_mem against divided clocks | within 0.4 ns | 0.422 ns clk_core to clk_mem at ss (miss), the rest within 0.390; at most 0.162 at ff | 0.450 ns clk_fab to clk_core and 0.405 ns clk_core to clk_mem at ss (miss); met at ff |
 | Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 147.42 ps, 0 of 13,783 pins over (met) | 151.66 ps at 7 of 13,449 pins (miss) |
 | Scan port skew, shift mode (sign-off's rule) | at most 1.2 ns | met | met |
-| Divider phase after reset | fixed, clk_fab rises with clk_core | fixed, restart 6 clk_mem edges after release in 21 trials (bench `test=reset_pulses`) | same |
+| Divider phase after reset | fixed, clk_fab rises with clk_core | fixed: clk_fab_out first rises on the fifth clk_mem rising edge after the first one that samples rst_n high (clk_core on the third), the same edge in 21 resets (bench `test=reset_pulses`) | same |
 | Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL, bench `test=read_latency`) | same |
 | Sustained workload | at least 80% of peak | 81.2% on W's final netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; signoff-09), 81.2% on the RTL (bench `test=workload`) | 81.2% on U's routed netlist (signoff-07) |
 | Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | same |
