@@ -85,7 +85,11 @@ module msch_dfi_gearbox (
 
   import msch_pkg::*;
 
-  localparam int READ_ORDER_DEPTH = 16;
+  // A read's order entry is written one clk_mem cycle after its RD and freed
+  // up to TRDDATA_EN + tphy_rdlat + 5 cycles after it. With one RD per core
+  // cycle, 17 entries cover every sum up to 31.
+  localparam int READ_ORDER_DEPTH = 17;
+  localparam int HEAD_WIDTH = $clog2(READ_ORDER_DEPTH);
 
   logic command_clock;
   logic column_clock;
@@ -276,7 +280,7 @@ module msch_dfi_gearbox (
 
   // read order
   logic [READ_ORDER_DEPTH-1:0] order_select;
-  logic [3:0]                  order_head;
+  logic [HEAD_WIDTH-1:0]       order_head;
   logic [READ_ORDER_DEPTH-1:0] order_clock;
   logic [READ_ORDER_DEPTH-1:0][8:0] order_entry;
 
@@ -308,18 +312,34 @@ module msch_dfi_gearbox (
   always_ff @(posedge command_clock or negedge core_rst_n) begin
     if (!core_rst_n) begin
       order_select <= READ_ORDER_DEPTH'(1);
-      order_head <= 4'd0;
+      order_head <= '0;
     end else begin
       if (column_read) begin
         order_select <= {order_select[READ_ORDER_DEPTH-2:0], order_select[READ_ORDER_DEPTH-1]};
       end
       if (rbuf_wr_valid) begin
-        order_head <= order_head + 4'd1;
+        order_head <= (order_head == HEAD_WIDTH'(READ_ORDER_DEPTH - 1)) ? '0 : order_head + 1'b1;
       end
     end
   end
 
   assign {rbuf_wr_client, rbuf_wr_slot} = order_entry[order_head];
+
+  // reads held in the order entries
+  // Only the assertion reads this count, so synthesis removes it.
+  logic [HEAD_WIDTH:0] order_count;
+
+  always_ff @(posedge command_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      order_count <= '0;
+    end else begin
+      order_count <= order_count + (HEAD_WIDTH+1)'(column_read) - (HEAD_WIDTH+1)'(rbuf_wr_valid);
+    end
+  end
+
+  // no entry is written before its read has been taken
+  assert property (@(posedge command_clock)
+                   !(column_read && !rbuf_wr_valid && order_count == (HEAD_WIDTH+1)'(READ_ORDER_DEPTH)));
 
   // The row slot is loaded on clk_core edges straight from the arbiter's command
   // register, and the column slot on the clk_mem edges between them from the
