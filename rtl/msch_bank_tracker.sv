@@ -7,7 +7,6 @@ module msch_bank_tracker
   input  logic                   test_en,
   input  logic                   core_rst_n,
 
-  input  logic                   cfg_enable,
   input  logic                   cfg_refresh_enable,
   input  logic [5:0]             cfg_t_rcd,
   input  logic [5:0]             cfg_t_rp,
@@ -133,6 +132,7 @@ module msch_bank_tracker
   logic [5:0]            read_wait;
   logic [5:0]            write_wait;
   logic [13:0]           refresh_count;
+  logic [3:0]            refresh_owed;
   logic                  refresh_pending;
 
   logic [BANKS-1:0]      open_next;
@@ -144,9 +144,9 @@ module msch_bank_tracker
   logic [5:0]            read_wait_next;
   logic [5:0]            write_wait_next;
   logic [13:0]           refresh_count_next;
+  logic [3:0]            refresh_owed_next;
   logic                  refresh_pending_next;
   logic                  refresh_interval_end;
-  logic                  refresh_running;
   logic [13:0]           refresh_interval;
 
   function automatic logic [5:0] count_down(input logic [5:0] count);
@@ -221,22 +221,32 @@ module msch_bank_tracker
     end
   end
 
-  // refresh interval
-  assign refresh_running = cfg_enable && cfg_refresh_enable;
+  // refresh interval and owed refreshes
+  // The interval runs and refreshes fall due while ENABLE is 0, and those owed
+  // are issued one after another once it is set again. The count stops at 15,
+  // more than the eight a DDR2 device lets be postponed.
   assign refresh_interval = 14'(cfg_t_refi >> 2);
   assign refresh_interval_end = refresh_count + 14'd1 >= refresh_interval;
 
   always_comb begin
     refresh_count_next = refresh_count + 14'd1;
-    refresh_pending_next = refresh_pending && !ref_command;
-    if (!refresh_running) begin
+    refresh_owed_next = refresh_owed;
+    if (ref_command && refresh_owed != 4'd0) begin
+      refresh_owed_next = refresh_owed - 4'd1;
+    end
+    if (!cfg_refresh_enable) begin
       refresh_count_next = '0;
-      refresh_pending_next = 1'b0;
+      refresh_owed_next = '0;
     end else if (refresh_interval_end) begin
       refresh_count_next = '0;
-      refresh_pending_next = 1'b1;
+      if (refresh_owed_next != 4'd15) begin
+        refresh_owed_next = refresh_owed_next + 4'd1;
+      end
     end
   end
+
+  assign refresh_pending_next = cfg_refresh_enable
+                                && (refresh_interval_end || refresh_owed > 4'd1 || (refresh_owed == 4'd1 && !ref_command));
 
   logic cg_core_ctrl_phase;
 
@@ -264,6 +274,7 @@ module msch_bank_tracker
       read_wait <= '0;
       write_wait <= '0;
       refresh_count <= '0;
+      refresh_owed <= '0;
       refresh_pending <= 1'b0;
       act_ready <= '0;
       pre_ready <= '0;
@@ -284,6 +295,7 @@ module msch_bank_tracker
       read_wait <= read_wait_next;
       write_wait <= write_wait_next;
       refresh_count <= refresh_count_next;
+      refresh_owed <= refresh_owed_next;
       refresh_pending <= refresh_pending_next;
       for (int b = 0; b < BANKS; b++) begin
         act_ready[b] <= !open_next[b] && act_wait_next[b] == 6'd0 && rrd_wait_next == 6'd0
@@ -335,6 +347,9 @@ module msch_bank_tracker
 
   assign bank_open = open_state;
   assign refresh_due = refresh_pending;
+
+  // the pending bit is set exactly while a refresh is owed
+  assert property (@(posedge core_clock) refresh_pending == (refresh_owed != 4'd0));
 
   // The arbiter's entries each compare their bank with these bits, one register for all 56 entries
   // spread across the window's width: in route-10 U at global route act_ready led the row pick's
