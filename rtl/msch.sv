@@ -764,6 +764,7 @@ module msch #(
     .core_phase_next    (core_phase_next),
     .test_en            (test_en),
     .core_rst_n         (core_rst_n),
+    .cfg_enable         (cfg_enable),
     .cfg_refresh_enable (cfg_refresh_enable),
     .cfg_t_rcd          (cfg_t_rcd),
     .cfg_t_rp           (cfg_t_rp),

@@ -7,6 +7,7 @@ module msch_bank_tracker
   input  logic                   test_en,
   input  logic                   core_rst_n,
 
+  input  logic                   cfg_enable,
   input  logic                   cfg_refresh_enable,
   input  logic [5:0]             cfg_t_rcd,
   input  logic [5:0]             cfg_t_rp,
@@ -133,6 +134,7 @@ module msch_bank_tracker
   logic [5:0]            write_wait;
   logic [13:0]           refresh_count;
   logic [3:0]            refresh_owed;
+  logic                  refresh_started;
   logic                  refresh_pending;
 
   logic [BANKS-1:0]      open_next;
@@ -147,6 +149,7 @@ module msch_bank_tracker
   logic [3:0]            refresh_owed_next;
   logic                  refresh_pending_next;
   logic                  refresh_interval_end;
+  logic                  refresh_running;
   logic [13:0]           refresh_interval;
 
   function automatic logic [5:0] count_down(input logic [5:0] count);
@@ -222,9 +225,12 @@ module msch_bank_tracker
   end
 
   // refresh interval and owed refreshes
-  // The interval runs and refreshes fall due while ENABLE is 0, and those owed
-  // are issued one after another once it is set again. The count stops at 15,
-  // more than the eight a DDR2 device lets be postponed.
+  // The interval starts with the first ENABLE after REFRESH_EN is set, so the
+  // DRAM initialization owes nothing. From then on it runs and refreshes fall
+  // due while ENABLE is 0, and those owed are issued one after another once it
+  // is set again. The count stops at 15, more than the eight a DDR2 device lets
+  // be postponed.
+  assign refresh_running = cfg_refresh_enable && (refresh_started || cfg_enable);
   assign refresh_interval = 14'(cfg_t_refi >> 2);
   assign refresh_interval_end = refresh_count + 14'd1 >= refresh_interval;
 
@@ -234,7 +240,7 @@ module msch_bank_tracker
     if (ref_command && refresh_owed != 4'd0) begin
       refresh_owed_next = refresh_owed - 4'd1;
     end
-    if (!cfg_refresh_enable) begin
+    if (!refresh_running) begin
       refresh_count_next = '0;
       refresh_owed_next = '0;
     end else if (refresh_interval_end) begin
@@ -245,7 +251,7 @@ module msch_bank_tracker
     end
   end
 
-  assign refresh_pending_next = cfg_refresh_enable
+  assign refresh_pending_next = refresh_running
                                 && (refresh_interval_end || refresh_owed > 4'd1 || (refresh_owed == 4'd1 && !ref_command));
 
   logic cg_core_ctrl_phase;
@@ -275,6 +281,7 @@ module msch_bank_tracker
       write_wait <= '0;
       refresh_count <= '0;
       refresh_owed <= '0;
+      refresh_started <= 1'b0;
       refresh_pending <= 1'b0;
       act_ready <= '0;
       pre_ready <= '0;
@@ -296,6 +303,7 @@ module msch_bank_tracker
       write_wait <= write_wait_next;
       refresh_count <= refresh_count_next;
       refresh_owed <= refresh_owed_next;
+      refresh_started <= refresh_running;
       refresh_pending <= refresh_pending_next;
       for (int b = 0; b < BANKS; b++) begin
         act_ready[b] <= !open_next[b] && act_wait_next[b] == 6'd0 && rrd_wait_next == 6'd0
