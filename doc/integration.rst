@@ -204,7 +204,7 @@ in TIMING3 and must be written while CTRL.ENABLE is 0.
      - by valid, not by latency
      - both ``dfi_rddata_valid_w*`` together, columns in the order of their RD commands
    * - reads in flight
-     - 16
+     - 17
      - TRDDATA_EN plus the PHY's read latency (tphy_rdlat) at most 30 ``clk_mem`` cycles
    * - CL and WL (TIMING3)
      - reset 5 and 4
@@ -312,8 +312,9 @@ load MR or EMR(n)          n x 2^13 + the register value on ADDRESS
 
 Software keeps the DDR2 spacings between direct commands, leaves all banks precharged before ENABLE
 and changes the mode registers only after a new ``rst_n``. A DCMD write while ENABLE is 1 ends with
-``apb_pslverr`` and issues nothing. Clearing ENABLE pauses the scheduler and stops refresh, and a
-pause must end before the DRAM's refresh allowance runs out.
+``apb_pslverr`` and issues nothing. Clearing ENABLE pauses the scheduler. The REFs that fall due
+during a pause are issued after it, and a pause must end before the DRAM's refresh allowance runs
+out.
 
 Power
 =====

@@ -469,7 +469,7 @@ The block captures read data only on ``dfi_rddata_valid_w0`` and ``dfi_rddata_va
 fixed latency. The PHY must assert both valid bits together and return the columns in the order of
 their RD commands. The first cycle with valid data of a column carries bytes 0 to 3 on ``w0`` and
 bytes 4 to 7 on ``w1``, and the next cycle with valid data carries bytes 8 to 11 and 12 to 15, with
-the byte order of the write data. The block tracks up to 16 issued reads, which is enough as long
+the byte order of the write data. The block tracks up to 17 issued reads, which is enough as long
 as TRDDATA_EN plus the PHY's read latency (tphy_rdlat) is at most 30 ``clk_mem`` cycles.
 
 On-die termination
@@ -550,9 +550,12 @@ fields of the TIMING0 to TIMING3 registers, and the last column gives the spacin
      - tREFI
      - 2600
 
-A REF is issued only when all banks are precharged. While CTRL.ENABLE and CTRL.REFRESH_EN are both
-1, one REF falls due every tREFI, and each is issued before the next falls due, so consecutive REF
-commands are at most 2 x tREFI apart and their average spacing is tREFI. WL must be programmed as
+A REF is issued only when all banks are precharged. While CTRL.REFRESH_EN is 1, one REF falls due
+every tREFI from the first time CTRL.ENABLE is set, whether ENABLE stays 1 or not. While ENABLE is 1
+each is issued before the next falls due, so consecutive REF commands are at most 2 x tREFI apart and
+their average spacing is tREFI. The REFs that fall due while ENABLE is 0 are owed, up to 15, and
+issued one after another once ENABLE is set again. Clearing REFRESH_EN clears the interval and the
+owed REFs. WL must be programmed as
 CL - 1, and the DRAM's mode registers must hold the same CL, burst length 8 and a write recovery of
 at least tWR. Direct commands are not counted in these rules.
 
@@ -859,9 +862,10 @@ completes only once the first has been issued. A write to DCMD while ENABLE is 1
 
 The bank tracker does not see direct commands. Software must leave all banks precharged and allow
 the DDR2 spacing of its last direct command before it sets ENABLE, and it sets ENABLE only when
-DCMD_BUSY is 0. Clearing ENABLE later pauses the scheduler with its open rows and stops refresh, so
-during a pause software must not issue commands that change the banks' state, and the pause must end
-before the DRAM's refresh allowance runs out. A change of the DRAM's mode registers after
+DCMD_BUSY is 0. Clearing ENABLE later pauses the scheduler with its open rows, and the REFs that fall
+due meanwhile are issued after the pause. During a pause software must not issue commands that change
+the banks' state, and the pause must end before the DRAM's refresh allowance runs out. A direct REF
+does not reduce the owed REFs. A change of the DRAM's mode registers after
 initialization takes a ``rst_n`` reset and a new initialization.
 
 DRAM initialization

@@ -115,13 +115,14 @@ gearbox keeps the client and slot of each issued read in a FIFO in issue order. 
 from two valid cycles of those registers one ``clk_mem`` cycle later, and writes it through port 0 of
 the read buffer at the slot at the FIFO's head (``rbuf_wr_*``). The pin registers are there because
 the PHY's 2.7 ns input delay leaves too little of the ``clk_mem`` period for the valid bit to reach the
-enables of 192 capture registers. With them, the 16 FIFO entries still cover TRDDATA_EN plus
-tphy_rdlat up to 30 ``clk_mem`` cycles. For T = TRDDATA_EN + tphy_rdlat, the column's write strobe
-``rbuf_wr_valid`` is high for two cycles from T + 3 cycles after the RD command's cycle, and the entry
-is freed at the ``clk_core`` edge among them. The 17th read reuses the entry 33 cycles after the first
-read's RD command at the earliest, and ``clk_core`` edges fall on every second ``clk_mem`` edge, so
-T = 30 is the largest value for which the entry is free in time. This bound is derived, and the
-testbench does not run a read latency at the bound. Each port drains its clients' slots
+enables of 192 capture registers. The FIFO has 17 entries, enough for TRDDATA_EN plus tphy_rdlat up
+to 30 ``clk_mem`` cycles. For T = TRDDATA_EN + tphy_rdlat and a RD command in ``clk_mem`` cycle m, the
+entry is written at the ``clk_core`` edge m + 1, ``rbuf_wr_valid`` is high in cycles m + T + 3 and
+m + T + 4, and the entry is used and freed at the ``clk_core`` edge among them, m + T + 4 for odd T and
+m + T + 5 for even T. RD commands are at least one ``clk_core`` cycle apart, so the read D commands
+later writes the same entry at edge m + 2D + 1 at the earliest, and a write on the freeing edge itself
+is safe. Sixteen entries hold T up to 29, and 17 hold every T up to 31. An assertion checks that no
+entry is written while it holds a read not yet used. Each port drains its clients' slots
 in slot order through port 1, splits the column into 64-bit beats for the R channel and frees the slot
 when the column's last beat has been accepted. A slot at a client's tail holds data while its lap bit
 differs from the tail's; the ready bit of each client that the ports and the read port's round robin
@@ -299,19 +300,25 @@ time, the turn client's own writes included.
 Refresh
 -------
 
-The tracker counts core cycles while CTRL.ENABLE and CTRL.REFRESH_EN are both set. Each time
-floor(tREFI / 4) cycles have passed (650 at the reset values), a refresh falls due and stays pending
-until its REF is granted. While a refresh is pending, no ACT is granted and each open bank is marked
-closing and precharged when its timing allows. REF is granted when all banks are closed, and the
-tracker then holds all ACTs for tRFC. The cost is about 2% of the DRAM's time.
+The tracker counts core cycles while CTRL.REFRESH_EN is set, from the first cycle in which
+CTRL.ENABLE is set as well, so the DRAM's initialization owes no refresh. Clearing ENABLE later does
+not stop the count. Each time floor(tREFI / 4) cycles have passed (650 at the reset values), a
+refresh falls due and is owed until its REF is granted. Up to 15 owed refreshes are counted, more than
+the eight that a DDR2 device lets be postponed, so a pause within the DRAM's refresh allowance delays
+refreshes but loses none, and the refreshes owed after a pause are issued one after another, tRFC
+apart. While a refresh is owed, no ACT is granted and each open bank is marked closing and precharged
+when its timing allows. REF is granted when all banks are closed, and the tracker then holds all ACTs
+for tRFC. Clearing REFRESH_EN clears the count and the owed refreshes, and rst_n does the same. The
+cost is about 2% of the DRAM's time.
 
 Enable
 ------
 
-While ``cfg_enable`` is 0, P0 grants no command of either kind, refresh included, and the refresh
-count and any pending refresh are cleared. The window clears its row-hit bits, and the ports hold
-their AXI ready outputs low. Queued entries are kept, and scheduling resumes when ENABLE is set
-again, with the rows that are still open closed through the closing rule as their misses need.
+While ``cfg_enable`` is 0, P0 grants no command of either kind, refresh included. The refresh
+count keeps running and owed refreshes are kept (see Refresh). The window clears its row-hit bits, and
+the ports hold their AXI ready outputs low. Queued entries and closing bits are kept, and scheduling
+resumes when ENABLE is set again, with the rows that are still open closed through the closing rule
+as their misses need.
 
 Pick pipeline
 -------------
