@@ -111,6 +111,9 @@ module msch_arbiter
   logic [BANKS-1:0]               age_closed;
   logic [BANKS-1:0]               suspend;
   logic [BANKS-1:0][4:0]          hits_left;
+  logic [BANKS-1:0]               owner_pending;
+  logic [BANKS-1:0][2:0]          owner_client;
+  logic [2:0]                     grant_act_client;
   logic                           block_read;
   logic                           block_write;
   logic                           last_write;
@@ -186,14 +189,17 @@ module msch_arbiter
   logic [CLIENTS-1:0][BANKS-1:0] row_select_mask_copy;
   logic [CLIENTS-1:0][BANKS-1:0] pre_select_mask_copy;
   logic [CLIENTS-1:0][BANKS-1:0] act_select_mask_copy;
+  logic [CLIENTS-1:0][BANKS-1:0] hold_mask;
+  logic [CLIENTS-1:0][BANKS-1:0] client_column_ok;
   logic [CLIENTS-1:0][BANKS-1:0] client_read_ok;
   logic [CLIENTS-1:0][BANKS-1:0] client_write_ok;
   logic [CLIENTS-1:0][BANKS-1:0] client_act_pick_ok;
   logic [CLIENTS-1:0][BANKS-1:0] client_row_pending;
 
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client_masks
-    assign client_read_ok[c] = read_ready_copy[c] & ~closing_mask_copy[c] & ~row_select_mask_copy[c];
-    assign client_write_ok[c] = write_ready_copy[c] & ~closing_mask_copy[c] & ~row_select_mask_copy[c];
+    assign client_column_ok[c] = ~closing_mask_copy[c] & ~hold_mask[c];
+    assign client_read_ok[c] = read_ready_copy[c] & client_column_ok[c] & ~row_select_mask_copy[c];
+    assign client_write_ok[c] = write_ready_copy[c] & client_column_ok[c] & ~row_select_mask_copy[c];
     assign client_act_pick_ok[c] = (act_ready_copy[c] | pre_select_mask_copy[c]) & ~act_select_mask_copy[c];
     assign client_row_pending[c] = ~open_state_copy[c] | closing_mask_copy[c];
   end
@@ -218,7 +224,7 @@ module msch_arbiter
       int c;
       bank = entry_bank_select[e];
       c = e / DEPTH;
-      issuable[e] = hit_head[e] && !on_bank(bank, closing_mask_copy[c]);
+      issuable[e] = hit_head[e] && on_bank(bank, client_column_ok[c]);
       ready[e] = hit_head[e] && (entry_write[e] ? on_bank(bank, client_write_ok[c]) : on_bank(bank, client_read_ok[c]));
       act_request[e] = candidate[e] && (entry_hit[e] ? on_bank(bank, pre_select_mask_copy[c])
                                                      : on_bank(bank, client_act_pick_ok[c]));
@@ -363,6 +369,27 @@ module msch_arbiter
     end
   end
 
+  // bank of the column granted in this P0
+  // Each client's bank is formed for both directions beside the client
+  // pick, so the count adds little depth after it.
+  logic [CLIENTS-1:0][BANKS-1:0] bank_for_write;
+  logic [CLIENTS-1:0][BANKS-1:0] bank_for_read;
+  logic [BANKS-1:0]              column_bank;
+
+  always_comb begin
+    column_bank = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      bank_for_write[c] = '0;
+      bank_for_read[c] = '0;
+      for (int d = 0; d < DEPTH; d++) begin
+        bank_for_write[c] |= entry_bank_select[c * DEPTH + d] & {BANKS{selected_for_write[c][d]}};
+        bank_for_read[c] |= entry_bank_select[c * DEPTH + d] & {BANKS{selected_for_read[c][d]}};
+      end
+      column_bank |= prefer_write ? bank_for_write[c] & {BANKS{client_for_write[c]}}
+                                  : bank_for_read[c] & {BANKS{client_for_read[c]}};
+    end
+  end
+
   // row pick, one cycle ahead
   // The ACT candidate is chosen from the previous cycle's state and checked
   // again in P0 against the current bank state and the P1 masks. A bank with
@@ -405,12 +432,16 @@ module msch_arbiter
   logic [BANKS-1:0] act_pick_select;
   logic [12:0]      act_pick_row;
 
+  logic [2:0]       act_pick_client;
+
   always_comb begin
     act_pick_select = '0;
     act_pick_row = '0;
+    act_pick_client = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       act_pick_select |= entry_bank_select[e] & {BANKS{act_pick_entry_q[e]}};
       act_pick_row |= entry_row[e] & {13{act_pick_entry_q[e]}};
+      act_pick_client |= 3'(e / DEPTH) & {3{act_pick_entry_q[e]}};
     end
   end
 
@@ -436,7 +467,12 @@ module msch_arbiter
   logic [BANKS-1:0] closing_next;
   logic [BANKS-1:0] age_closed_next;
   logic [BANKS-1:0] suspend_next;
+  logic [BANKS-1:0] last_hit;
   logic [BANKS-1:0][4:0] hits_left_next;
+  logic [BANKS-1:0] owner_column;
+  logic [BANKS-1:0] owner_pending_next;
+  logic [BANKS-1:0][2:0] owner_client_next;
+  logic [CLIENTS-1:0][BANKS-1:0] hold_next;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -454,24 +490,49 @@ module msch_arbiter
 
   // A bank in P1's row command keeps its closing bit clear, because its
   // row-hit bits are only updated at the end of P1.
+  // The columns of a suspension are counted in P0. The P0 that grants the
+  // last one sets the closing bit when an overdue miss waits, so the next P0
+  // already sees the row's hits masked.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic set_closing;
       logic [4:0] hits_after;
-      age_close[b] = overdue_exists[b] && !suspend[b];
+      last_hit[b] = suspend[b] && hits_left[b] == 5'd1 && column_bank[b];
+      age_close[b] = overdue_exists[b] && (!suspend[b] || last_hit[b]);
       set_closing = refresh_due || (miss_exists[b] && !hit_exists[b]) || age_close[b];
       closing_next[b] = bank_open[b] && !p1_row_bank[b] && !precharge_grant[b] && (closing[b] || set_closing);
 
       age_closed_next[b] = (age_closed[b] || (!closing[b] && closing_next[b] && age_close[b]))
                            && !grant_act_select[b];
 
-      hits_after = (p1_col_bank[b] && hits_left[b] != 5'd0) ? hits_left[b] - 5'd1 : hits_left[b];
+      hits_after = (column_bank[b] && hits_left[b] != 5'd0) ? hits_left[b] - 5'd1 : hits_left[b];
       if (grant_act_select[b]) begin
         suspend_next[b] = age_closed[b];
         hits_left_next[b] = 5'(cfg_hit_limit) + 5'd1;
       end else begin
         suspend_next[b] = suspend[b] && hits_after != 5'd0 && hit_exists[b] && !grant_pre_select[b];
         hits_left_next[b] = hits_after;
+      end
+    end
+  end
+
+  // overdue entry's column first
+  // After an ACT that the age limit opened, the other clients' hits to the
+  // bank are held until the ACT's own client has issued a column there. That
+  // client's oldest entry to the bank is the overdue entry, so it issues
+  // within the count even at HIT_LIMIT 0.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      owner_column[b] = grant_col_valid && p1_col_bank[b] && grant_col_client == owner_client[b];
+      if (grant_act_select[b]) begin
+        owner_pending_next[b] = age_closed[b];
+        owner_client_next[b] = grant_act_client;
+      end else begin
+        owner_pending_next[b] = owner_pending[b] && !owner_column[b] && !grant_pre_select[b];
+        owner_client_next[b] = owner_client[b];
+      end
+      for (int c = 0; c < CLIENTS; c++) begin
+        hold_next[c][b] = owner_pending_next[b] && owner_client_next[b] != 3'(c);
       end
     end
   end
@@ -555,6 +616,9 @@ module msch_arbiter
       age_closed <= '0;
       suspend <= '0;
       hits_left <= '0;
+      owner_pending <= '0;
+      owner_client <= '0;
+      hold_mask <= '0;
       block_read <= 1'b0;
       block_write <= 1'b0;
       block_entries <= '0;
@@ -573,6 +637,9 @@ module msch_arbiter
       age_closed <= age_closed_next;
       suspend <= suspend_next;
       hits_left <= hits_left_next;
+      owner_pending <= owner_pending_next;
+      owner_client <= owner_client_next;
+      hold_mask <= hold_next;
 
       if (block_held) begin
         block_entries <= block_entries & issuable & entry_dir_overdue;
@@ -604,6 +671,7 @@ module msch_arbiter
       row_select_mask_copy <= '0;
       pre_select_mask_copy <= '0;
       act_select_mask_copy <= '0;
+      grant_act_client <= '0;
       grant_row_address <= '0;
       grant_col_valid <= 1'b0;
       grant_col_write <= 1'b0;
@@ -618,6 +686,7 @@ module msch_arbiter
       row_select_mask_copy <= {CLIENTS{(precharge_request != '0) ? precharge_grant : act_grant ? act_pick_select : BANKS'(refresh_grant)}};
       pre_select_mask_copy <= {CLIENTS{precharge_grant}};
       act_select_mask_copy <= {CLIENTS{act_grant ? act_pick_select : BANKS'(0)}};
+      grant_act_client <= act_pick_client;
       grant_row_address <= act_grant ? act_pick_row : 13'd0;
       grant_col_valid <= column_valid;
       grant_col_write <= column_write;
@@ -661,6 +730,60 @@ module msch_arbiter
     assert property (@(posedge core_clock) row_select_mask_copy[c] == grant_row_select);
     assert property (@(posedge core_clock) pre_select_mask_copy[c] == grant_pre_select);
     assert property (@(posedge core_clock) act_select_mask_copy[c] == grant_act_select);
+  end
+
+  for (genvar c = 0; c < CLIENTS; c++) begin : g_hold_mask_check
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assert property (@(posedge core_clock) hold_mask[c][b] == (owner_pending[b] && owner_client[b] != 3'(c)));
+    end
+  end
+
+  // no other client's column while the overdue entry's waits
+  for (genvar b = 0; b < BANKS; b++) begin : g_owner_check
+    assert property (@(posedge core_clock)
+                     !(grant_col_valid && p1_col_bank[b] && owner_pending[b] && grant_col_client != owner_client[b]));
+  end
+
+  // age limit column count
+  // Counted apart from hits_left: the columns granted in P0 since an ACT
+  // that the age limit opened, up to the bank's next PRE. Once HIT_LIMIT + 1
+  // have been granted and an overdue miss waited in the P0 before, the bank
+  // takes no further column.
+  logic [BANKS-1:0]      check_bank;
+  logic [BANKS-1:0]      age_window;
+  logic [BANKS-1:0][4:0] age_grants;
+  logic [BANKS-1:0]      overdue_before;
+
+  always_comb begin
+    check_bank = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      check_bank |= entry_bank_select[e] & {BANKS{issue_next[e]}};
+    end
+  end
+
+  always_ff @(posedge core_clock or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      age_window <= '0;
+      age_grants <= '0;
+      overdue_before <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (grant_act_select[b]) begin
+          age_window[b] <= age_closed[b];
+          age_grants[b] <= '0;
+        end else if (grant_pre_select[b]) begin
+          age_window[b] <= 1'b0;
+        end else if (check_bank[b] && age_grants[b] != 5'd31) begin
+          age_grants[b] <= age_grants[b] + 5'd1;
+        end
+      end
+      overdue_before <= overdue_exists;
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_age_count_check
+    assert property (@(posedge core_clock)
+                     !(check_bank[b] && age_window[b] && overdue_before[b] && age_grants[b] > 5'(cfg_hit_limit)));
   end
 
   // grant checks
