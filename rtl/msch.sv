@@ -201,6 +201,7 @@ module msch #(
   logic core_rst_n;
   logic fab_rst_n;
   logic pclk_rst_n;
+  logic pclk_core_rst_n;
 
   // configuration and status
   logic              cfg_enable;
@@ -366,6 +367,7 @@ module msch #(
     .core_rst_n      (core_rst_n),
     .fab_rst_n       (fab_rst_n),
     .pclk_rst_n      (pclk_rst_n),
+    .pclk_core_rst_n (pclk_core_rst_n),
     .clk_fab_out     (clk_fab_out)
   );
 
@@ -917,6 +919,7 @@ module msch #(
   msch_apb_bridge u_apb_bridge (
     .pclk_root          (pclk_root),
     .pclk_rst_n         (pclk_rst_n),
+    .pclk_core_rst_n    (pclk_core_rst_n),
     .apb_paddr          (apb_paddr),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),

@@ -15,6 +15,7 @@ module msch_clocks (
   output logic core_rst_n,
   output logic fab_rst_n,
   output logic pclk_rst_n,
+  output logic pclk_core_rst_n,
   output logic clk_fab_out
 );
 
@@ -30,6 +31,7 @@ module msch_clocks (
   logic core_release;
   logic fab_release;
   logic pclk_release;
+  logic pclk_core_release;
 
   // scan bypass muxes
   msch_clock_mux u_mem_mux (
@@ -141,9 +143,21 @@ module msch_clocks (
     .q     (pclk_release)
   );
 
+  // clk_core reset as seen from pclk
+  // It asserts with rst_n and releases on pclk, so the APB bridge holds an
+  // access from the moment rst_n falls and no acknowledge from before the
+  // reset can complete it.
+  msch_synchronizer u_pclk_core_reset_sync (
+    .clk   (pclk_root),
+    .rst_n (reset_clear_n),
+    .d     (1'b1),
+    .q     (pclk_core_release)
+  );
+
   assign mem_rst_n = mem_release | scan_mode;
   assign core_rst_n = core_release | scan_mode;
   assign fab_rst_n = fab_release | scan_mode;
   assign pclk_rst_n = pclk_release | scan_mode;
+  assign pclk_core_rst_n = pclk_core_release | scan_mode;
 
 endmodule
