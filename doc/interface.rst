@@ -977,8 +977,10 @@ is free.
      - The second write completes after the first command has been issued. Both are issued in
        order.
    * - An APB access while ``rst_n`` is low
-     - ``apb_pready`` stays low until the ``clk_core`` side is out of reset. A read returns the
-       register value either from before the reset or from after it, never a mix. A write is either
+     - ``apb_pready`` stays low until the ``clk_core`` side is out of reset, and a high
+       ``apb_pready`` falls at once when ``rst_n`` falls, so that access too completes after the
+       reset. A read returns the register value either from before the reset or from after it,
+       never a mix. A write is either
        performed after the reset or undone by it, never partly applied and never applied to another
        register.
    * - ``presetn`` during an APB access

@@ -280,7 +280,10 @@ closing, and the ACT preference for overdue misses gives the bank's next ACT to 
 bank's age check is then suspended until HIT_LIMIT + 1 column commands to the new row have issued (the
 overdue entry's own and up to HIT_LIMIT further hits), until no issuable hit to that row remains, or
 until the bank is precharged. This keeps overdue entries of different clients from closing each
-other's rows before either has issued.
+other's rows before either has issued. Until the ACT's client has issued a column to the bank, the
+other clients' hits to it are held, so the overdue entry's own column comes first, even at HIT_LIMIT
+0. The columns are counted in P0, and the P0 that grants the last of them marks the bank closing when
+an overdue miss waits for it, so no further hit to the row issues.
 
 Direction limit
 ---------------
@@ -529,6 +532,15 @@ synchronizer on the ``pclk`` side resets to 1 with ``presetn``, so after ``prese
 an access only once it has seen the acknowledge low, two ``pclk`` edges after release at the
 earliest.
 
+``msch_clocks`` gives the bridge a view of the ``clk_core`` reset on ``pclk``, ``pclk_core_rst_n``,
+which asserts asynchronously with ``rst_n`` and releases through a two-flop synchronizer on the second
+``pclk`` rising edge after ``rst_n`` rises. While it is low the bridge does not finish an access and
+holds ``apb_pready`` and ``apb_pslverr`` low, clearing them at once. An acknowledge raised just before
+``rst_n`` fell may still sit in the acknowledge synchronizer, and it cannot complete the access. The
+acknowledge falls with ``core_rst_n``, within 12 ns of ``rst_n`` falling, so the synchronizer has
+shown the low level before the view releases, for any ``rst_n`` pulse of the minimum length or
+longer. The request stays high, and the register file repeats the access after its reset.
+
 Clocking
 ========
 
@@ -686,8 +698,9 @@ Resets
 ``msch_clocks`` makes the domain resets ``mem_rst_n``, ``core_rst_n`` and ``fab_rst_n`` from
 ``rst_n``. Each asserts asynchronously with ``rst_n`` and releases through a two-flop
 ``msch_synchronizer`` clocked by its domain's gated clock. All three are held inactive while
-``scan_mode`` is 1. Registers that need no reset, such as data-path registers behind a valid bit,
-have none.
+``scan_mode`` is 1, as is ``pclk_core_rst_n``, the ``clk_core`` reset as the APB bridge sees it on
+``pclk`` (see Registers and APB bridge). Registers that need no reset, such as data-path registers
+behind a valid bit, have none.
 
 Effect of rst_n alone
 ---------------------
