@@ -992,6 +992,67 @@ module msch_tb;
     apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
     apb_write(TIMING0, 32'h140F0505);
     apb_write(CTRL, CTRL_RUN);
+    read_return_at_bound();
+  endtask
+
+  // Four reads of 64 beats to four banks issue one RD per core cycle, so more than 16 reads are in
+  // flight when their data return TRDDATA_EN + tphy_rdlat = 30 clk_mem cycles after the RD. The
+  // 17th RD of a run of RDs one core cycle apart comes 32 clk_mem cycles after the first.
+  task automatic read_return_at_bound();
+    localparam int BOUND = 30;
+    int enables[3] = '{1, 2, 15};
+    foreach (enables[k]) begin
+      axi_burst reads[4];
+      realtime start_ns;
+      realtime rd_ns[$];
+      int done = 0;
+      bit crowded = 0;
+      wait_idle(20000.0);
+      apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+      apb_write(TIMING3, {3'b0, 5'(enables[k]), 4'b0, 4'd2, 4'b0, 4'd4, 4'b0, 4'd5});
+      tphy_rdlat = BOUND - enables[k];
+      apb_write(CTRL, CTRL_RUN);
+      u_phy.keep_log = 1;
+      u_phy.log.delete();
+      start_ns = $realtime;
+      for (int p = 0; p < 4; p++) begin
+        reads[p] = make_burst(p, 0, 32'h0000_c000 + 32'h1000 * p, fault == "read_spread" ? 8 : 64, 3, BURST_INCR,
+                              4'd0, 4'd0, 1);
+        push(reads[p]);
+      end
+      while (done < 4 && $realtime < start_ns + 5000.0) begin
+        @(posedge clk_fab_out);
+        done = 0;
+        foreach (reads[p]) done += reads[p].done;
+      end
+
+      // a run of 17 RDs one core cycle apart
+      foreach (u_phy.log[i]) if (u_phy.log[i].kind == 5) rd_ns.push_back(u_phy.log[i].time_ns);
+      for (int n = 16; n < rd_ns.size(); n++) crowded |= rd_ns[n] - rd_ns[n - 16] < 32.5 * period_ns;
+      if (!crowded)
+        fail($sformatf("read return at T = %0d: no 17 RDs within 32 clk_mem cycles among %0d, so at most 16 were in flight",
+                       BOUND, rd_ns.size()));
+
+      if (done < 4) begin
+        fail($sformatf("read return at TRDDATA_EN + tphy_rdlat = %0d (TRDDATA_EN %0d, tphy_rdlat %0d): %0d of 4 reads of %0d beats done %0.0f ns after their AR, %0d RDs driven",
+                       BOUND, enables[k], tphy_rdlat, done, reads[0].beats, $realtime - start_ns, rd_ns.size()));
+
+        // only rst_n frees a block that lost track of its reads; the pulse starts off the clk_fab_out
+        // edge so that the reset checks see its fall first
+        #(period_ns);
+        pulse_rst(RST_MINIMUM_NS);
+        initialize_dram();
+        apb_write(CTRL, CTRL_RUN);
+      end else begin
+        $display("read return at T = %0d with TRDDATA_EN %0d: four reads of 64 beats done in %0.0f ns", BOUND,
+                 enables[k], $realtime - start_ns);
+      end
+    end
+    wait_idle(20000.0);
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+    apb_write(TIMING3, 32'h02020405);
+    tphy_rdlat = 4;
+    apb_write(CTRL, CTRL_RUN);
   endtask
 
   // A burst whose ID is outstanding on the other channel of its port joins that class, whatever its
