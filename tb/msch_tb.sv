@@ -1426,6 +1426,88 @@ module msch_tb;
       if (reached < 2) fail($sformatf("REF due in the cycle after an ACT grant reached in %0d trials, 2 needed", reached));
     end
     wait_idle(20000.0);
+    refresh_across_pauses();
+  endtask
+
+  // REF commands from the one at from_ns up to to_ns. Between any two of them, or from one to the
+  // end, the REF count stays within eight of the elapsed time over tREFI, so that one falls at most
+  // 9 x tREFI after another.
+  function automatic void judge_refresh(realtime from_ns, realtime to_ns, real interval_ns, string what);
+    realtime times[$];
+    int behind = 0;
+    int ahead = 0;
+    real longest = 0.0;
+    foreach (u_phy.log[i]) begin
+      if (u_phy.log[i].kind == 1 && u_phy.log[i].time_ns >= from_ns && u_phy.log[i].time_ns < to_ns)
+        times.push_back(u_phy.log[i].time_ns);
+    end
+    $display("refresh across ENABLE pauses, %s: %0d REF in %0.1f x tREFI", what, times.size() - 1,
+             (to_ns - from_ns) / interval_ns);
+
+    // the end stands for a REF in the gap and pair checks, and not in the count ahead
+    times.push_back(to_ns);
+    for (int i = 0; i + 1 < times.size(); i++) begin
+      if ((times[i + 1] - times[i]) / interval_ns > longest) longest = (times[i + 1] - times[i]) / interval_ns;
+      for (int j = i + 1; j < times.size(); j++) begin
+        real elapsed = (times[j] - times[i]) / interval_ns;
+        if (real'(j - i) < elapsed - 8.0 && behind == 0) begin
+          behind = j - i;
+          fail($sformatf("refresh across ENABLE pauses, %s: %0d REF in %0.1f x tREFI from %0.1f ns, more than eight behind",
+                         what, j - i - (j == times.size() - 1), elapsed, times[i]));
+        end
+        if (j < times.size() - 1 && real'(j - i) > elapsed + 8.0 && ahead == 0) begin
+          ahead = j - i;
+          fail($sformatf("refresh across ENABLE pauses, %s: %0d REF in %0.1f x tREFI from %0.1f ns, more than eight ahead",
+                         what, j - i, elapsed, times[i]));
+        end
+      end
+    end
+    if (longest > 9.0)
+      fail($sformatf("refresh across ENABLE pauses, %s: no REF for %0.1f x tREFI, at most 9 allowed", what, longest));
+  endfunction
+
+  // Pauses of ENABLE with reads streaming from all four ports and a tREFI of 100 core cycles. In
+  // the first pattern each enabled stretch is shorter than tREFI, in the second each pause lasts
+  // four tREFI. The refresh interval keeps running through a pause, so every REF that falls due
+  // is issued, the one of a pause after ENABLE returns.
+  task automatic refresh_across_pauses();
+    localparam int INTERVAL = 400;
+    real interval_ns = (INTERVAL / 4) * 2.0 * period_ns;
+    int pauses[2] = '{12, 3};
+    real enabled_ns[2] = '{600.0, 1000.0};
+    real paused_ns[2] = '{10 * 2.0 * period_ns, 4.0 * interval_ns};
+    realtime from_ns;
+    int refreshes;
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+    apb_write(TIMING2, {16'(fault == "refresh_ahead" ? INTERVAL / 4 : INTERVAL), 8'd43, 4'b0, 4'd3});
+    apb_write(CTRL, CTRL_RUN);
+    u_phy.keep_log = 1;
+    u_phy.log.delete();
+    streaming = '{1, 1, 1, 1};
+    for (int p = 0; p < 4; p++) begin
+      automatic int port = p;
+      fork
+        stream(port, 0, {5'b0, 13'd6, 3'(port), 11'b0}, 2048, 16, 4'(port), 4'd0, 2);
+      join_none
+    end
+    foreach (pauses[pattern]) begin
+      refreshes = u_phy.refreshes;
+      while (u_phy.refreshes == refreshes) @(posedge clk_mem);
+      from_ns = refresh_after($realtime - 4.0 * period_ns, 1);
+      for (int n = 0; n < pauses[pattern]; n++) begin
+        #(enabled_ns[pattern]);
+        apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+        #(paused_ns[pattern]);
+        apb_write(CTRL, CTRL_RUN);
+      end
+      #(enabled_ns[pattern]);
+      judge_refresh(from_ns, $realtime, interval_ns, pattern == 0 ? "enabled stretches below tREFI" : "pauses of four tREFI");
+    end
+    streaming = '{0, 0, 0, 0};
+    wait_idle(20000.0);
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+    apb_write(TIMING2, {16'd2600, 8'd43, 4'b0, 4'd3});
+    apb_write(CTRL, CTRL_RUN);
   endtask
 
   // a read hit and a write hit of two clients that pass DIR_LIMIT together when their row opens
