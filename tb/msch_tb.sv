@@ -2426,13 +2426,23 @@ module msch_tb;
   endtask
 
   // Ports 0 to 2 keep reads and writes to row 0 of bank 0 waiting, so that row always has issuable
-  // hits and only the age limit opens row 1 for the class 1 read of port 3. With AGE_LIMIT 1 the
+  // hits and only the age limit opens row 1 for the class 1 read of port 3. Each stream keeps to
+  // columns of its own, since the read order check cannot tell whose read a shared column was.
+  // With AGE_LIMIT 1 the
   // misses to row 0 are overdue at once, so each opening of row 1 serves its overdue column and up
   // to HIT_LIMIT further hits before the bank closes again.
   task automatic hits_after_age_opening();
     int limits[4] = '{0, 1, 4, 9};
     wait_idle(40000.0);
     u_phy.keep_log = 1;
+    streaming = '{1, 1, 1, 0};
+    for (int p = 0; p < 3; p++) begin
+      automatic int port = p;
+      fork
+        stream(port, 0, {5'b0, 13'd0, 3'd0, 11'b0} + 256 * port, 256, 8, 4'(port), 4'd0, 3);
+        stream(port, 1, {5'b0, 13'd0, 3'd0, 11'b0} + 1024 + 256 * port, 256, 8, 4'(4 + port), 4'd0, 3);
+      join_none
+    end
     foreach (limits[k]) begin
       axi_burst probe = make_burst(3, 0, {5'b0, 13'd1, 3'd0, 11'b0}, 64, 3, BURST_INCR, 4'd1, 4'd15, 1);
       realtime start_ns;
@@ -2444,22 +2454,15 @@ module msch_tb;
       apb_write(AGE, {12'b0, 4'(limits[k]), 16'(fault == "age_off" ? 0 : 1)});
       apb_write(DIR, 32'd0);
       apb_write(CTRL, CTRL_RUN & ~CTRL_REFRESH);
-      streaming = '{1, 1, 1, 0};
-      for (int p = 0; p < 3; p++) begin
-        automatic int port = p;
-        fork
-          stream(port, 0, {5'b0, 13'd0, 3'd0, 11'b0}, 1024, 8, 4'(port), 4'd0, 3);
-          stream(port, 1, {5'b0, 13'd0, 3'd0, 11'b0} + 1024, 1024, 8, 4'(4 + port), 4'd0, 3);
-        join_none
-      end
       #1000;
       u_phy.log.delete();
       start_ns = $realtime;
       push(probe);
       while (!probe.done && $realtime < start_ns + 20000.0) @(posedge clk_fab_out);
-      streaming = '{0, 0, 0, 0};
-      wait_done(probe, 20000.0);
-      wait_idle(20000.0);
+      if (!probe.done) begin
+        streaming = '{0, 0, 0, 0};
+        wait_done(probe, 20000.0);
+      end
 
       // column commands to row 1 of bank 0 from each ACT to the bank's next PRE
       foreach (u_phy.log[i]) begin
@@ -2475,15 +2478,18 @@ module msch_tb;
           if (columns > longest) longest = columns;
         end
       end
-      $display("HIT_LIMIT %0d: row 1 of bank 0 opened %0d times by the age limit, at most %0d columns per opening",
-               limits[k], openings, longest);
+      $display("HIT_LIMIT %0d: row 1 of bank 0 opened %0d times by the age limit, at most %0d columns per opening, read done in %0.0f ns",
+               limits[k], openings, longest, probe.response_time - start_ns);
       if (openings < 2)
         fail($sformatf("HIT_LIMIT %0d: row 1 of bank 0 opened %0d times for the read of port 3, so the limit was not reached",
                        limits[k], openings));
       if (longest > limits[k] + 1)
         fail($sformatf("HIT_LIMIT %0d: %0d column commands to row 1 of bank 0 between an ACT that the age limit opened and the next PRE, at most %0d",
                        limits[k], longest, limits[k] + 1));
+      if (!streaming[0]) break;
     end
+    streaming = '{0, 0, 0, 0};
+    wait_idle(40000.0);
   endtask
 
   // rst_n at every clk_mem phase of a clk_fab_out period, the last four on clk_mem rising edges
