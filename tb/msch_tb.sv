@@ -595,6 +595,23 @@ module msch_tb;
     if (!presetn && apb_pready) fail("apb_pready while presetn is low");
   end
 
+  // apb_pready from the fall of rst_n until clk_fab_out, and with it clk_core, has restarted
+  bit pready_watched = 0;
+  bit pready_seen = 0;
+  bit clocks_restarted = 1;
+
+  always @(negedge rst_n) clocks_restarted = 0;
+  always @(posedge clk_fab_out) if (rst_n) clocks_restarted = 1;
+
+  always @(negedge pclk) begin
+    if (pready_watched && !pready_seen && apb_pready && (!rst_n || !clocks_restarted)) begin
+      pready_seen = 1;
+      if (!rst_n) fail($sformatf("apb_pready while clk_core is in reset: high %0.1f ns after rst_n fell", $realtime - rst_fall_time));
+      else fail($sformatf("apb_pready while clk_core is in reset: high %0.1f ns after rst_n rose, before clk_fab_out restarted",
+                          $realtime - rst_rise_time));
+    end
+  end
+
   // watchdog
   real watchdog_us = 2000.0;
 
@@ -2528,8 +2545,8 @@ module msch_tb;
   endtask
 
   // presetn or rst_n at each cycle of an APB write and an APB read
-  task automatic apb_reset_trial(input bit write, input bit core_reset, input real delay_ns, input real length_ns);
-    logic [11:0] target = QUANTUM + 12'h0C;
+  task automatic apb_reset_trial(input bit write, input bit core_reset, input real delay_ns, input real length_ns,
+                                 input logic [11:0] target = QUANTUM + 12'h0C);
     logic [11:0] witness = QUANTUM + 12'h14;
     logic [31:0] old_value = 32'h5A5;
     logic [31:0] new_value = 32'h1C3;
@@ -2581,6 +2598,21 @@ module msch_tb;
       for (int k = 0; k <= 3 * cycles; k++) apb_reset_trial(write, 1, 13.0 * k + 5.0, RST_MINIMUM_NS);
       apb_reset_trial(write, 1, 45.0, 200.0);
       apb_reset_trial(write, 1, 125.0, 200.0);
+    end
+    pready_in_core_reset();
+  endtask
+
+  // With the block running, rst_n falls after the register file has acknowledged an access and
+  // before apb_pready has risen. apb_pready stays low at every pclk edge from there until clk_core
+  // has restarted, which is the earliest that its logic can leave reset.
+  task automatic pready_in_core_reset();
+    for (int write = 0; write < 2; write++) begin
+      initialize_dram();
+      apb_write(CTRL, CTRL_RUN);
+      pready_watched = 1;
+      pready_seen = 0;
+      apb_reset_trial(write, 1, 132.0, 174.0, QUANTUM + 12'h18);
+      pready_watched = 0;
     end
   endtask
 
