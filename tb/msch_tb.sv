@@ -1061,8 +1061,8 @@ module msch_tb;
         initialize_dram();
         apb_write(CTRL, CTRL_RUN);
       end else begin
-        $display("read return at T = %0d with TRDDATA_EN %0d: four reads of 64 beats done in %0.0f ns", BOUND,
-                 enables[k], $realtime - start_ns);
+        $display("read return at T = %0d with TRDDATA_EN %0d: four reads of %0d beats done in %0.0f ns", BOUND,
+                 enables[k], reads[0].beats, $realtime - start_ns);
       end
     end
     wait_idle(20000.0);
