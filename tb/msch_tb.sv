@@ -590,21 +590,15 @@ module msch_tb;
     end
   end
 
+  // apb_pready in the case that watches it from the fall of rst_n until clk_fab_out, and with it
+  // clk_core, has restarted
+  bit pready_watched = 0;
+  bit pready_seen = 0;
+
   always @(negedge pclk) begin
     if (!rst_n && $realtime - rst_fall_time > 3 * 40.0 && apb_pready) fail("apb_pready while rst_n is low");
     if (!presetn && apb_pready) fail("apb_pready while presetn is low");
-  end
-
-  // apb_pready from the fall of rst_n until clk_fab_out, and with it clk_core, has restarted
-  bit pready_watched = 0;
-  bit pready_seen = 0;
-  bit clocks_restarted = 1;
-
-  always @(negedge rst_n) clocks_restarted = 0;
-  always @(posedge clk_fab_out) if (rst_n) clocks_restarted = 1;
-
-  always @(negedge pclk) begin
-    if (pready_watched && !pready_seen && apb_pready && (!rst_n || !clocks_restarted)) begin
+    if (pready_watched && !pready_seen && apb_pready && (!rst_n || fab_edges_since_release == 0)) begin
       pready_seen = 1;
       if (!rst_n) fail($sformatf("apb_pready while clk_core is in reset: high %0.1f ns after rst_n fell", $realtime - rst_fall_time));
       else fail($sformatf("apb_pready while clk_core is in reset: high %0.1f ns after rst_n rose, before clk_fab_out restarted",
