@@ -590,9 +590,20 @@ module msch_tb;
     end
   end
 
+  // apb_pready in the case that watches it from the fall of rst_n until clk_fab_out, and with it
+  // clk_core, has restarted
+  bit pready_watched = 0;
+  bit pready_seen = 0;
+
   always @(negedge pclk) begin
     if (!rst_n && $realtime - rst_fall_time > 3 * 40.0 && apb_pready) fail("apb_pready while rst_n is low");
     if (!presetn && apb_pready) fail("apb_pready while presetn is low");
+    if (pready_watched && !pready_seen && apb_pready && (!rst_n || fab_edges_since_release == 0)) begin
+      pready_seen = 1;
+      if (!rst_n) fail($sformatf("apb_pready while clk_core is in reset: high %0.1f ns after rst_n fell", $realtime - rst_fall_time));
+      else fail($sformatf("apb_pready while clk_core is in reset: high %0.1f ns after rst_n rose, before clk_fab_out restarted",
+                          $realtime - rst_rise_time));
+    end
   end
 
   // watchdog
@@ -992,6 +1003,67 @@ module msch_tb;
     apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
     apb_write(TIMING0, 32'h140F0505);
     apb_write(CTRL, CTRL_RUN);
+    read_return_at_bound();
+  endtask
+
+  // Four reads of 64 beats to four banks issue one RD per core cycle, so more than 16 reads are in
+  // flight when their data return TRDDATA_EN + tphy_rdlat = 30 clk_mem cycles after the RD. The
+  // 17th RD of a run of RDs one core cycle apart comes 32 clk_mem cycles after the first.
+  task automatic read_return_at_bound();
+    localparam int BOUND = 30;
+    int enables[3] = '{1, 2, 15};
+    foreach (enables[k]) begin
+      axi_burst reads[4];
+      realtime start_ns;
+      realtime rd_ns[$];
+      int done = 0;
+      bit crowded = 0;
+      wait_idle(20000.0);
+      apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+      apb_write(TIMING3, {3'b0, 5'(enables[k]), 4'b0, 4'd2, 4'b0, 4'd4, 4'b0, 4'd5});
+      tphy_rdlat = BOUND - enables[k];
+      apb_write(CTRL, CTRL_RUN);
+      u_phy.keep_log = 1;
+      u_phy.log.delete();
+      start_ns = $realtime;
+      for (int p = 0; p < 4; p++) begin
+        reads[p] = make_burst(p, 0, 32'h0000_c000 + 32'h1000 * p, fault == "read_spread" ? 8 : 64, 3, BURST_INCR,
+                              4'd0, 4'd0, 1);
+        push(reads[p]);
+      end
+      while (done < 4 && $realtime < start_ns + 5000.0) begin
+        @(posedge clk_fab_out);
+        done = 0;
+        foreach (reads[p]) done += reads[p].done;
+      end
+
+      // a run of 17 RDs one core cycle apart
+      foreach (u_phy.log[i]) if (u_phy.log[i].kind == 5) rd_ns.push_back(u_phy.log[i].time_ns);
+      for (int n = 16; n < rd_ns.size(); n++) crowded |= rd_ns[n] - rd_ns[n - 16] < 32.5 * period_ns;
+      if (!crowded)
+        fail($sformatf("read return at T = %0d: no 17 RDs within 32 clk_mem cycles among %0d, so at most 16 were in flight",
+                       BOUND, rd_ns.size()));
+
+      if (done < 4) begin
+        fail($sformatf("read return at TRDDATA_EN + tphy_rdlat = %0d (TRDDATA_EN %0d, tphy_rdlat %0d): %0d of 4 reads of %0d beats done %0.0f ns after their AR, %0d RDs driven",
+                       BOUND, enables[k], tphy_rdlat, done, reads[0].beats, $realtime - start_ns, rd_ns.size()));
+
+        // only rst_n frees a block that lost track of its reads; the pulse starts off the clk_fab_out
+        // edge so that the reset checks see its fall first
+        #(period_ns);
+        pulse_rst(RST_MINIMUM_NS);
+        initialize_dram();
+        apb_write(CTRL, CTRL_RUN);
+      end else begin
+        $display("read return at T = %0d with TRDDATA_EN %0d: four reads of %0d beats done in %0.0f ns", BOUND,
+                 enables[k], reads[0].beats, $realtime - start_ns);
+      end
+    end
+    wait_idle(20000.0);
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+    apb_write(TIMING3, 32'h02020405);
+    tphy_rdlat = 4;
+    apb_write(CTRL, CTRL_RUN);
   endtask
 
   // A burst whose ID is outstanding on the other channel of its port joins that class, whatever its
@@ -1365,6 +1437,88 @@ module msch_tb;
       if (reached < 2) fail($sformatf("REF due in the cycle after an ACT grant reached in %0d trials, 2 needed", reached));
     end
     wait_idle(20000.0);
+    refresh_across_pauses();
+  endtask
+
+  // REF commands from the one at from_ns up to to_ns. Between any two of them, or from one to the
+  // end, the REF count stays within eight of the elapsed time over tREFI, so that one falls at most
+  // 9 x tREFI after another.
+  function automatic void judge_refresh(realtime from_ns, realtime to_ns, real interval_ns, string what);
+    realtime times[$];
+    int behind = 0;
+    int ahead = 0;
+    real longest = 0.0;
+    foreach (u_phy.log[i]) begin
+      if (u_phy.log[i].kind == 1 && u_phy.log[i].time_ns >= from_ns && u_phy.log[i].time_ns < to_ns)
+        times.push_back(u_phy.log[i].time_ns);
+    end
+    $display("refresh across ENABLE pauses, %s: %0d REF in %0.1f x tREFI", what, times.size() - 1,
+             (to_ns - from_ns) / interval_ns);
+
+    // the end stands for a REF in the gap and pair checks, and not in the count ahead
+    times.push_back(to_ns);
+    for (int i = 0; i + 1 < times.size(); i++) begin
+      if ((times[i + 1] - times[i]) / interval_ns > longest) longest = (times[i + 1] - times[i]) / interval_ns;
+      for (int j = i + 1; j < times.size(); j++) begin
+        real elapsed = (times[j] - times[i]) / interval_ns;
+        if (real'(j - i) < elapsed - 8.0 && behind == 0) begin
+          behind = j - i;
+          fail($sformatf("refresh across ENABLE pauses, %s: %0d REF in %0.1f x tREFI from %0.1f ns, more than eight behind",
+                         what, j - i - (j == times.size() - 1), elapsed, times[i]));
+        end
+        if (j < times.size() - 1 && real'(j - i) > elapsed + 8.0 && ahead == 0) begin
+          ahead = j - i;
+          fail($sformatf("refresh across ENABLE pauses, %s: %0d REF in %0.1f x tREFI from %0.1f ns, more than eight ahead",
+                         what, j - i, elapsed, times[i]));
+        end
+      end
+    end
+    if (longest > 9.0)
+      fail($sformatf("refresh across ENABLE pauses, %s: no REF for %0.1f x tREFI, at most 9 allowed", what, longest));
+  endfunction
+
+  // Pauses of ENABLE with reads streaming from all four ports and a tREFI of 100 core cycles. In
+  // the first pattern each enabled stretch is shorter than tREFI, in the second each pause lasts
+  // four tREFI. The refresh interval keeps running through a pause, so every REF that falls due
+  // is issued, the one of a pause after ENABLE returns.
+  task automatic refresh_across_pauses();
+    localparam int INTERVAL = 400;
+    real interval_ns = (INTERVAL / 4) * 2.0 * period_ns;
+    int pauses[2] = '{12, 3};
+    real enabled_ns[2] = '{600.0, 1000.0};
+    real paused_ns[2] = '{10 * 2.0 * period_ns, 4.0 * interval_ns};
+    realtime from_ns;
+    int refreshes;
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+    apb_write(TIMING2, {16'(fault == "refresh_ahead" ? INTERVAL / 4 : INTERVAL), 8'd43, 4'b0, 4'd3});
+    apb_write(CTRL, CTRL_RUN);
+    u_phy.keep_log = 1;
+    u_phy.log.delete();
+    streaming = '{1, 1, 1, 1};
+    for (int p = 0; p < 4; p++) begin
+      automatic int port = p;
+      fork
+        stream(port, 0, {5'b0, 13'd6, 3'(port), 11'b0}, 2048, 16, 4'(port), 4'd0, 2);
+      join_none
+    end
+    foreach (pauses[pattern]) begin
+      refreshes = u_phy.refreshes;
+      while (u_phy.refreshes == refreshes) @(posedge clk_mem);
+      from_ns = refresh_after($realtime - 4.0 * period_ns, 1);
+      for (int n = 0; n < pauses[pattern]; n++) begin
+        #(enabled_ns[pattern]);
+        apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+        #(paused_ns[pattern]);
+        apb_write(CTRL, CTRL_RUN);
+      end
+      #(enabled_ns[pattern]);
+      judge_refresh(from_ns, $realtime, interval_ns, pattern == 0 ? "enabled stretches below tREFI" : "pauses of four tREFI");
+    end
+    streaming = '{0, 0, 0, 0};
+    wait_idle(20000.0);
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+    apb_write(TIMING2, {16'd2600, 8'd43, 4'b0, 4'd3});
+    apb_write(CTRL, CTRL_RUN);
   endtask
 
   // a read hit and a write hit of two clients that pass DIR_LIMIT together when their row opens
@@ -2276,9 +2430,77 @@ module msch_tb;
     rows_taking_turns(0, 3, 0);
     rows_taking_turns(7, 4, 5);
     starved_write();
+    hits_after_age_opening();
     apb_write(AGE, {12'b0, 4'd4, 16'd256});
     apb_write(DIR, 32'd64);
     apb_write(CTRL, CTRL_RUN);
+  endtask
+
+  // Ports 0 to 2 keep reads and writes to row 0 of bank 0 waiting, so that row always has issuable
+  // hits and only the age limit opens row 1 for the class 1 read of port 3. Each stream keeps to
+  // columns of its own, since the read order check cannot tell whose read a shared column was.
+  // With AGE_LIMIT 1 the
+  // misses to row 0 are overdue at once, so each opening of row 1 serves its overdue column and up
+  // to HIT_LIMIT further hits before the bank closes again.
+  task automatic hits_after_age_opening();
+    int limits[4] = '{0, 1, 4, 9};
+    wait_idle(40000.0);
+    u_phy.keep_log = 1;
+    streaming = '{1, 1, 1, 0};
+    for (int p = 0; p < 3; p++) begin
+      automatic int port = p;
+      fork
+        stream(port, 0, {5'b0, 13'd0, 3'd0, 11'b0} + 256 * port, 256, 8, 4'(port), 4'd0, 3);
+        stream(port, 1, {5'b0, 13'd0, 3'd0, 11'b0} + 1024 + 256 * port, 256, 8, 4'(4 + port), 4'd0, 3);
+      join_none
+    end
+    foreach (limits[k]) begin
+      axi_burst probe = make_burst(3, 0, {5'b0, 13'd1, 3'd0, 11'b0}, 64, 3, BURST_INCR, 4'd1, 4'd15, 1);
+      realtime start_ns;
+      int open_row = -1;
+      int columns = 0;
+      int openings = 0;
+      int longest = 0;
+      apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+      apb_write(AGE, {12'b0, 4'(limits[k]), 16'(fault == "age_off" ? 0 : 1)});
+      apb_write(DIR, 32'd0);
+      apb_write(CTRL, CTRL_RUN & ~CTRL_REFRESH);
+      #1000;
+      u_phy.log.delete();
+      start_ns = $realtime;
+      push(probe);
+      while (!probe.done && $realtime < start_ns + 20000.0) @(posedge clk_fab_out);
+      if (!probe.done) begin
+        streaming = '{0, 0, 0, 0};
+        wait_done(probe, 20000.0);
+      end
+
+      // column commands to row 1 of bank 0 from each ACT to the bank's next PRE
+      foreach (u_phy.log[i]) begin
+        if (u_phy.log[i].bank != 0 && !(u_phy.log[i].kind == 2 && u_phy.log[i].address[10])) continue;
+        if (u_phy.log[i].kind == 3) begin
+          open_row = u_phy.log[i].address;
+          columns = 0;
+          openings += open_row == 1;
+        end else if (u_phy.log[i].kind == 2) begin
+          open_row = -1;
+        end else if (u_phy.log[i].kind >= 4 && open_row == 1) begin
+          columns++;
+          if (columns > longest) longest = columns;
+        end
+      end
+      $display("HIT_LIMIT %0d: row 1 of bank 0 opened %0d times by the age limit, at most %0d columns per opening, read done in %0.0f ns",
+               limits[k], openings, longest, probe.response_time - start_ns);
+      if (openings < 2)
+        fail($sformatf("HIT_LIMIT %0d: row 1 of bank 0 opened %0d times for the read of port 3, so the limit was not reached",
+                       limits[k], openings));
+      if (longest > limits[k] + 1)
+        fail($sformatf("HIT_LIMIT %0d: %0d column commands to row 1 of bank 0 between an ACT that the age limit opened and the next PRE, at most %0d",
+                       limits[k], longest, limits[k] + 1));
+      if (!streaming[0]) break;
+    end
+    streaming = '{0, 0, 0, 0};
+    wait_idle(40000.0);
   endtask
 
   // rst_n at every clk_mem phase of a clk_fab_out period, the last four on clk_mem rising edges
@@ -2317,8 +2539,8 @@ module msch_tb;
   endtask
 
   // presetn or rst_n at each cycle of an APB write and an APB read
-  task automatic apb_reset_trial(input bit write, input bit core_reset, input real delay_ns, input real length_ns);
-    logic [11:0] target = QUANTUM + 12'h0C;
+  task automatic apb_reset_trial(input bit write, input bit core_reset, input real delay_ns, input real length_ns,
+                                 input logic [11:0] target = QUANTUM + 12'h0C);
     logic [11:0] witness = QUANTUM + 12'h14;
     logic [31:0] old_value = 32'h5A5;
     logic [31:0] new_value = 32'h1C3;
@@ -2370,6 +2592,21 @@ module msch_tb;
       for (int k = 0; k <= 3 * cycles; k++) apb_reset_trial(write, 1, 13.0 * k + 5.0, RST_MINIMUM_NS);
       apb_reset_trial(write, 1, 45.0, 200.0);
       apb_reset_trial(write, 1, 125.0, 200.0);
+    end
+    pready_in_core_reset();
+  endtask
+
+  // With the block running, rst_n falls after the register file has acknowledged an access and
+  // before apb_pready has risen. apb_pready stays low at every pclk edge from there until clk_core
+  // has restarted, which is the earliest that its logic can leave reset.
+  task automatic pready_in_core_reset();
+    for (int write = 0; write < 2; write++) begin
+      initialize_dram();
+      apb_write(CTRL, CTRL_RUN);
+      pready_watched = 1;
+      pready_seen = 0;
+      apb_reset_trial(write, 1, 132.0, 174.0, QUANTUM + 12'h18);
+      pready_watched = 0;
     end
   endtask
 
