@@ -145,11 +145,11 @@ Known weaknesses:
   (four nets read in probe q); where the design-wide difference comes from was not found, and which
   is nearer sign-off's extraction has not been measured. The closing repair on the estimates repairs setup and hold only, so route-13 r20 ends its
   global route with 638 pins over slew on the estimates (W: 100).
-- The global router's reserves (met1 0.20, none on met2 to met4) are lower than before; route-04 B's
-  reroute had failed on GRT-0228 with none on met3 and met4, before the reroutes allowed congestion.
-  r19's detailed route converges more slowly than W's: 1,580 router violations after eight
-  iterations, where W had 34 after seven, and 183 after sixteen (mostly met1 and met2 shorts;
-  runs/route-13.rst); r19 and r20 were still routing when the session ended.
+- The global router keeps no reserve on met3 and met4 (flow/route_settings.tcl); route-04 B's
+  reroute had failed on GRT-0228 with none there, before the reroutes allowed congestion. With
+  route-13's lower reserves on met1 and met2 as well, r19's detailed route converged more slowly
+  than W's (183 router violations after sixteen iterations, mostly met1 and met2 shorts), so those
+  two layers have W's reserves again.
 - signoff-08's recorded verdict is SIGNOFF FAIL, for the stale clocks row alone; the clocks check
   run alone afterwards passed, and signoff-09 is the next whole run (on W after the ECO).
 - W's two SRAM output nets over their capacitance limit (142 and 32.91 fF) had been held by a
@@ -269,8 +269,7 @@ Known weaknesses:
 - In S the DFI read-valid input reached 192 register enables through about 2.7 ns of logic and
   buffers (192 of signoff-06's 268 setup misses). The read inputs are now registered at their pins
   (d3a8934) and those registers placed beside the pins; in T's global route no DFI input path misses,
-  but no routed run has judged them. The read order's bound of 30 clk_mem cycles for TRDDATA_EN plus
-  tphy_rdlat is derived in the specification and not run by the bench.
+  but no routed run has judged them.
 - The arcs table (doc/liberty_arcs.rst) gave clk_fab_out's block figure as 0.217 ns at ss until the
   port report read the port's driver (0c6f7e7); S's port reports were written again with that script
   for the table. It now shows the Liberty view's clk_fab_out arc below the block's routed latency by
