@@ -109,8 +109,11 @@ module msch_arbiter
   logic signed [13:0]             deficit [CLIENTS];
   logic [BANKS-1:0]               closing;
   logic [BANKS-1:0]               age_closed;
-  logic [BANKS-1:0]               suspend;
-  logic [BANKS-1:0][4:0]          hits_left;
+  logic [BANKS-1:0]               suspend_held;
+  logic [BANKS-1:0]               count_one;
+  logic [BANKS-1:0]               count_down;
+  logic [BANKS-1:0]               column_bank_q;
+  logic [BANKS-1:0][4:0]          hits_held;
   logic [BANKS-1:0]               owner_pending;
   logic [BANKS-1:0][2:0]          owner_client;
   logic [2:0]                     grant_act_client;
@@ -466,9 +469,12 @@ module msch_arbiter
   logic [BANKS-1:0] age_close;
   logic [BANKS-1:0] closing_next;
   logic [BANKS-1:0] age_closed_next;
-  logic [BANKS-1:0] suspend_next;
-  logic [BANKS-1:0] last_hit;
-  logic [BANKS-1:0][4:0] hits_left_next;
+  logic [BANKS-1:0] suspend;
+  logic [BANKS-1:0][4:0] hits_left;
+  logic [BANKS-1:0] suspend_held_next;
+  logic [BANKS-1:0] count_one_next;
+  logic [BANKS-1:0] count_down_next;
+  logic [BANKS-1:0][4:0] hits_held_next;
   logic [BANKS-1:0] owner_column;
   logic [BANKS-1:0] owner_pending_next;
   logic [BANKS-1:0][2:0] owner_client_next;
@@ -493,25 +499,40 @@ module msch_arbiter
   // The columns of a suspension are counted in P0. The P0 that grants the
   // last one sets the closing bit when an overdue miss waits, so the next P0
   // already sees the row's hits masked.
+  // The P0 grant's bank arrives late, so it reaches only the closing bits,
+  // through one gate. The count and the suspension take it a cycle later
+  // from a register, and are rebuilt at the start of each P0.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic set_closing;
-      logic [4:0] hits_after;
-      last_hit[b] = suspend[b] && hits_left[b] == 5'd1 && column_bank[b];
-      age_close[b] = overdue_exists[b] && (!suspend[b] || last_hit[b]);
-      set_closing = refresh_due || (miss_exists[b] && !hit_exists[b]) || age_close[b];
-      closing_next[b] = bank_open[b] && !p1_row_bank[b] && !precharge_grant[b] && (closing[b] || set_closing);
+      logic keep_open;
+      logic close_now;
+      logic close_on_grant;
+      logic age_now;
+      logic age_on_grant;
+      hits_left[b] = (column_bank_q[b] && count_down[b]) ? hits_held[b] - 5'd1 : hits_held[b];
+      suspend[b] = suspend_held[b] && !(column_bank_q[b] && count_one[b]);
 
-      age_closed_next[b] = (age_closed[b] || (!closing[b] && closing_next[b] && age_close[b]))
-                           && !grant_act_select[b];
+      keep_open = bank_open[b] && !p1_row_bank[b] && !precharge_grant[b];
+      age_now = overdue_exists[b] && !suspend[b];
+      age_on_grant = overdue_exists[b] && suspend[b] && hits_left[b] == 5'd1;
+      close_now = closing[b] || refresh_due || (miss_exists[b] && !hit_exists[b]) || age_now;
+      close_on_grant = age_on_grant;
+      age_close[b] = age_now || (age_on_grant && column_bank[b]);
+      closing_next[b] = keep_open && (close_now || (close_on_grant && column_bank[b]));
 
-      hits_after = (column_bank[b] && hits_left[b] != 5'd0) ? hits_left[b] - 5'd1 : hits_left[b];
+      age_closed_next[b] = !grant_act_select[b]
+                           && (age_closed[b] || (!closing[b] && keep_open && (age_now || (age_on_grant && column_bank[b]))));
+
       if (grant_act_select[b]) begin
-        suspend_next[b] = age_closed[b];
-        hits_left_next[b] = 5'(cfg_hit_limit) + 5'd1;
+        suspend_held_next[b] = age_closed[b];
+        hits_held_next[b] = 5'(cfg_hit_limit) + 5'd1;
+        count_one_next[b] = 1'b0;
+        count_down_next[b] = 1'b0;
       end else begin
-        suspend_next[b] = suspend[b] && hits_after != 5'd0 && hit_exists[b] && !grant_pre_select[b];
-        hits_left_next[b] = hits_after;
+        suspend_held_next[b] = suspend[b] && hits_left[b] != 5'd0 && hit_exists[b] && !grant_pre_select[b];
+        hits_held_next[b] = hits_left[b];
+        count_one_next[b] = hits_left[b] == 5'd1;
+        count_down_next[b] = hits_left[b] != 5'd0;
       end
     end
   end
@@ -614,8 +635,11 @@ module msch_arbiter
       closing <= '0;
       closing_mask_copy <= '0;
       age_closed <= '0;
-      suspend <= '0;
-      hits_left <= '0;
+      suspend_held <= '0;
+      count_one <= '0;
+      count_down <= '0;
+      column_bank_q <= '0;
+      hits_held <= '0;
       owner_pending <= '0;
       owner_client <= '0;
       hold_mask <= '0;
@@ -635,8 +659,11 @@ module msch_arbiter
       closing <= closing_next;
       closing_mask_copy <= {CLIENTS{closing_next}};
       age_closed <= age_closed_next;
-      suspend <= suspend_next;
-      hits_left <= hits_left_next;
+      suspend_held <= suspend_held_next;
+      count_one <= count_one_next;
+      count_down <= count_down_next;
+      column_bank_q <= column_bank;
+      hits_held <= hits_held_next;
       owner_pending <= owner_pending_next;
       owner_client <= owner_client_next;
       hold_mask <= hold_next;
