@@ -7,11 +7,11 @@
 # iterations took nets round the north band (one buffer net went from 0.166 pF on the placement
 # estimate to 1.123 pF), left 21,485 pins over 0.5 ns of slew and -4.992 ns of setup at ss, and every
 # change of the repair that followed ran the 50 iterations again while that overflow stood. On the same
-# database met1 0.20 and no other reserve ended the first route with no overflow in 2 min 35 s against
-# 10 min 40 s (route-13, probe k), but the detailed routes of route-13 r19 and r20 on such routes left
-# hundreds of met1 and met2 shorts after fourteen iterations, where W, routed on the placement's
-# reserves, reached none in ten. The met1 and met2 reserves are W's again, and met3 and met4 keep none:
-# on route-14 A's tree database (route-12's RTL, with Z's placement figures) the first route then ends
-# with no overflow in 5 min, and with met1 0.30 and met2 0.10 it still overflowed after 42 iterations. Route-04 B's GRT-0228 with no reserve on met3 and met4
-# came from a reroute that did not allow congestion, which every route of the flow now allows
-set route_layer_adjustments {met1 0.25 met2 0.05 met3 0 met4 0}
+# database met1 0.20 and no other reserve end the first route with no overflow after 18 iterations, in
+# 2 min 35 s against 10 min 40 s (route-13, probe k). The placement's met1 and met2 reserves with none
+# on met3 and met4 also end the first route with no overflow (route-14 A, 5 min), but the reroute after
+# the first repair round then overflowed in 61 gcells, and the full route after it took 24 minutes and
+# left one gcell over, which every change of the closing repair would route round again. Route-04 B's
+# GRT-0228 with no reserve on met3 and met4 came from a reroute that did not allow congestion, which
+# every route of the flow now allows
+set route_layer_adjustments {met1 0.20 met2 0 met3 0 met4 0}
