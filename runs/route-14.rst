@@ -1,0 +1,117 @@
+=================================================================================
+route-14: four function faults at the ports mended, and the layout of the result
+=================================================================================
+
+Four faults were seen at the block's ports on the RTL of 6c06f44: reads hung when TRDDATA_EN plus
+tphy_rdlat was 30, each ENABLE pause dropped a refresh that had fallen due and restarted the
+interval, two more hits than HIT_LIMIT allows issued after an age-limit opening, and ``apb_pready``
+rose while ``rst_n`` was low. Each is mended at its cause, and each has a case in the bench that
+fails on the RTL of 6c06f44 and passes on the mended RTL. The block is then laid out again from
+synthesis (run B).
+
+The mends
+---------
+
+============================  ==========================================  ===========================================
+Fault                         Cause                                       Mend
+============================  ==========================================  ===========================================
+reads hang at T = 30          The gearbox's read order FIFO of 16         17 entries, in a one-hot ring with the head
+(T = TRDDATA_EN +             entries: an entry written at the clk_core   counting to 16 (7259911). An entry lives
+tphy_rdlat)                   edge m + 1 for a RD in cycle m is used      from m + 1 to m + T + 4 (odd T) or m + T + 5
+                              at m + T + 4 or m + T + 5, and the 17th     (even T), and RDs are at least two clk_mem
+                              read overwrote it at m + 33                 cycles apart, so 17 entries hold T up to 31.
+                                                                          An assertion fires when an entry is written
+                                                                          while it holds an unused read
+refresh lost across ENABLE    The bank tracker cleared its interval       The interval runs while REFRESH_EN is 1 from
+pauses                        count and pending refresh whenever          the first ENABLE, and up to 15 refreshes are
+                              ENABLE was 0                                owed and issued after a pause (1491bf6,
+                                                                          f78b54f)
+HIT_LIMIT + 3 columns after   The suspension's columns were counted in    The columns are counted in P0, and the P0 of
+an age-limit opening          P1, so the suspension ended one P0 late,    the last one marks the bank closing
+                              and the closing bit set by the age check    (55df5ef). The other clients' hits to the
+                              masked hits one P0 after that               bank wait until the ACT's client has issued
+                                                                          its column, so the overdue entry's column
+                                                                          comes first at HIT_LIMIT 0 too
+``apb_pready`` during         The bridge finished on an acknowledge       ``pclk_core_rst_n``, the clk_core reset seen
+``rst_n``                     that its synchronizer had captured before   on pclk (asserted with rst_n, released on
+                              core_rst_n cleared it, and nothing on the   the second pclk edge after it), holds the
+                              pclk side saw the clk_core side's reset     finish and clears ``apb_pready`` (f6feb49)
+============================  ==========================================  ===========================================
+
+The first form of the refresh mend let the interval run from reset, so fifteen refreshes were owed at
+the end of the DRAM initialization; the traffic that this moved made ``test=resets`` fail on the
+reference model's rule for a byte that a reset cut (the RTL was right; see the README's known
+weaknesses), and the workload figure fell from 81.2% to 81.0%. The interval now starts with the first
+ENABLE, and both are as before.
+
+The bench's cases
+-----------------
+
+Each case was written from the documents at the ports, folded into an existing run (the bench has
+twelve runs, sign-off's limit). On the RTL of 6c06f44 each fails with these lines, and on the mended
+RTL every run passes:
+
+================  =====================================================================================
+Run               Line on the RTL of 6c06f44
+================  =====================================================================================
+read_latency      ``read return at TRDDATA_EN + tphy_rdlat = 30 (TRDDATA_EN 1, tphy_rdlat 29): 0 of 4
+                  reads of 64 beats done 5024 ns after their AR, 128 RDs driven`` (TRDDATA_EN 2 and 15
+                  the same)
+refresh_hits      ``refresh across ENABLE pauses, enabled stretches below tREFI: 0 REF in 13.3 x tREFI
+                  from 83055.0 ns, more than eight behind`` and ``no REF for 13.3 x tREFI, at most 9
+                  allowed``; with pauses of four tREFI, ``2 REF in 11.6 x tREFI from 99567.0 ns, more
+                  than eight behind``
+age_limit         ``HIT_LIMIT 0: 3 column commands to row 1 of bank 0 between an ACT that the age limit
+                  opened and the next PRE, at most 1`` (4, 7 and 12 at HIT_LIMIT 1, 4 and 9)
+apb_resets        ``apb_pready while clk_core is in reset: high 88.0 ns after rst_n fell`` (read and
+                  write)
+================  =====================================================================================
+
+On the mended RTL the HIT_LIMIT case sees at most 1, 2, 5 and 10 columns per opening at HIT_LIMIT 0,
+1, 4 and 9 (row 1 opened 32, 16, 7 and 4 times), and the refresh case 13 REF in 13.3 tREFI and 16 in
+16.7 tREFI. Three guards that the new cases rely on, which the RTL of 6c06f44 does not break, have
+broken inputs of their own in tests/cases/bench_faults.txt (``read_spread``, ``refresh_ahead``,
+``age_off``), and ``make sim-faults`` sees all fourteen inputs fail with their messages.
+
+The count's timing
+------------------
+
+Counted in P0, the grant's bank went from the end of the column pick through the count to the
+suspension, count and closing registers. Run B's first placement (B1) missed clk_core by 2.442 ns
+over 137 endpoints, every one in the arbiter, where route-12's RTL met it by 0.789 ns::
+
+  u_arbiter.hold_mask[17]_reg/CLK -> ... -> u_arbiter.suspend[2]_reg/D   arrival 13.41, required 10.97
+
+The grant's bank now reaches only the closing bits, through one gate, and the count and the
+suspension take it a cycle later from a register and are rebuilt at the start of each P0 (cc9fa07).
+The DFI command traces of all twelve bench runs are the same as with the first form, command for
+command and cycle for cycle. A form that counted in P1 and stopped the row's hits in every second P0
+while one column was left met the count but changed the order in which overdue misses got their
+ACTs: ``test=age_limit`` then saw one miss wait 94.5 core cycles against the bound of 84 (138.5 with
+seed 3), and it was dropped.
+
+Global route reserves
+---------------------
+
+Run A is route-12's RTL (6c06f44) through the tree stage on this machine, whose placement figures
+equal route-12 Z's (clk_core +0.789 ns, clk_fab +1.868 ns, 70,943 synthesized cells). First routes of
+its tree database, at ss, three threads each:
+
+=====  =============================================  =============================================
+Probe  Reserves                                       Result
+=====  =============================================  =============================================
+p2     met1 0.25, met2 to met4 0.05, no reserve in    stopped: the router's resource table read 85 to
+       the gcells along each macro's pin edges        185 times the layers' real resources (met1
+       (``set_global_routing_region_adjustment``)     1,441,195 derated to 122,904,235)
+p3     met1 0.30, met2 0.10, met3 and met4 0.05,      the same table; stopped
+       the same regions
+p4     met1 0.25, met2 0.05, none on met3 and met4    297 s, no overflow, -3.094 ns, 20,892 pins over
+                                                      slew
+p5     met1 0.30, met2 0.10, none on met3 and met4    still over after 42 of 50 iterations; stopped
+=====  =============================================  =============================================
+
+A's global route stage with p4's reserves routed the first route with no overflow, but the reroute
+after the first repair round overflowed in 61 gcells by up to two tracks, and the full route after
+it took 24 minutes and left one gcell one track over, which each change of the closing repair on the
+router's estimates would have routed round again. A was stopped there, and the reserves stay
+route-13's (met1 0.20, none on met2 to met4), whose stage took 27 minutes in r20.
