@@ -42,6 +42,7 @@ package msch_model_pkg;
     int delivered[longint unsigned];
     bit seen_columns[int][longint unsigned];
     longint unsigned read_order[8][8][$];
+    int ambiguous_reads[longint unsigned];
 
     function automatic bit overwritten(write_record older, write_record list[$], realtime at);
       foreach (list[i]) begin
@@ -134,17 +135,36 @@ package msch_model_pkg;
         if (column != previous) begin
           if (!requested.exists(column)) requested[column] = 0;
           requested[column]++;
-          if (burst.client >= 0 && !burst.ambiguous) read_order[burst.client][column[9:7]].push_back(column);
+          if (burst.ambiguous) begin
+            if (!ambiguous_reads.exists(column)) ambiguous_reads[column] = 0;
+            ambiguous_reads[column]++;
+          end else if (burst.client >= 0) begin
+            read_order[burst.client][column[9:7]].push_back(column);
+          end
+        end
+        previous = column;
+      end
+    endfunction
+
+    function automatic void ambiguous_read_done(axi_burst burst);
+      longint unsigned previous = '1;
+      for (int n = 0; n < burst.beats; n++) begin
+        longint unsigned column = burst.beat_column(n);
+        if (column != previous && ambiguous_reads.exists(column)) begin
+          ambiguous_reads[column]--;
+          if (ambiguous_reads[column] == 0) ambiguous_reads.delete(column);
         end
         previous = column;
       end
     endfunction
 
     // Same-bank order of each client's reads. A column that several clients wait for is taken off
-    // every list that it heads, because the DFI does not show whose read it was.
+    // every list that it heads, because the DFI does not show whose read it was. For the same reason
+    // a column that an outstanding burst of uncertain class also reads is taken off its list unjudged.
     function automatic void read_order_issue(longint unsigned column);
       int bank = int'(column[9:7]);
       bit at_head = 0;
+      bit shared = ambiguous_reads.exists(column);
       int behind = -1;
       for (int c = 0; c < 8; c++) begin
         if (read_order[c][bank].size() > 0 && read_order[c][bank][0] == column) at_head = 1;
@@ -156,8 +176,9 @@ package msch_model_pkg;
           foreach (read_order[c][bank][k]) begin
             if (read_order[c][bank][k] == column) begin
               behind = c;
-              fail($sformatf("read of column 0x%0h issued ahead of the older read of column 0x%0h by client %0d to bank %0d",
-                             column << 4, read_order[c][bank][0] << 4, c, bank));
+              if (!shared)
+                fail($sformatf("read of column 0x%0h issued ahead of the older read of column 0x%0h by client %0d to bank %0d",
+                               column << 4, read_order[c][bank][0] << 4, c, bank));
               read_order[c][bank].delete(k);
               break;
             end
@@ -214,7 +235,10 @@ package msch_model_pkg;
           break;
         end
       end
-      if (n == burst.beats - 1) seen_columns.delete(burst.serial);
+      if (n == burst.beats - 1) begin
+        seen_columns.delete(burst.serial);
+        if (burst.ambiguous) ambiguous_read_done(burst);
+      end
     endfunction
 
     function automatic void dfi_read(longint unsigned column);
@@ -287,6 +311,7 @@ package msch_model_pkg;
       dfi_reads.delete();
       delivered.delete();
       seen_columns.delete();
+      ambiguous_reads.delete();
       foreach (read_order[c, b]) read_order[c][b].delete();
     endfunction
 

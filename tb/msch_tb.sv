@@ -120,6 +120,7 @@ module msch_tb;
   logic        apb_pslverr;
 
   // block outputs ahead of the fault insertion
+  logic [12:0] dut_address_p0;
   logic        dut_odt_p0;
   logic        dut_wrdata_en_p0;
   logic        dut_wrdata_en_p1;
@@ -303,7 +304,7 @@ module msch_tb;
     .axi3_rvalid  (rvalid[3]),
     .axi3_rready  (rready[3]),
 
-    .dfi_address_p0     (dfi_address_p0),
+    .dfi_address_p0     (dut_address_p0),
     .dfi_bank_p0        (dfi_bank_p0),
     .dfi_ras_n_p0       (dfi_ras_n_p0),
     .dfi_cas_n_p0       (dfi_cas_n_p0),
@@ -350,6 +351,8 @@ module msch_tb;
   bit drop_wrdata_en = 0;
   bit drop_rddata_en = 0;
   bit command_on_p1 = 0;
+  bit swap_read = 0;
+  logic [6:0] swapped_column;
   bit flip_rlast = 0;
   bit error_rresp = 0;
   bit error_bresp = 0;
@@ -360,18 +363,42 @@ module msch_tb;
 
   always @(posedge clk_mem) begin
     #0.5;
-    {drop_odt, drop_wrdata_en, drop_rddata_en, command_on_p1} = '0;
+    {drop_odt, drop_wrdata_en, drop_rddata_en, command_on_p1, swap_read} = '0;
     if (fault_active && !inserted && rst_n) begin
       case (fault)
         "odt": drop_odt = dut_odt_p0;
         "wrdata_en": drop_wrdata_en = dut_wrdata_en_p0;
         "rddata_en": drop_rddata_en = dut_rddata_en_p0;
         "phase1": command_on_p1 = !dfi_cs_n_p0 && dfi_ras_n_p0;
+        "read_order": swap_read = read_behind(swapped_column);
         default: ;
       endcase
-      inserted = drop_odt || drop_wrdata_en || drop_rddata_en || command_on_p1;
+      inserted = drop_odt || drop_wrdata_en || drop_rddata_en || command_on_p1 || swap_read;
     end
   end
+
+  // the column behind an RD in its client's list of the bank, in the same row, which no other list
+  // heads and no burst of uncertain class reads
+  function automatic bit read_behind(output logic [6:0] later);
+    int bank = dfi_bank_p0;
+    longint unsigned column;
+    longint unsigned next;
+    if (!(!dfi_cs_n_p0 && dfi_ras_n_p0 && !dfi_cas_n_p0 && dfi_we_n_p0)) return 0;
+    column = {13'(u_phy.open_row[bank]), 3'(bank), dut_address_p0[9:3]};
+    for (int c = 0; c < 8; c++) begin
+      bit headed = 0;
+      if (model.read_order[c][bank].size() < 2 || model.read_order[c][bank][0] != column) continue;
+      next = model.read_order[c][bank][1];
+      if (next == column || next >> 10 != column >> 10 || model.ambiguous_reads.exists(next)) continue;
+      for (int other = 0; other < 8; other++) begin
+        if (model.read_order[other][bank].size() > 0 && model.read_order[other][bank][0] == next) headed = 1;
+      end
+      if (headed) continue;
+      later = next[6:0];
+      return 1;
+    end
+    return 0;
+  endfunction
 
   always @(posedge clk_fab_out) begin
     #0.5;
@@ -400,6 +427,7 @@ module msch_tb;
   assign dfi_wrdata_en_p1 = dut_wrdata_en_p1 && !drop_wrdata_en;
   assign dfi_rddata_en_p0 = dut_rddata_en_p0 && !drop_rddata_en;
   assign dfi_rddata_en_p1 = dut_rddata_en_p1 && !drop_rddata_en;
+  assign dfi_address_p0 = swap_read ? {dut_address_p0[12:10], swapped_column, 3'b0} : dut_address_p0;
   assign dfi_cs_n_p1 = command_on_p1 ? dfi_cs_n_p0 : dut_cs_n_p1;
   assign dfi_ras_n_p1 = command_on_p1 ? dfi_ras_n_p0 : dut_ras_n_p1;
   assign dfi_cas_n_p1 = command_on_p1 ? dfi_cas_n_p0 : dut_cas_n_p1;
