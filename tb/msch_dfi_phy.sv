@@ -279,7 +279,7 @@ module msch_dfi_phy (
           rd_expect[cycle + trddata_en] = 1;
           rd_expect[cycle + trddata_en + 1] = 1;
           read_columns.push_back(read_column(column));
-          model.dfi_read(column);
+          model.dfi_read(column, now);
         end else begin
           spacing(slot, last_read, cas_latency + 4 + 2 - write_latency, "read to write");
           last_write = slot;

@@ -31,10 +31,13 @@ package msch_model_pkg;
   endclass
 
   // DRAM image as the AXI ports see it. A byte may hold the value of every write that is not
-  // known to be overwritten, because the order between clients is free until a B response.
+  // known to be overwritten, because the order between clients is free until a B response. A byte
+  // of a write that rst_n cut may hold any value for a read until a later WR to it has reached the
+  // DFI ahead of every RD that can be the read's.
   class msch_model;
     write_record writers[longint unsigned][$];
     bit unknown[longint unsigned];
+    realtime overwritten_at[longint unsigned];
     write_record active[$];
     write_record records[int];
     int requested[longint unsigned];
@@ -43,6 +46,7 @@ package msch_model_pkg;
     bit seen_columns[int][longint unsigned];
     longint unsigned read_order[8][8][$];
     int ambiguous_reads[longint unsigned];
+    realtime read_times[longint unsigned][$];
 
     function automatic bit overwritten(write_record older, write_record list[$], realtime at);
       foreach (list[i]) begin
@@ -118,10 +122,7 @@ package msch_model_pkg;
       record = records[burst.serial];
       record.done = 1;
       record.response_time = now;
-      foreach (record.value[address]) begin
-        if (unknown.exists(address)) unknown.delete(address);
-        prune(address, now);
-      end
+      foreach (record.value[address]) prune(address, now);
       if (record.pending == 0) begin
         check_issue_times(record);
         retire(record);
@@ -188,10 +189,10 @@ package msch_model_pkg;
     endfunction
 
     function automatic bit byte_allowed(longint unsigned address, logic [7:0] value, realtime accepted,
-                                        realtime received);
+                                        realtime read_ns, realtime received);
       write_record list[$];
       bit first_alive = 1;
-      if (unknown.exists(address)) return 1;
+      if (unknown.exists(address) && !(overwritten_at.exists(address) && overwritten_at[address] < read_ns)) return 1;
       if (writers.exists(address)) list = writers[address];
       foreach (list[i]) begin
         if (list[i].done && list[i].response_time < accepted) first_alive = 0;
@@ -216,9 +217,20 @@ package msch_model_pkg;
       return text;
     endfunction
 
+    // earliest RD of a column that can be the one of a read accepted at a given time
+    function automatic realtime first_read(longint unsigned column, realtime accepted, realtime received);
+      if (read_times.exists(column)) begin
+        foreach (read_times[column][i]) begin
+          if (read_times[column][i] >= accepted) return read_times[column][i];
+        end
+      end
+      return received;
+    endfunction
+
     function automatic void read_beat(axi_burst burst, int n, logic [63:0] data, realtime now);
       longint unsigned word = dram_address(burst.beat_address(n)) & ~64'd7;
       longint unsigned column = word >> 4;
+      realtime read_ns = first_read(column, burst.request_time, now);
       if (!seen_columns.exists(burst.serial) || !seen_columns[burst.serial].exists(column)) begin
         seen_columns[burst.serial][column] = 1;
         if (!delivered.exists(column)) delivered[column] = 0;
@@ -229,7 +241,7 @@ package msch_model_pkg;
       for (int k = 0; k < 8; k++) begin
         longint unsigned address = word + longint'(k);
         logic [7:0] value = data[8*k +: 8];
-        if (!byte_allowed(address, value, burst.request_time, now)) begin
+        if (!byte_allowed(address, value, burst.request_time, read_ns, now)) begin
           fail($sformatf("read data byte 0x%07h is %02h, allowed %s (%s beat %0d)", address, value,
                          candidates(address, burst.request_time), burst.describe(), n));
           break;
@@ -241,7 +253,8 @@ package msch_model_pkg;
       end
     endfunction
 
-    function automatic void dfi_read(longint unsigned column);
+    function automatic void dfi_read(longint unsigned column, realtime now);
+      read_times[column].push_back(now);
       if (!dfi_reads.exists(column)) dfi_reads[column] = 0;
       if (!requested.exists(column) || dfi_reads[column] >= requested[column])
         fail($sformatf("DFI read of column 0x%0h that no accepted AXI read requests", column << 4));
@@ -267,6 +280,11 @@ package msch_model_pkg;
           end
           request.issued = 1;
           request.issue_time = issue_time;
+          for (int k = 0; k < 16; k++) begin
+            longint unsigned address = (column << 4) + longint'(k);
+            if (strobe[k] && unknown.exists(address) && !overwritten_at.exists(address))
+              overwritten_at[address] = issue_time;
+          end
           record.pending--;
           if (record.done && record.pending == 0) begin
             check_issue_times(record);
@@ -298,6 +316,7 @@ package msch_model_pkg;
           write_record list[$];
           write_record kept[$];
           unknown[address] = 1;
+          if (overwritten_at.exists(address)) overwritten_at.delete(address);
           list = writers[address];
           foreach (list[k]) begin
             if (list[k] != record) kept.push_back(list[k]);
@@ -312,6 +331,7 @@ package msch_model_pkg;
       delivered.delete();
       seen_columns.delete();
       ambiguous_reads.delete();
+      read_times.delete();
       foreach (read_order[c, b]) read_order[c][b].delete();
     endfunction
 
