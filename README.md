@@ -74,6 +74,15 @@ clk_fab +0.177 ns (port 0's read data, W's worst path, meets), clk_mem -0.617 ns
 endpoints, hold met, 638 pins over 0.5 ns of slew. No route-13 database has been routed to the end or
 signed off; the target table's figures stay W's and U's.
 
+Route-14 (runs/route-14.rst) mends four faults seen at the ports on the RTL of 6c06f44, each with a
+case in the bench that fails on that RTL and passes on the mended one: the gearbox's read order FIFO
+has 17 entries, so reads return at TRDDATA_EN plus tphy_rdlat up to 30 clk_mem cycles (16 held only
+29, and reads hung at 30); the refresh interval runs across ENABLE pauses from the first ENABLE, and
+up to 15 refreshes are owed and issued after a pause; after an age-limit opening at most HIT_LIMIT + 1
+columns issue to the row (HIT_LIMIT + 3 did), the overdue entry's first; and `apb_pready` stays low
+from the fall of `rst_n` until the clk_core side is out of reset. The mended RTL is laid out again from
+synthesis as run B, at commit 5733a51 for the flow (RTL of cc9fa07).
+
 <img src="runs/route-11_final.png" width="420" alt="routed layout of msch, route-11 W: write buffers west, read buffers east, queues north centre">
 
 ## Targets and results
@@ -220,10 +229,26 @@ Known weaknesses:
   stopped forming after d3a8934, because port 1's own stream kept the client's bursts at the AR
   channel until the slots below had issued. The stream is now held during the case, tRCD is raised
   for both clients and the older bank 5 miss is placed in each of slots 3 to 6.
-- The twelve bench runs take about 30 s together on an idle core and 39.9 s were measured under
-  load, near the 40 s that sign-off asks for, since gate-level runs and mutants repeat them. With the
-  cases of 4546b94 they took 26.4 s in sign-off's bench check, against 26.5 s for the bench before
-  them in a check run just before on the same load (1,650 against 1,645 us simulated).
+- The twelve bench runs took 26.4 s in sign-off's bench check with the cases of 4546b94. Route-14's
+  four cases add about 5 s on a loaded machine, and sign-off's bench check then noted 42 s and 43 s
+  in all, over the 40 s that it asks for, since gate-level runs and mutants repeat the runs; no idle
+  machine was measured.
+- `test=age_limit`'s case of three clients' misses against a streaming row is fragile across seeds,
+  on the RTL of 6c06f44 as on route-14's: its guard that at least half of the 24 misses waited past
+  AGE_LIMIT fails at some seeds (seed 11 before the mends; 4, 5 and 10 after, where overdue misses are
+  served sooner), and its bound of 84 core cycles on each miss is broken at some seeds (84.5 cycles at
+  seed 15 before the mends, 86.5 at seed 16 after). The bound's derivation assumes that overdue misses
+  are served one row per client in rotation, but the ACT pick takes clients in turn order from the
+  turn client, and a turn client with queued misses was seen to win several ACTs in a row. The bench
+  runs the default seed, where both pass; sign-off's gate-level runs reseed and can meet a failing
+  seed. Neither was worked on.
+- Refreshes owed across a pause are counted up to 15; beyond that a pause is outside the DRAM's
+  allowance, and the further ones are not issued.
+- The reference model's rule for bytes that a reset cut, and its same-bank read order check beside
+  reads of uncertain class, gave false failures on intermediate forms of route-14's RTL (a read
+  returned a cut value legitimately; a read of an ambiguous burst was taken for another client's);
+  both now judge by DFI command order and skip such columns (`read_order` is the order check's broken
+  input), but the new cut-byte rule has no broken input of its own.
 - Round-robin pointers of the write and read buffer ports and the R class turn are not checked for
   fairness by any bench run.
 - The gearbox is placed in the middle, since regions that held it in the south band made timing
@@ -355,7 +380,7 @@ synthesised netlist and placed database equal route-09 S's byte for byte.
 | Target | What it does |
 |---|---|
 | `make sim TEST=workload` | one bench run in Verilator (`make sim-all` for all twelve) |
-| `make sim-faults` | each broken input of tests/cases/bench_faults.txt, which must fail with its check's message (eleven, among them `gate_phase` for the clock gate checker) |
+| `make sim-faults` | each broken input of tests/cases/bench_faults.txt, which must fail with its check's message (fifteen, among them `gate_phase` for the clock gate checker) |
 | `make model` | both Murphi models and their variants (outside CI) |
 | `make synth`, `floorplan`, `tap`, `pdn`, `place` | the flow, one database per stage under build/flow |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
