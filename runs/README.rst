@@ -492,6 +492,45 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - none on the first route; 12 gcells by one track on the report's route
      - n/a
      - 1,229,567 cells at global route
+   * - route-14 A
+     - 2725e21 (route-12's RTL of 6c06f44); ``make cts`` on this machine, seven threads; then ``make grt`` with met1 0.25 and met2 0.05 (route-14.rst)
+     - global route stopped after its first repair round's full route (2,092 s)
+     - 7
+     - 70,943
+     - not read
+     - 50.2%
+     - +0.789 / 0.00 at placement (Z's figures); clk_fab +1.868
+     - -0.620 (2 endpoints) at placement
+     - not read
+     - none on the first route; 61 gcells by up to 2 tracks after the first round's reroute; 1 gcell after the full route
+     - n/a
+     - 943,208 cells at placement
+   * - route-14 B1
+     - ca1bdd0 (the four mends, the age-limit count in P0); ``make cts``, seven threads
+     - placement; stopped in the tree stage
+     - 7
+     - 72,626
+     - 94,277
+     - 50.8%
+     - -2.442 / -217.56 at placement (137 endpoints, all in the arbiter); clk_fab +1.292
+     - +0.680
+     - not read
+     - n/a
+     - n/a
+     - 989,498 cells at placement
+   * - route-14 B2
+     - cc9fa07 RTL (the count's grant bank to the closing bits only) with the flow of 5733a51; ``make cts`` and ``make grt``, seven and ten threads
+     - placement 3,387 s, tree stage
+     - 7
+     - 72,947
+     - 93,119
+     - 50.7%
+     - -1.809 / -116.56 at placement (132 endpoints, all in the arbiter); clk_fab +1.046
+     - +0.701
+     - not read
+     - n/a
+     - n/a
+     - 983,287 cells at placement
    * - eco-02
      - route-09 S's routed database and extractions; flow/eco_fix.tcl as committed with its record, steps outside make, four threads
      - ECO edit steps; reroute stopped at 514 router markers
@@ -522,7 +561,7 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
 route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, signoff-03.rst, route-07.rst, signoff-04.rst, eco-01.rst,
 route-08.rst, signoff-05.rst, route-09.rst, signoff-06.rst, eco-02.rst, route-10.rst, eco-03.rst,
-signoff-07.rst, route-11.rst, signoff-08.rst, route-12.rst, signoff-09.rst and route-13.rst. final.png is the routed layout of route-05 G
+signoff-07.rst, route-11.rst, signoff-08.rst, route-12.rst, signoff-09.rst, route-13.rst and route-14.rst. final.png is the routed layout of route-05 G
 (signoff-02); place.png is G's placement (J's is the same) and grt_congestion.png the congestion of G's global route.
 route-06_final.png is the routed layout of route-06 J (signoff-03), route-07_final.png that of route-07 L
 (signoff-04), route-08_final.png that of route-08 R (signoff-05), route-09_final.png that of route-09 S

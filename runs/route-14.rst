@@ -85,7 +85,16 @@ over 137 endpoints, every one in the arbiter, where route-12's RTL met it by 0.7
 The grant's bank now reaches only the closing bits, through one gate, and the count and the
 suspension take it a cycle later from a register and are rebuilt at the start of each P0 (cc9fa07).
 The DFI command traces of all twelve bench runs are the same as with the first form, command for
-command and cycle for cycle. A form that counted in P1 and stopped the row's hits in every second P0
+command and cycle for cycle. Run B's placement with this form (B2) still misses clk_core by 1.809 ns
+over 132 endpoints (TNS -116.56 ns): the path now ends at a closing copy, whose bank's grant has to
+reach the eight clients' copies across the window's width in the P0 that made it::
+
+  u_arbiter.closing_mask_copy[5]_reg/CLK -> ... -> u_arbiter.closing_mask_copy[40]_reg/D   arrival 12.75, required 10.94
+
+The pick reaches the grant at about 10.5 ns, and the bank's closing bit then takes another 2.2 ns
+through the bank select, the closing term and the buffers to the copies. An exact count needs the
+P0 winner's bank at every client's entries by the next P0, so this form costs about 2.6 ns against
+route-12's RTL at placement, which the layout carries (see below). A form that counted in P1 and stopped the row's hits in every second P0
 while one column was left met the count but changed the order in which overdue misses got their
 ACTs: ``test=age_limit`` then saw one miss wait 94.5 core cycles against the bound of 84 (138.5 with
 seed 3), and it was dropped.
