@@ -120,7 +120,8 @@ commit that the README names.
      - The age limit applies to row misses only. Overdue misses take the ACTs ahead of other
        misses, the client in turn order from the turn client and its oldest overdue miss, and the
        bank's age check is suspended until that column and up to HIT_LIMIT further hits to the row
-       have issued, or no issuable hit to the row remains.
+       have issued, or no issuable hit to the row remains. Other clients' hits to the row wait until
+       the overdue entry's column has issued.
      - ``+test=age_limit``
      - passes; the model without HIT_LIMIT fails as expected
    * - DR12
