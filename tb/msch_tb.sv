@@ -846,10 +846,12 @@ module msch_tb;
   endtask
 
   task automatic stream(input int port, input bit write, input logic [31:0] base, input int span,
-                        input int beats, input logic [3:0] id, input logic [3:0] qos, input int depth);
+                        input int beats, input logic [3:0] id, input logic [3:0] qos, input int depth,
+                        input int most_pending = 0);
     int offset = 0;
     while (streaming[port]) begin
-      if (!stream_held[port] && (write ? write_queue[port].size() : read_queue[port].size()) < depth) begin
+      if (!stream_held[port] && (write ? write_queue[port].size() : read_queue[port].size()) < depth
+          && (most_pending == 0 || pending(port) < most_pending)) begin
         push(make_burst(port, write, base + offset, beats, 3, BURST_INCR, id, qos, 1));
         offset = (offset + beats * 8) % span;
       end
@@ -2464,36 +2466,61 @@ module msch_tb;
     apb_write(CTRL, CTRL_RUN);
   endtask
 
-  // Ports 0 to 2 keep reads and writes to row 0 of bank 0 waiting, so that row always has issuable
+  // Ports 0 to 2 keep reads and writes to row 0 of one bank waiting, so that row always has issuable
   // hits and only the age limit opens row 1 for the class 1 read of port 3. Each stream keeps to
   // columns of its own, since the read order check cannot tell whose read a shared column was.
-  // With AGE_LIMIT 1 the
-  // misses to row 0 are overdue at once, so each opening of row 1 serves its overdue column and up
-  // to HIT_LIMIT further hits before the bank closes again.
+  // With AGE_LIMIT 1 the misses to row 0 are overdue at once, so each opening of row 1 serves its
+  // overdue column and up to HIT_LIMIT further hits before the bank closes again. The suspension of
+  // the age check is kept per bank, so banks 1 to 7 take one setting each with a short read, and
+  // bank 0 four settings with a long one.
   task automatic hits_after_age_opening();
-    int limits[4] = '{0, 1, 4, 9};
+    localparam int SETTLE = 200;
+    int limits[11] = '{1, 2, 3, 1, 2, 3, 1, 0, 1, 4, 9};
+    int stream_bank = -1;
     wait_idle(40000.0);
     u_phy.keep_log = 1;
-    streaming = '{1, 1, 1, 0};
-    for (int p = 0; p < 3; p++) begin
-      automatic int port = p;
-      fork
-        stream(port, 0, {5'b0, 13'd0, 3'd0, 11'b0} + 256 * port, 256, 8, 4'(port), 4'd0, 3);
-        stream(port, 1, {5'b0, 13'd0, 3'd0, 11'b0} + 1024 + 256 * port, 256, 8, 4'(4 + port), 4'd0, 3);
-      join_none
-    end
     foreach (limits[k]) begin
-      axi_burst probe = make_burst(3, 0, {5'b0, 13'd1, 3'd0, 11'b0}, 64, 3, BURST_INCR, 4'd1, 4'd15, 1);
+      int bank = k < 7 ? k + 1 : 0;
+      axi_burst probe = make_burst(3, 0, {5'b0, 13'd1, 3'(bank), 11'b0}, bank == 0 ? 64 : 16, 3, BURST_INCR,
+                                   4'd1, 4'd15, 1);
       realtime start_ns;
       int open_row = -1;
       int columns = 0;
       int openings = 0;
       int longest = 0;
-      apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
-      apb_write(AGE, {12'b0, 4'(limits[k]), 16'(fault == "age_off" ? 0 : 1)});
-      apb_write(DIR, 32'd0);
-      apb_write(CTRL, CTRL_RUN & ~CTRL_REFRESH);
-      #1000;
+
+      // The streams move to the next bank only after the old bank's columns have drained, since
+      // those wait ahead of the new ones in the same client queues. Outstanding bursts are capped
+      // on banks 1 to 7 to keep that drain short.
+      if (bank != stream_bank) begin
+        if (stream_bank >= 0) begin
+          streaming = '{0, 0, 0, 0};
+          repeat (2) @(posedge clk_mem);
+          wait_idle(40000.0);
+        end
+        stream_bank = bank;
+        streaming = '{1, 1, 1, 0};
+        for (int p = 0; p < 3; p++) begin
+          automatic int port = p;
+          automatic logic [31:0] row_base = {5'b0, 13'd0, 3'(bank), 11'b0};
+          automatic int most_pending = bank == 0 ? 0 : 4;
+          fork
+            stream(port, 0, row_base + 256 * port, 256, 8, 4'(port), 4'd0, 3, most_pending);
+            stream(port, 1, row_base + 1024 + 256 * port, 256, 8, 4'(4 + port), 4'd0, 3, most_pending);
+          join_none
+        end
+      end
+
+      // AGE takes effect for later decisions, so banks 2 to 7 keep the scheduler running
+      if (k == 0 || bank == 0) begin
+        apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+        apb_write(AGE, {12'b0, 4'(limits[k]), 16'(fault == "age_off" ? 0 : 1)});
+        apb_write(DIR, 32'd0);
+        apb_write(CTRL, CTRL_RUN & ~CTRL_REFRESH);
+      end else begin
+        apb_write(AGE, {12'b0, 4'(limits[k]), 16'(fault == "age_off" ? 0 : 1)});
+      end
+      #(bank == 0 ? 1000 : SETTLE);
       u_phy.log.delete();
       start_ns = $realtime;
       push(probe);
@@ -2503,9 +2530,9 @@ module msch_tb;
         wait_done(probe, 20000.0);
       end
 
-      // column commands to row 1 of bank 0 from each ACT to the bank's next PRE
+      // column commands to row 1 from each ACT to the bank's next PRE
       foreach (u_phy.log[i]) begin
-        if (u_phy.log[i].bank != 0 && !(u_phy.log[i].kind == 2 && u_phy.log[i].address[10])) continue;
+        if (u_phy.log[i].bank != bank && !(u_phy.log[i].kind == 2 && u_phy.log[i].address[10])) continue;
         if (u_phy.log[i].kind == 3) begin
           open_row = u_phy.log[i].address;
           columns = 0;
@@ -2517,14 +2544,17 @@ module msch_tb;
           if (columns > longest) longest = columns;
         end
       end
-      $display("HIT_LIMIT %0d: row 1 of bank 0 opened %0d times by the age limit, at most %0d columns per opening, read done in %0.0f ns",
-               limits[k], openings, longest, probe.response_time - start_ns);
+      $display("HIT_LIMIT %0d: row 1 of bank %0d opened %0d times by the age limit, at most %0d columns per opening, read done in %0.0f ns",
+               limits[k], bank, openings, longest, probe.response_time - start_ns);
       if (openings < 2)
-        fail($sformatf("HIT_LIMIT %0d: row 1 of bank 0 opened %0d times for the read of port 3, so the limit was not reached",
-                       limits[k], openings));
+        fail($sformatf("HIT_LIMIT %0d: row 1 of bank %0d opened %0d times for the read of port 3, so the limit was not reached",
+                       limits[k], bank, openings));
       if (longest > limits[k] + 1)
-        fail($sformatf("HIT_LIMIT %0d: %0d column commands to row 1 of bank 0 between an ACT that the age limit opened and the next PRE, at most %0d",
-                       limits[k], longest, limits[k] + 1));
+        fail($sformatf("HIT_LIMIT %0d: %0d column commands to row 1 of bank %0d between an ACT that the age limit opened and the next PRE, at most %0d",
+                       limits[k], longest, bank, limits[k] + 1));
+      if (limits[k] > 0 && longest < 2)
+        fail($sformatf("HIT_LIMIT %0d: each opening of row 1 of bank %0d by the age limit served one column while its read waited, so the age check was not suspended",
+                       limits[k], bank));
       if (!streaming[0]) break;
     end
     streaming = '{0, 0, 0, 0};
