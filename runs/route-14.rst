@@ -73,6 +73,19 @@ On the mended RTL the HIT_LIMIT case sees at most 1, 2, 5 and 10 columns per ope
 broken inputs of their own in tests/cases/bench_faults.txt (``read_spread``, ``refresh_ahead``,
 ``age_off``), and ``make sim-faults`` sees all fourteen inputs fail with their messages.
 
+Sign-off's mutants check on the mended RTL then caught 27 of 30 drawn mutants; the new survivor made
+bank 7's age check ignore its suspension (``u_arbiter.suspend[7]`` stuck at 0 in the closing term),
+which no case exercised, since the HIT_LIMIT case ran on bank 0 and only bounded the columns from
+above. The case now runs on every bank and requires an opening with HIT_LIMIT above 0 and hits waiting
+to serve at least two columns before the next PRE (9bdc057). With the mutant applied by hand, bank 7
+fails with ``HIT_LIMIT 1: each opening of row 1 of bank 7 by the age limit served one column while
+its read waited, so the age check was not suspended``, and the same mutant on bank 3 likewise; the
+check then caught 28 of 30 (19 of 20 in control logic), the survivors being route-12's three. Two
+rules of the reference model were found to give false failures on intermediate forms of the RTL and
+now judge by DFI command order (a33763e, b2ea340; ``read_order`` is a new broken input), so
+``make sim-faults`` has fifteen inputs. ``test=age_limit`` stays fragile across seeds on its case of
+misses against a streaming row, before the mends as after (README, known weaknesses).
+
 The count's timing
 ------------------
 
