@@ -137,3 +137,49 @@ after the first repair round overflowed in 61 gcells by up to two tracks, and th
 it took 24 minutes and left one gcell one track over, which each change of the closing repair on the
 router's estimates would have routed round again. A was stopped there, and the reserves stay
 route-13's (met1 0.20, none on met2 to met4), whose stage took 27 minutes in r20.
+
+Run B
+-----
+
+Run B is the mended RTL (cc9fa07) built by ``make`` from synthesis in a build folder of its own,
+seven threads to the tree stage and ten for the global route, with the flow of 5733a51 and then
+821e4c6 for the global route. At ss on the stages' own reports:
+
+=====================  ====================  ==============  ==============  =========================
+Stage                  clk_core WNS / TNS    clk_fab         clk_mem         Other
+=====================  ====================  ==============  ==============  =========================
+placement (3,387 s)    -1.809 / -116.56      +1.046          +0.701          72,947 synthesized cells,
+                       (132)                                                 93,119 placed, 50.7%
+tree stage             -0.553 / -19.28 (63)  +0.050          +0.025          hold met
+first route            -2.538, TNS -714.17                                   no overflow, 195 s
+route step (router     -2.037, TNS -294.04   -0.510          -0.251          hold met; 23 gcells one
+estimates)             in all                                                track over
+stage report           -1.926 / -351.29      -0.558 (4)      -1.532 (60)     hold met; 112,526 cells
+                       (746)                                                 with diodes
+=====================  ====================  ==============  ==============  =========================
+
+Its first global route stage (flow of 5733a51) stopped: the reroute after the first repair round
+left 3 gcells one track over, the one after the second 23, and the full route that followed kept the
+same 23 after its 100 iterations, more than the 20 that the stage left to the detailed route::
+
+  grt: repair round 2, reroute, 23 gcells over by at most 1 tracks at 1059 s
+  grt: full route after repair round 2, 23 gcells over by at most 1 tracks at 1764 s
+  Error: global_route.tcl, 286 global route overflow full route after repair round 2
+
+The gcells lie in the north band above the queue macros and at Q1's pin row, where their capacities
+are 0 to 2 tracks (runs/route-14_grt_congestion.png, the report's route). The stage now leaves up
+to 30 gcells to the detailed route, and with an overflow standing its closing repair reads the
+routes back as the rounds do, since on the router's estimates every change would run the full
+route's congestion iterations again (821e4c6). The second stage ran through in 1,330 s and 833 s.
+
+Setup at global route is far from the 0.1 ns that a detailed route should start from. The route
+step's worst clk_core endpoints are port 0's select copy (``read_burst_get_select_copy[1]``,
+-2.037 ns) and the row pick's ``act_pick_entry_q`` (-1.666 ns); the stage report, which routes every
+net again, adds ``rbuf_ready[0]`` to ``rbuf_tail[6]`` (-1.926 ns) and a clk_mem path from
+``u_clocks.phase_run`` to ``u_port3.fab_phase`` (-1.532 ns), and reports 899 lines of slew misses,
+led by Q0's ``din0[9]`` at 2.46 ns. Route-13 r20 ended its global route at -0.239 ns on route-12's
+RTL with the same reserves and no overflow. Two causes are seen: the exact count's grant bank, which
+the tree stage's repair brought to -0.553 ns but which holds the pick's paths near the limit, and the
+overflow in the north band, whose reroutes take the nets there round the congestion. The detailed
+route was started on B's database for its convergence; it had not ended when this record was
+written, and no ECO, final stage or sign-off has run on route-14's RTL.
