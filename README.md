@@ -80,8 +80,16 @@ has 17 entries, so reads return at TRDDATA_EN plus tphy_rdlat up to 30 clk_mem c
 29, and reads hung at 30); the refresh interval runs across ENABLE pauses from the first ENABLE, and
 up to 15 refreshes are owed and issued after a pause; after an age-limit opening at most HIT_LIMIT + 1
 columns issue to the row (HIT_LIMIT + 3 did), the overdue entry's first; and `apb_pready` stays low
-from the fall of `rst_n` until the clk_core side is out of reset. The mended RTL is laid out again from
-synthesis as run B, at commit 5733a51 for the flow (RTL of cc9fa07).
+from the fall of `rst_n` until the clk_core side is out of reset. The exact count costs timing: the
+grant's bank must reach every client's closing copies in the P0 that made it, and run B of the
+mended RTL (cc9fa07, built by make from synthesis, flow of 821e4c6 for the global route) misses
+clk_core by 1.809 ns at placement and 0.553 ns after the tree stage, where route-12's RTL met it by
+0.789 and 0.358 ns. B's global route leaves 23 gcells one track over in the north band and at Q1's pin
+row, which the stage now leaves to the detailed route (up to 30 gcells), and ends at -2.037 ns on
+clk_core (port 0's select copy, the row pick) on its saved routes and -1.926, -0.558 and -1.532 ns on
+clk_core, clk_fab and clk_mem in its stage report, with hold met. B's detailed route was started and
+had not ended at this commit; no ECO, final stage or sign-off has run on route-14's RTL, so the target
+table's layout figures stay W's and U's, on route-12's RTL.
 
 <img src="runs/route-11_final.png" width="420" alt="routed layout of msch, route-11 W: write buffers west, read buffers east, queues north centre">
 
@@ -138,7 +146,8 @@ Closed:
 - route-11 W after the targeted ECO, which is in the chain to the layout since route-12 and ran to its end on W (0 router markers, 0 antenna nets), judged whole as signoff-09: 27 checks pass with `lock`, among them `clocks`, antenna, DRC with 0 violations, LVS, equivalence, `rtl` and the gate-level bench (81.2%); hold is met at every corner in both modes; scan-sim, four-state and the floorplan check pass on its final database
 - releases 1.0 and 1.1 (below), neither signed off
 
-Open (signoff/pending, runs/signoff-09.rst, runs/route-13.rst, runs/route-12.rst, runs/signoff-08.rst, runs/route-11.rst):
+Open (signoff/pending, runs/signoff-09.rst, runs/route-14.rst, runs/route-13.rst, runs/route-12.rst, runs/signoff-08.rst, runs/route-11.rst):
+- route-14's mended RTL is laid out only to global route (run B): clk_core -1.926 ns over 746 endpoints, clk_fab -0.558 ns, clk_mem -1.532 ns and 899 lines of slew misses in the stage report, against route-13 r20's -0.239 ns on route-12's RTL; the exact HIT_LIMIT count's broadcast of the grant's bank and the north band's overflow are the two causes seen (runs/route-14.rst); not routed, not signed off
 - setup at ss: -0.667 ns in signoff-09 over 158 endpoints (22.8 ns in all): port 0's read pointer to its read data and column valid bits across the die, the row pick into the ACT mask copies (the copies' inputs now carry the broadcast), the insert's source bank to the window's wait counts; U (signoff-07) had -0.814 ns over 284 endpoints, led by the arbiter's closing bits, which route-11's copies took out. Port 0's read data select works from copies of its registers since route-12 (merged, runs/route-12.rst); at route-13 r20's global route port 0's read data meets (clk_fab +0.177 ns), clk_core misses by 0.239 ns over 99 endpoints (the insert's source row to the window's wait counts, port 1's column pointer to its select copy) and clk_mem by 0.617 ns at 10 DFI write data endpoints fed from the gearbox's `late_high_needed`; not yet routed to the end or signed off
 - slew over 0.5 ns at 50 pins at ss, none at tt and ff, repeater and SRAM data pins up to 0.829 ns; two SRAM output nets over their 27.56 fF limit (`u_wb0` `dout1[0]` 142 fF, `u_q0` `dout0[27]` 32.91 fF): the router took the stub from the pin to its buffer, which every repair leaves alone, 160 um east along met3 and back (signoff-09)
 - the clock tree: on W's final database insertion 5.343 ns at ss against 3.5, clk_core and scan_clk skew 0.658 against 0.6, one crossing 0.422 ns against 0.4 (U: 5.622, 0.627, 0.627, 0.450; S: 5.262, 0.627, 0.630, 0.413); at ff every item passes; eight tree designs, the wall split and route-11's north branch under the wall all miss 3.5 ns at ss
