@@ -9,7 +9,9 @@ a 83.33 MHz core clock divided from clk_mem by clock gates, and ten SRAM macros 
 the write and read data buffers.
 
 The design is not signed off. The latest routed database judged whole is route-11 W after the
-targeted ECO of route-12 (runs/route-12.rst), by sign-off run signoff-09 (runs/signoff-09.rst):
+targeted ECO of route-12 (runs/route-12.rst), by sign-off run signoff-09 (runs/signoff-09.rst); W's
+RTL still has the four port faults that route-14 mends, and route-14's RTL is laid out only to global
+route (below). Signoff-09:
 SIGNOFF OPEN, 27 checks pass with the locked limits compared, among them `clocks` (every item,
 clock-pin slew at tt included), `rtl`, DRC (0 violations), LVS, equivalence, antenna, crossings and
 the gate-level bench (81.2% workload on the final netlist), and hold is met at every corner in both
