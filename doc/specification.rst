@@ -963,7 +963,7 @@ their originals at the port's AR pins (route-12 Y), by the logic that loads them
 
 The global route stage routes and repairs in one session: after the first route, two rounds repair
 slew, capacitance, setup and hold at ss on the routed parasitics and route the changed nets again; a
-reroute that leaves an overflow of more than 20 gcells, or of more than two tracks in one gcell, is
+reroute that leaves an overflow of more than 30 gcells, or of more than two tracks in one gcell, is
 followed by a full route and another round, so that no full route goes to detailed routing
 unrepaired. A smaller overflow is left to the detailed route, because a full route moves the clock
 wires that the balance measured on the first route (route-10 T, runs/route-10.rst); the first route
@@ -978,7 +978,9 @@ from the placement and no change waits for the router's incremental update, whic
 the whole grid's usage for every change; the round's changed nets are routed at its end. After the
 rounds, setup and hold are repaired once more on the router's own estimates, which time the same
 routes slower than the file read back (-1.781 against -1.221 ns on Z's first route), with each
-change routed through the incremental update. The design repair keeps a 20% margin on slew and capacitance,
+change routed through the incremental update; while a small overflow stands, that update would run
+the last full route's congestion iterations for every change, so the closing repair then reads the
+routes back as the rounds do. The design repair keeps a 20% margin on slew and capacitance,
 repeats wires of more than 1 mm, and runs again after each round's timing repair: in route-06 J the
 routed slew was 1.07 times the global route's estimate at the median and 1.21 times at the 95th
 percentile, the antenna diodes added about 5% of a net's load, and 806 of the 2,061 pins that

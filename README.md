@@ -165,11 +165,13 @@ Known weaknesses:
   (four nets read in probe q); where the design-wide difference comes from was not found, and which
   is nearer sign-off's extraction has not been measured. The closing repair on the estimates repairs setup and hold only, so route-13 r20 ends its
   global route with 638 pins over slew on the estimates (W: 100).
-- The global router keeps no reserve on met3 and met4 (flow/route_settings.tcl); route-04 B's
-  reroute had failed on GRT-0228 with none there, before the reroutes allowed congestion. With
-  route-13's lower reserves on met1 and met2 as well, r19's detailed route converged more slowly
-  than W's (183 router violations after sixteen iterations, mostly met1 and met2 shorts), so those
-  two layers have W's reserves again.
+- The global router's reserves (met1 0.20, none on met2 to met4; flow/route_settings.tcl) are lower
+  than the placement's; route-04 B's reroute had failed on GRT-0228 with none on met3 and met4,
+  before the reroutes allowed congestion. With them r19's detailed route converged more slowly than
+  W's (183 router violations after sixteen iterations, mostly met1 and met2 shorts). The placement's
+  met1 and met2 reserves were tried again on route-14 A and overflowed after the first repair round
+  (61 gcells; runs/route-14.rst), so the lower reserves stay, and the detailed route's convergence
+  with them is not settled.
 - signoff-08's recorded verdict is SIGNOFF FAIL, for the stale clocks row alone; the clocks check
   run alone afterwards passed, and signoff-09 is the next whole run (on W after the ECO).
 - W's two SRAM output nets over their capacitance limit (142 and 32.91 fF) had been held by a
