@@ -519,16 +519,16 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - n/a
      - 989,498 cells at placement
    * - route-14 B2
-     - cc9fa07 RTL (the count's grant bank to the closing bits only) with the flow of 5733a51; ``make cts`` and ``make grt``, seven and ten threads
-     - placement 3,387 s, tree stage
+     - cc9fa07 RTL (the count's grant bank to the closing bits only) with the flow of 5733a51, and 821e4c6 for the global route; ``make cts`` and ``make grt``, seven and ten threads
+     - global route in 1,330 s and 833 s (the stage with 5733a51 stopped on its overflow at 1,764 s); detailed route started, fourteen threads
      - 7
      - 72,947
-     - 93,119
-     - 50.7%
-     - -1.809 / -116.56 at placement (132 endpoints, all in the arbiter); clk_fab +1.046
-     - +0.701
-     - not read
-     - n/a
+     - 93,119 at placement, 112,526 at global route with diodes
+     - 50.7% at placement
+     - -1.809 / -116.56 at placement (132 endpoints, all in the arbiter); -0.553 / -19.28 after the tree; -1.926 / -351.29 at global route (746); clk_fab +1.046, +0.050, -0.558
+     - +0.701, +0.025, -1.532 (60 endpoints)
+     - met at every stage
+     - none on the first route; 23 gcells by one track after the second round, left to the detailed route
      - n/a
      - 983,287 cells at placement
    * - eco-02
