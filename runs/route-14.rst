@@ -48,8 +48,9 @@ The bench's cases
 -----------------
 
 Each case was written from the documents at the ports, folded into an existing run (the bench has
-twelve runs, sign-off's limit). On the RTL of 6c06f44 each fails with these lines, and on the mended
-RTL every run passes:
+twelve runs, sign-off's limit). Built with mk/sim.mk's Verilator command on rtl/ of 6c06f44 (``git
+archive 6c06f44 rtl``) and the bench of 4a964f9, each fails with these lines, and on the mended RTL
+every run passes:
 
 ================  =====================================================================================
 Run               Line on the RTL of 6c06f44
