@@ -133,6 +133,7 @@ Closed:
 - specification, port interface, review table, protocol models and integration notes (doc/); RTL freeze at 45f635f, with the arbiter's pick restructured after freeze for the clk_core misses of route-03's placement (2e1d1d6, behaviour unchanged: every bench log and DFI command trace equal)
 - RTL of every unit at full size, with all ten SRAM macros
 - testbench: all 12 runs pass on route-14's RTL (cc9fa07; no later commit changes the RTL), with 100% of lines (1,432) and 99.4% of branches (465 of 468) covered in sign-off's coverage check with the bench of 2956b2d, and mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in its mutants check with the bench of 9bdc057 (the bench merged at 2956b2d), whose case on every bank catches the survivor that the bench before it left (bank 7's age check ignoring its suspension, 27 of 30); every bench check that had not been seen to fail fails on its broken input (`make sim-faults`, fifteen inputs); each of route-14's four cases fails on the RTL of 6c06f44 (runs/route-14.rst); the message model passes
+- route-14's four port faults mended in the RTL (reads at TRDDATA_EN plus tphy_rdlat of 30, refresh across ENABLE pauses, the HIT_LIMIT count, `apb_pready` during `rst_n`), each with a bench case that fails on the RTL of 6c06f44 and passes now (runs/route-14.rst); the documents state the rules
 - constraints for the func and shift modes; the flow from RTL to GDS with the outline fixed at 7,440,330 um2; the floorplan and scan check
 - scan stitching into eight chains with a shift simulation, the placed clock tree and the clock report, each with its check on a bad input
 - the routed block: route-05 G routed with no router marker, GDS and a whole sign-off run (signoff-02, recorded in runs/signoff.csv); design, size, structure, bench, equivalence, crossings, coverage, the grid, gate-level simulation, parasitics, corners, placement, mutants, power, macros, rtl, IR drop, exceptions, constraints, sdc, routing and LVS pass there, and DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database
