@@ -108,10 +108,18 @@ reach the eight clients' copies across the window's width in the P0 that made it
 The pick reaches the grant at about 10.5 ns, and the bank's closing bit then takes another 2.2 ns
 through the bank select, the closing term and the buffers to the copies. An exact count needs the
 P0 winner's bank at every client's entries by the next P0, so this form costs about 2.6 ns against
-route-12's RTL at placement, which the layout carries (see below). A form that counted in P1 and stopped the row's hits in every second P0
-while one column was left met the count but changed the order in which overdue misses got their
-ACTs: ``test=age_limit`` then saw one miss wait 94.5 core cycles against the bound of 84 (138.5 with
-seed 3), and it was dropped.
+route-12's RTL at placement, which the layout carries (see below).
+
+A form that counted in P1 and stopped the row's hits in every second P0 while one column was left met
+the count but changed the order in which overdue misses got their ACTs: ``test=age_limit`` then saw
+one miss wait 94.5 core cycles against the bound of 84 (138.5 with seed 3), and it was dropped. A
+second such form, tried in a scratch copy of the RTL and not committed, stopped the row's hits only in
+the P0 after one in which a hit to the bank was ready while one column was left; every other run
+passed, and ``test=age_limit`` failed on the same miss at 94.5 cycles. Both forms close the bank one
+P0 after the last column's grant instead of in its P0, which moves the whole schedule of that case;
+the case's bound rests on overdue misses being served in rotation, which the turn-order ACT pick does
+not guarantee (README, known weaknesses), so the case does not settle which form serves the
+specification best.
 
 Global route reserves
 ---------------------
