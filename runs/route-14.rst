@@ -106,9 +106,10 @@ reach the eight clients' copies across the window's width in the P0 that made it
   u_arbiter.closing_mask_copy[5]_reg/CLK -> ... -> u_arbiter.closing_mask_copy[40]_reg/D   arrival 12.75, required 10.94
 
 The pick reaches the grant at about 10.5 ns, and the bank's closing bit then takes another 2.2 ns
-through the bank select, the closing term and the buffers to the copies. An exact count needs the
-P0 winner's bank at every client's entries by the next P0, so this form costs about 2.6 ns against
-route-12's RTL at placement, which the layout carries (see below).
+through the bank select, the closing term and the buffers to the copies. A count that closes the
+bank in the P0 of its last column needs that P0's winner's bank at every client's closing copies by
+the next P0, so this form costs about 2.6 ns against route-12's RTL at placement, which the layout
+carries (see below).
 
 A form that counted in P1 and stopped the row's hits in every second P0 while one column was left met
 the count but changed the order in which overdue misses got their ACTs: ``test=age_limit`` then saw
