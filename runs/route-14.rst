@@ -191,5 +191,7 @@ led by Q0's ``din0[9]`` at 2.46 ns. Route-13 r20 ended its global route at -0.23
 RTL with the same reserves and no overflow. Two causes are seen: the exact count's grant bank, which
 the tree stage's repair brought to -0.553 ns but which holds the pick's paths near the limit, and the
 overflow in the north band, whose reroutes take the nets there round the congestion. The detailed
-route was started on B's database for its convergence; it had not ended when this record was
-written, and no ECO, final stage or sign-off has run on route-14's RTL.
+route was started on B's database (fourteen threads) for its convergence: 149,972, 92,859 and
+86,122 router violations after its first three iterations (route-13 r19: 137,692, 81,764 and 75,798),
+about ten minutes each; it was still routing when this record was written, and no ECO, final stage or
+sign-off has run on route-14's RTL.
