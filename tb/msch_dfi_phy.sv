@@ -109,6 +109,17 @@ module msch_dfi_phy (
 
   initial trace = $test$plusargs("trace");
 
+  // broken input cut_byte: the first WR after rst_n to each byte that the reset cut is stored inverted
+  string fault;
+  bit invert_cut_bytes = 0;
+
+  initial invert_cut_bytes = $value$plusargs("fault=%s", fault) && fault == "cut_byte";
+
+  function automatic void store_byte(longint unsigned address, logic [7:0] data);
+    if (invert_cut_bytes && model.unknown.exists(address) && !model.overwritten_at.exists(address)) data = ~data;
+    dram[address] = data;
+  endfunction
+
   function automatic string command_name(int kind);
     case (kind)
       COMMAND_MRS: return "MRS";
@@ -426,7 +437,7 @@ module msch_dfi_phy (
         if (write_half == 2) begin
           burst = write_bursts.pop_front();
           for (int k = 0; k < 16; k++) begin
-            if (!burst.mask[k]) dram[(burst.column << 4) + longint'(k)] = burst.data[8*k +: 8];
+            if (!burst.mask[k]) store_byte((burst.column << 4) + longint'(k), burst.data[8*k +: 8]);
           end
           model.dfi_write(burst.column, burst.data, burst.mask, burst.command_time);
           write_half = 0;

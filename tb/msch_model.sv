@@ -214,6 +214,8 @@ package msch_model_pkg;
         text = {text, $sformatf(", %02h (write at %0.1f ns%s)", list[i].value[address], list[i].accept_time,
                 overwritten(list[i], list, accepted) ? ", overwritten" : "")};
       end
+      if (unknown.exists(address) && overwritten_at.exists(address))
+        text = {text, $sformatf(", any before the WR at %0.1f ns to a byte that rst_n cut", overwritten_at[address])};
       return text;
     endfunction
 

@@ -132,7 +132,7 @@ e7f3708 and later; route-11's RTL, W's, gave the same figures). SRAM timing rest
 Closed:
 - specification, port interface, review table, protocol models and integration notes (doc/); RTL freeze at 45f635f, with the arbiter's pick restructured after freeze for the clk_core misses of route-03's placement (2e1d1d6, behaviour unchanged: every bench log and DFI command trace equal)
 - RTL of every unit at full size, with all ten SRAM macros
-- testbench: all 12 runs pass on route-14's RTL (cc9fa07; no later commit changes the RTL), with 100% of lines (1,432) and 99.4% of branches (465 of 468) covered in sign-off's coverage check with the bench of 2956b2d, and mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in its mutants check with the bench of 9bdc057 (the bench merged at 2956b2d), whose case on every bank catches the survivor that the bench before it left (bank 7's age check ignoring its suspension, 27 of 30); every bench check that had not been seen to fail fails on its broken input (`make sim-faults`, fifteen inputs); each of route-14's four cases fails on the RTL of 6c06f44 (runs/route-14.rst); the message model passes
+- testbench: all 12 runs pass on route-14's RTL (cc9fa07; no later commit changes the RTL), with 100% of lines (1,432) and 99.4% of branches (465 of 468) covered in sign-off's coverage check with the bench of 2956b2d, and mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in its mutants check with the bench of 9bdc057 (the bench merged at 2956b2d), whose case on every bank catches the survivor that the bench before it left (bank 7's age check ignoring its suspension, 27 of 30); every bench check that had not been seen to fail fails on its broken input (`make sim-faults`, sixteen inputs); each of route-14's four cases fails on the RTL of 6c06f44 (runs/route-14.rst); the message model passes
 - route-14's four port faults mended in the RTL (reads at TRDDATA_EN plus tphy_rdlat of 30, refresh across ENABLE pauses, the HIT_LIMIT count, `apb_pready` during `rst_n`), each with a bench case that fails on the RTL of 6c06f44 and passes now (runs/route-14.rst); the documents state the rules
 - constraints for the func and shift modes; the flow from RTL to GDS with the outline fixed at 7,440,330 um2; the floorplan and scan check
 - scan stitching into eight chains with a shift simulation, the placed clock tree and the clock report, each with its check on a bad input
@@ -262,7 +262,9 @@ Known weaknesses:
   reads of uncertain class, gave false failures on intermediate forms of route-14's RTL (a read
   returned a cut value legitimately; a read of an ambiguous burst was taken for another client's);
   both now judge by DFI command order and skip such columns (`read_order` is the order check's broken
-  input), but the new cut-byte rule has no broken input of its own.
+  input). The cut-byte rule's broken input is `cut_byte`, in which the PHY model stores the first WR
+  after rst_n to each cut byte inverted. `test=resets` then fails on a read whose RD follows that WR,
+  and a rule that left cut bytes open for good misses it.
 - Round-robin pointers of the write and read buffer ports and the R class turn are not checked for
   fairness by any bench run.
 - The gearbox is placed in the middle, since regions that held it in the south band made timing
@@ -394,7 +396,7 @@ synthesised netlist and placed database equal route-09 S's byte for byte.
 | Target | What it does |
 |---|---|
 | `make sim TEST=workload` | one bench run in Verilator (`make sim-all` for all twelve) |
-| `make sim-faults` | each broken input of tests/cases/bench_faults.txt, which must fail with its check's message (fifteen, among them `gate_phase` for the clock gate checker) |
+| `make sim-faults` | each broken input of tests/cases/bench_faults.txt, which must fail with its check's message (sixteen, among them `gate_phase` for the clock gate checker) |
 | `make model` | both Murphi models and their variants (outside CI) |
 | `make synth`, `floorplan`, `tap`, `pdn`, `place` | the flow, one database per stage under build/flow |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
