@@ -191,7 +191,38 @@ led by Q0's ``din0[9]`` at 2.46 ns. Route-13 r20 ended its global route at -0.23
 RTL with the same reserves and no overflow. Two causes are seen: the exact count's grant bank, which
 the tree stage's repair brought to -0.553 ns but which holds the pick's paths near the limit, and the
 overflow in the north band, whose reroutes take the nets there round the congestion. The detailed
-route was started on B's database (fourteen threads) for its convergence: 149,972, 92,859 and
-86,122 router violations after its first three iterations (route-13 r19: 137,692, 81,764 and 75,798),
-about ten minutes each; it was still routing when this record was written, and no ECO, final stage or
-sign-off has run on route-14's RTL.
+route was started on B's database (fourteen threads) for its convergence. It ran again from the start
+in a new session, with the same counts through its third iteration, which shows the route repeating
+at a fixed thread count. Router violations at the end of each iteration:
+
+==========  ==================================================================================
+Iterations  Violations
+==========  ==================================================================================
+0 to 5      149,972; 92,859; 86,122; 19,616; 7,257; 3,585
+6 to 11     2,616; 2,017; 1,835; 1,710; 1,155; 922
+12 to 17    530; 380; 330; 285; 278; 758
+18 to 22    392; 282; 101; 77; 47
+==========  ==================================================================================
+
+From the eleventh iteration on, one worker held each iteration for 10 to 25 minutes on one thread
+(iteration 16: 32 min elapsed, 38 min of processor time), while the other thirteen threads stood
+idle. Route-13's r19 had 183 violations after sixteen iterations, and W reached 0 after nine with
+the placement's reserves.
+
+Run C: the placement's reserves at global route
+-----------------------------------------------
+
+Run C took B's tree database into the global route with met1 0.25 and met2 0.05 kept back and none on
+met3 and met4 (the probe p4 reserves of run A), to see whether the detailed route converges faster
+with the placement's reserves now that the stage leaves a small overflow to the detailed route and
+reads its routes back while one stands (branch rc, 552c506, eight threads). Its first route stopped
+the stage::
+
+  grt: first route, 19 gcells over by at most 3 tracks at 515 s
+  Error: global_route.tcl, 300 global route overflow first route
+
+Sixteen of the 19 gcells lie in the row at y = 2,228.7 to 2,235.6 um, Q1's pin row, with capacities
+of 0 to 3 tracks, where met2's 5% reserve takes the last track; the other three are in the north band.
+On A's placement the same reserves had routed the first route with no overflow. The reserves stay
+route-13's, and C is not merged. The pin row's capacity comes from the macro row's height against the
+6.9 um gcells, which only a floorplan change moves.
