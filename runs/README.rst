@@ -520,7 +520,7 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 989,498 cells at placement
    * - route-14 B2
      - cc9fa07 RTL (the count's grant bank to the closing bits only) with the flow of 5733a51, and 821e4c6 for the global route; ``make cts`` and ``make grt``, seven and ten threads
-     - global route in 1,330 s and 833 s (the stage with 5733a51 stopped on its overflow at 1,764 s); detailed route started, fourteen threads, 86,122 violations after three iterations and still routing at this commit
+     - global route in 1,330 s and 833 s (the stage with 5733a51 stopped on its overflow at 1,764 s); detailed route run again from the start, fourteen threads, 47 violations after 23 iterations (runs/route-14.rst) and still routing at this commit
      - 7
      - 72,947
      - 93,119 at placement, 112,526 at global route with diodes
@@ -531,6 +531,19 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - none on the first route; 23 gcells by one track after the second round, left to the detailed route
      - n/a
      - 983,287 cells at placement
+   * - route-14 C
+     - B2's tree database; ``make grt NUM_THREADS=8`` at 552c506 (branch rc: met1 0.25 and met2 0.05 kept back at global route, none on met3 and met4), eight threads
+     - stopped on the first route's overflow at 515 s
+     - 7
+     - 72,947
+     - 93,119 at placement
+     - 50.7% at placement
+     - B2's up to the tree stage
+     - B2's up to the tree stage
+     - B2's up to the tree stage
+     - 19 gcells by up to 3 tracks on the first route, 16 of them in Q1's pin row
+     - n/a
+     - not read
    * - eco-02
      - route-09 S's routed database and extractions; flow/eco_fix.tcl as committed with its record, steps outside make, four threads
      - ECO edit steps; reroute stopped at 514 router markers
