@@ -89,9 +89,13 @@ clk_core by 1.809 ns at placement and 0.553 ns after the tree stage, where route
 0.789 and 0.358 ns. B's global route leaves 23 gcells one track over in the north band and at Q1's pin
 row, which the stage now leaves to the detailed route (up to 30 gcells), and ends at -2.037 ns on
 clk_core (port 0's select copy, the row pick) on its saved routes and -1.926, -0.558 and -1.532 ns on
-clk_core, clk_fab and clk_mem in its stage report, with hold met. B's detailed route was started and
-had not ended at this commit; no ECO, final stage or sign-off has run on route-14's RTL, so the target
-table's layout figures stay W's and U's, on route-12's RTL.
+clk_core, clk_fab and clk_mem in its stage report, with hold met. B's detailed route (fourteen
+threads) went from 149,972 router violations to 47 after 23 iterations in about five hours, one worker
+holding each iteration on one thread from the eleventh on, and stood at 47 through iteration 25 at
+this commit, still routing. Run C, B's tree database with the placement's met1 and met2 reserves at
+global route, stopped on its first route with 19 gcells up to three tracks over, 16 in Q1's pin row.
+No ECO, final stage or sign-off has run on route-14's RTL, so the target table's layout figures stay
+W's and U's, on route-12's RTL.
 
 <img src="runs/route-11_final.png" width="420" alt="routed layout of msch, route-11 W: write buffers west, read buffers east, queues north centre">
 
@@ -171,8 +175,10 @@ Known weaknesses:
   before the reroutes allowed congestion. With them r19's detailed route converged more slowly than
   W's (183 router violations after sixteen iterations, mostly met1 and met2 shorts). The placement's
   met1 and met2 reserves were tried again on route-14 A and overflowed after the first repair round
-  (61 gcells; runs/route-14.rst), so the lower reserves stay, and the detailed route's convergence
-  with them is not settled.
+  (61 gcells; runs/route-14.rst), and on B's tree database (run C) its first route overflowed Q1's
+  pin row, so the lower reserves stay. With them route-14 B's detailed route took about five hours
+  to 47 violations and stayed there, which with the ECO and sign-off does not fit one working
+  session; the pin row's and north band's capacity, set by the floorplan, is the cause to work on.
 - signoff-08's recorded verdict is SIGNOFF FAIL, for the stale clocks row alone; the clocks check
   run alone afterwards passed, and signoff-09 is the next whole run (on W after the ECO).
 - W's two SRAM output nets over their capacitance limit (142 and 32.91 fF) had been held by a
