@@ -520,7 +520,7 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 989,498 cells at placement
    * - route-14 B2
      - cc9fa07 RTL (the count's grant bank to the closing bits only) with the flow of 5733a51, and 821e4c6 for the global route; ``make cts`` and ``make grt``, seven and ten threads
-     - global route in 1,330 s and 833 s (the stage with 5733a51 stopped on its overflow at 1,764 s); detailed route run again from the start, fourteen threads, 47 violations after 23 iterations (runs/route-14.rst) and still routing at this commit
+     - global route in 1,330 s and 833 s (the stage with 5733a51 stopped on its overflow at 1,764 s); detailed route run again from the start, fourteen threads, 3 violations after 46 iterations (runs/route-14.rst) and still routing at this commit
      - 7
      - 72,947
      - 93,119 at placement, 112,526 at global route with diodes

@@ -202,6 +202,8 @@ Iterations  Violations
 6 to 11     2,616; 2,017; 1,835; 1,710; 1,155; 922
 12 to 17    530; 380; 330; 285; 278; 758
 18 to 22    392; 282; 101; 77; 47
+23 to 31    47; 44; 40; 40; 10; 10; 8; 8; 8
+32 to 45    8; 5; 5; 5; 5; 4; 4; 4; 4; 3; 3; 3; 3; 3
 ==========  ==================================================================================
 
 From the eleventh iteration on, one worker held each iteration for 10 to 25 minutes on one thread

@@ -91,8 +91,8 @@ row, which the stage now leaves to the detailed route (up to 30 gcells), and end
 clk_core (port 0's select copy, the row pick) on its saved routes and -1.926, -0.558 and -1.532 ns on
 clk_core, clk_fab and clk_mem in its stage report, with hold met. B's detailed route (fourteen
 threads) went from 149,972 router violations to 47 after 23 iterations in about five hours, one worker
-holding each iteration on one thread from the eleventh on, and stood at 47 through iteration 25 at
-this commit, still routing. Run C, B's tree database with the placement's met1 and met2 reserves at
+holding each iteration on one thread from the eleventh on, and to 3 after 46 iterations (six hours)
+at this commit, still routing. Run C, B's tree database with the placement's met1 and met2 reserves at
 global route, stopped on its first route with 19 gcells up to three tracks over, 16 in Q1's pin row.
 No ECO, final stage or sign-off has run on route-14's RTL, so the target table's layout figures stay
 W's and U's, on route-12's RTL.
@@ -177,7 +177,7 @@ Known weaknesses:
   met1 and met2 reserves were tried again on route-14 A and overflowed after the first repair round
   (61 gcells; runs/route-14.rst), and on B's tree database (run C) its first route overflowed Q1's
   pin row, so the lower reserves stay. With them route-14 B's detailed route took about five hours
-  to 47 violations and stayed there, which with the ECO and sign-off does not fit one working
+  to 47 violations and six to 3, which with the ECO and sign-off does not fit one working
   session; the pin row's and north band's capacity, set by the floorplan, is the cause to work on.
 - signoff-08's recorded verdict is SIGNOFF FAIL, for the stale clocks row alone; the clocks check
   run alone afterwards passed, and signoff-09 is the next whole run (on W after the ECO).
