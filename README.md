@@ -177,7 +177,7 @@ Known weaknesses:
   met1 and met2 reserves were tried again on route-14 A and overflowed after the first repair round
   (61 gcells; runs/route-14.rst), and on B's tree database (run C) its first route overflowed Q1's
   pin row, so the lower reserves stay. With them route-14 B's detailed route took about five hours
-  to 47 violations and six to 3, which with the ECO and sign-off does not fit one working
+  to 47 violations and six hours to 3, which with the ECO and sign-off does not fit one working
   session; the pin row's and north band's capacity, set by the floorplan, is the cause to work on.
 - signoff-08's recorded verdict is SIGNOFF FAIL, for the stale clocks row alone; the clocks check
   run alone afterwards passed, and signoff-09 is the next whole run (on W after the ECO).
