@@ -775,10 +775,12 @@ module msch_arbiter
   // Counted apart from hits_left: the columns granted in P0 since an ACT
   // that the age limit opened, up to the bank's next PRE. Once HIT_LIMIT + 1
   // have been granted and an overdue miss waited in the P0 before, the bank
-  // takes no further column.
+  // takes no further column. The HIT_LIMIT is the one taken at that ACT, as
+  // for the suspension's count.
   logic [BANKS-1:0]      check_bank;
   logic [BANKS-1:0]      age_window;
   logic [BANKS-1:0][4:0] age_grants;
+  logic [BANKS-1:0][3:0] age_hit_limit;
   logic [BANKS-1:0]      overdue_before;
 
   always_comb begin
@@ -792,12 +794,14 @@ module msch_arbiter
     if (!core_rst_n) begin
       age_window <= '0;
       age_grants <= '0;
+      age_hit_limit <= '0;
       overdue_before <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (grant_act_select[b]) begin
           age_window[b] <= age_closed[b];
           age_grants[b] <= '0;
+          age_hit_limit[b] <= cfg_hit_limit;
         end else if (grant_pre_select[b]) begin
           age_window[b] <= 1'b0;
         end else if (check_bank[b] && age_grants[b] != 5'd31) begin
@@ -810,7 +814,7 @@ module msch_arbiter
 
   for (genvar b = 0; b < BANKS; b++) begin : g_age_count_check
     assert property (@(posedge core_clock)
-                     !(check_bank[b] && age_window[b] && overdue_before[b] && age_grants[b] > 5'(cfg_hit_limit)));
+                     !(check_bank[b] && age_window[b] && overdue_before[b] && age_grants[b] > 5'(age_hit_limit[b])));
   end
 
   // grant checks
