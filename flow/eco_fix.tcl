@@ -14,6 +14,8 @@ if {$step eq "slew"} {
   set input $flow_dir/9_eco.odb
 }
 read_db $input
+source flow/reroute.tcl
+set markers_db $flow_dir/9_eco_markers.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layers -clock $clock_routing_layers
 file mkdir $flow_dir/reports
@@ -46,112 +48,6 @@ proc pin_signature {net} {
   return [lsort $pins]
 }
 
-proc cell_state {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return $cells
-}
-
-# legalize new and moved cells only
-# every other cell is locked around the placer and set free again after it
-proc legalize_new {cells {reach 0}} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set free {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend free $inst [$inst getLocation]
-    }
-  }
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  set far {}
-  foreach {inst location} $free {
-    lassign $location x y
-    lassign [$inst getLocation] legal_x legal_y
-    set moved [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / 1000.0}]
-    puts [format "eco: placed %s (%s) at %.2f %.2f, %.2f um from its first place" [$inst getName] \
-      [[$inst getMaster] getName] [expr {$legal_x / 1000.0}] [expr {$legal_y / 1000.0}] $moved]
-    if {$reach > 0 && $moved > $reach && ![dict exists $cells [$inst getName]]} {
-      lappend far $inst
-    }
-  }
-
-  # far buffers out again
-  # the loads of the buffer's output go back to its input net, which then has its pins of before
-  set removed {}
-  foreach inst $far {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    if {[llength [$output getBTerms]]} continue
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    lappend removed [$inst getName]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-  }
-  if {[llength $removed]} {
-    puts "eco: [llength $removed] new buffers placed more than $reach um from their points taken out: $removed"
-  }
-  return [llength $removed]
-}
-
-proc count_markers {drc_report} {
-  set markers 0
-  if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    foreach line [split [read $file] \n] {
-      if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-      }
-    }
-    close $file
-  }
-  return $markers
-}
-
-# a route that ends with markers stops the eco, with its database kept for a look
-proc require_clean {drc_report} {
-  global flow_dir
-  set markers [count_markers $drc_report]
-  if {$markers > 0} {
-    write_db $flow_dir/9_eco_markers.odb
-    error "eco: $markers router markers remain after the reroute (9_eco_markers.odb)"
-  }
-}
-
-# a net without guides is left open by the router with no marker, so open nets stop the eco as well
-proc require_wires {} {
-  global flow_dir
-  set open {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend open [$net getName]
-    }
-  }
-  if {[llength $open]} {
-    write_db $flow_dir/9_eco_markers.odb
-    error "eco: [llength $open] nets without wires after the reroute (9_eco_markers.odb): [lrange $open 0 19]"
-  }
-}
 
 proc summary {line} {
   global flow_dir step mode corner
@@ -196,7 +92,6 @@ if {$step eq "check"} {
 
 # routing of the routed database
 if {$step eq "route"} {
-  source flow/reroute.tcl
   set drc_report $flow_dir/reports/eco_drc.rpt
   set unrouted {}
   foreach net [$block getNets] {
@@ -227,22 +122,9 @@ if {$step eq "route"} {
   require_clean $drc_report
 
   # antennas
-  # the route stage's rounds, with the placement of every cell of the routed design kept: a diode goes
-  # in beside each violating gate and only the nets that took one are routed again. Route-09 S's last
-  # round left net37776, whose met1 piece at _098302_/A1 came from that round's own reroute
-  for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
-    set cells [cell_state]
-    repair_antennas_held $antenna_diode -iterations 1 -ratio_margin 10 -diode_only
-    legalize_new $cells
-    set misread [reroute_routed $drc_report $eco_route_iterations]
-    require_wires
-    check_antennas
-    set before $antenna_nets
-    set antenna_nets [ant::antenna_violation_count]
-    summary "antenna round $round: $before nets before, $antenna_nets after, [count_markers $drc_report] router markers"
-    require_clean $drc_report
-    if {$antenna_nets >= $before} break
-  }
+  # the route stage's rounds (flow/reroute.tcl). Route-09 S's last round left net37776, whose met1 piece
+  # at _098302_/A1 came from that round's own reroute
+  set antenna_nets [antenna_rounds $drc_report $eco_route_iterations $antenna_nets summary]
 
   write_db $flow_dir/9_eco.odb
   set file [open $flow_dir/reports/eco_summary.txt w]

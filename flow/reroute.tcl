@@ -148,3 +148,132 @@ proc strip_split_pins {} {
   }
   return [llength $stripped]
 }
+
+proc cell_state {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $cells
+}
+
+# legalize new and moved cells only
+# every other cell is locked around the placer and set free again after it
+proc legalize_new {cells {reach 0}} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set free {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend free $inst [$inst getLocation]
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set far {}
+  foreach {inst location} $free {
+    lassign $location x y
+    lassign [$inst getLocation] legal_x legal_y
+    set moved [expr {(abs($legal_x - $x) + abs($legal_y - $y)) / 1000.0}]
+    puts [format "legalize: placed %s (%s) at %.2f %.2f, %.2f um from its first place" [$inst getName] \
+      [[$inst getMaster] getName] [expr {$legal_x / 1000.0}] [expr {$legal_y / 1000.0}] $moved]
+    if {$reach > 0 && $moved > $reach && ![dict exists $cells [$inst getName]]} {
+      lappend far $inst
+    }
+  }
+
+  # far buffers out again
+  # the loads of the buffer's output go back to its input net, which then has its pins of before
+  set removed {}
+  foreach inst $far {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$output getBTerms]]} continue
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  if {[llength $removed]} {
+    puts "legalize: [llength $removed] new buffers placed more than $reach um from their points taken out: $removed"
+  }
+  return [llength $removed]
+}
+
+proc count_markers {drc_report} {
+  set markers 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $file
+  }
+  return $markers
+}
+
+# a route that ends with markers stops the step, with its database kept for a look as markers_db
+proc require_clean {drc_report} {
+  global markers_db
+  set markers [count_markers $drc_report]
+  if {$markers > 0} {
+    write_db $markers_db
+    error "reroute: $markers router markers remain after the reroute ([file tail $markers_db])"
+  }
+}
+
+# a net without guides is left open by the router with no marker, so open nets stop the step as well
+proc require_wires {} {
+  global markers_db
+  set open {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend open [$net getName]
+    }
+  }
+  if {[llength $open]} {
+    write_db $markers_db
+    error "reroute: [llength $open] nets without wires after the reroute ([file tail $markers_db]): [lrange $open 0 19]"
+  }
+}
+
+# antenna rounds on a routed database
+# a diode goes in beside each violating gate with the placement of every other cell kept, and only the
+# nets that took one are routed again, at most three rounds while the last one took nets away. Each
+# round's line goes to report_proc, and the count of nets still breaking the rules is returned
+proc antenna_rounds {drc_report iterations antenna_nets report_proc} {
+  global antenna_diode
+  for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
+    set cells [cell_state]
+    repair_antennas_held $antenna_diode -iterations 1 -ratio_margin 10 -diode_only
+    legalize_new $cells
+    reroute_routed $drc_report $iterations
+    require_wires
+    check_antennas
+    set before $antenna_nets
+    set antenna_nets [ant::antenna_violation_count]
+    $report_proc "antenna round $round: $before nets before, $antenna_nets after, [count_markers $drc_report] router markers"
+    require_clean $drc_report
+    if {$antenna_nets >= $before} break
+  }
+  return $antenna_nets
+}

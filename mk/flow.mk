@@ -121,8 +121,12 @@ $(FLOW_DIR)/stamps/cts: $(FLOW_DIR)/stamps/scan FORCE
 $(FLOW_DIR)/stamps/grt: $(FLOW_DIR)/stamps/cts FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/route_settings.tcl flow/global_route.tcl flow/clock_balance.tcl flow/stage_report.tcl)
 
-$(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/grt FORCE
-	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl flow/timing_report.tcl flow/extract.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
+$(FLOW_DIR)/stamps/route_first: $(FLOW_DIR)/stamps/grt FORCE
+	$(call stamp,$< $(OPENROAD_SETUP) flow/detail_route.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
+
+$(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/route_first FORCE
+	$(call stamp,$< $(OPENROAD_SETUP) flow/route_settings.tcl flow/route_antenna.tcl flow/reroute.tcl flow/timing_report.tcl \
+	  flow/extract.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/stamps/route FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/route_settings.tcl flow/eco_fix.tcl flow/reroute.tcl flow/timing_report.tcl flow/stage_report.tcl \
@@ -158,8 +162,13 @@ $(FLOW_DIR)/8_grt.odb: $(FLOW_DIR)/stamps/grt $(FLOW_DIR)/7_cts.odb
 	$(call run_stage,8_grt_route,GRT_STEP=route GRT_OUTPUT=$(FLOW_DIR)/8_grt_route.odb $(SLOW) $(OPENROAD) flow/global_route.tcl)
 	$(call run_stage,8_grt,GRT_STEP=final GRT_INPUT=$(FLOW_DIR)/8_grt_route.odb $(SLOW) $(OPENROAD) flow/global_route.tcl)
 
-$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/8_grt.odb
-	$(call run_stage,9_route,$(SLOW) $(ROUTE_OPENROAD) flow/detail_route.tcl)
+# the detailed route in two steps, each a session of its own: the first route of the whole design, then
+# the antenna rounds, which route again only the nets that took a diode
+$(FLOW_DIR)/9_route_first.odb: $(FLOW_DIR)/stamps/route_first $(FLOW_DIR)/8_grt.odb
+	$(call run_stage,9_route_first,$(SLOW) $(ROUTE_OPENROAD) flow/detail_route.tcl)
+
+$(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/9_route_first.odb
+	$(call run_stage,9_route,$(SLOW) $(ROUTE_OPENROAD) flow/route_antenna.tcl)
 	$(call run_stage,9_route_slow,REPORT_DB=$@ REPORT_STAGE=route $(SLOW) $(OPENROAD) flow/timing_report.tcl)
 	$(call run_stage,9_route_fast,REPORT_DB=$@ REPORT_STAGE=route $(FAST) $(OPENROAD) flow/timing_report.tcl)
 
