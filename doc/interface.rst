@@ -829,7 +829,8 @@ Timing fields are in DRAM clocks (tCK = 3 ns) unless stated otherwise. Reset val
      -
      - [19:16] HIT_LIMIT
      - 4
-     - Further hits allowed to a row that the age limit has opened
+     - Further hits allowed to a row that the age limit has opened. A suspension uses the value
+       in force at its ACT, so a new value applies from the next ACT that the age limit opens
    * - 0x064
      - DIR
      - RW

@@ -30,36 +30,44 @@ so the four ports together offer the peak rate. The sustained workload must reac
 
 The sustained workload runs at the reset timing with refresh on and the reset QOS thresholds of 8.
 Every burst is INCR with 8-byte beats, and each stream sends its bursts at consecutive addresses,
-wrapping within its span. The figure is the number of column commands issued in a 24 us window,
-which opens 4 us after the streams start, divided by the core cycles in the window.
+wrapping within its span. Each stream keeps the number of bursts given in the table waiting for
+their address handshake, so the number outstanding is set by the ports alone. The figure is the
+number of column commands issued in a 1 ms window, which opens 4 us after the streams start,
+divided by the core cycles in the window. The streams all start in bank 0, so a shorter window
+measures the start rather than the sustained rate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 20 16 36 18
+   :widths: 8 22 12 8 32 18
 
    * - Port
-     - Direction
+     - Direction, bursts waiting
      - Beats
+     - AXI ID
      - Addresses
      - AxQOS
    * - 0
-     - write, 2 in flight
+     - write, 2
      - 128
+     - 0
      - from 0x0010_0000, 256 KB span
      - 0
    * - 1
-     - read, 2 in flight
+     - read, 2
      - 128
+     - 1
      - from 0x0080_0000, 256 KB span
      - 0
    * - 2
-     - read and write, 1 of each in flight
+     - read and write, 1 of each
      - 64
+     - 2 for reads, 3 for writes
      - reads from 0x0100_0000 and writes from 0x0140_0000, 128 KB spans
      - 4
    * - 3
-     - read or write at random, 2 in flight
+     - read or write at random, 2
      - 8
+     - 9 for AxQOS 12, else 1
      - random 64-byte aligned, within 1 MB from 0x0200_0000
      - 12 for one burst in four, else 0
 

@@ -122,7 +122,7 @@ e7f3708 and later; route-11's RTL, W's, gave the same figures). SRAM timing rest
 | Scan port skew, shift mode (sign-off's rule) | at most 1.2 ns | met | met |
 | Divider phase after reset | fixed, clk_fab rises with clk_core | fixed: clk_fab_out first rises on the fifth clk_mem rising edge after the first one that samples rst_n high (clk_core on the third), the same edge in 21 resets (bench `test=reset_pulses`) | same |
 | Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL, bench `test=read_latency`) | same |
-| Sustained workload | at least 80% of peak | 81.2% on W's final netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; signoff-09), 81.2% on the RTL (bench `test=workload`) | 81.2% on U's routed netlist (signoff-07) |
+| Sustained workload | at least 80% of peak over the specification's 1 ms window | not measured over 1 ms: the bench's `test=workload` measures a 24 us window from the same opening, which gives 81.2% on W's final netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; signoff-09) and on the RTL; a 24 us window measures the start and shows neither a pass nor a miss (open) | 81.2% on U's routed netlist (signoff-07) |
 | Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | same |
 | Static IR drop per rail | at most 3% | 0.057% on VPWR, 0.088% on VGND (1.58 mV), ideal supplies on the met5 pins | 0.05% and 0.08% (1.39 mV) |
 | DRC and LVS (sign-off) | clean | 0 DRC violations, LVS passes (SRAMs as black boxes; density not checked) | same |
