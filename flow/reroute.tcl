@@ -264,21 +264,7 @@ proc antenna_rounds {drc_report iterations antenna_nets report_proc} {
   global antenna_diode
   for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
     set cells [cell_state]
-
-    # every placed cell is locked around the repair, since the repair's own legalizer moved 513 routed
-    # cells to make room for route-14 B's 1,141 diodes, and the route of their nets began again at
-    # 37,685 markers
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
     repair_antennas_held $antenna_diode -iterations 1 -ratio_margin 10 -diode_only
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
     legalize_new $cells
     reroute_routed $drc_report $iterations
     require_wires
