@@ -124,7 +124,8 @@ if {$step eq "route"} {
   # antennas
   # the route stage's rounds (flow/reroute.tcl). Route-09 S's last round left net37776, whose met1 piece
   # at _098302_/A1 came from that round's own reroute
-  set antenna_nets [antenna_rounds $drc_report $eco_route_iterations $antenna_nets summary]
+  set antenna_nets [antenna_rounds $drc_report $eco_route_iterations $antenna_nets summary \
+    [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]]
 
   write_db $flow_dir/9_eco.odb
   set file [open $flow_dir/reports/eco_summary.txt w]

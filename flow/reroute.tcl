@@ -258,11 +258,11 @@ proc require_wires {} {
 
 # antenna rounds on a routed database
 # a diode goes in beside each violating gate with the placement of every other cell kept, and only the
-# nets that took one are routed again, at most three rounds while the last one took nets away. Each
-# round's line goes to report_proc, and the count of nets still breaking the rules is returned
-proc antenna_rounds {drc_report iterations antenna_nets report_proc} {
+# nets that took one are routed again, at most the given number of rounds while the last one took nets
+# away. Each round's line goes to report_proc, and the count of nets still breaking the rules is returned
+proc antenna_rounds {drc_report iterations antenna_nets report_proc {rounds 3}} {
   global antenna_diode
-  for {set round 1} {$round <= 3 && $antenna_nets > 0} {incr round} {
+  for {set round 1} {$round <= $rounds && $antenna_nets > 0} {incr round} {
     set cells [cell_state]
     repair_antennas_held $antenna_diode -iterations 1 -ratio_margin 10 -diode_only
     legalize_new $cells

@@ -11,10 +11,12 @@ file delete -force $flow_dir/reports/route_steps.txt
 # antennas of the first route
 # wires routed in the detailed route can break the ratio again, so diodes go in and the nets that took
 # one are routed again, in the rounds of flow/reroute.tcl, which keep every other cell where it is. The
-# former rounds placed the whole design again after the diodes and routed it again: on route-14 B the
-# first such route began at 37,759 markers after a first route of 6 h 47 min. What is left is reported
-# below and judged by sign-off
-set route_iterations 10
+# repair takes the wires off every net that takes a diode, so a round routes those nets in full, with
+# the router's own iteration limit (route-14 B: 547 nets, 1,141 diodes). What is left is reported
+# below and judged by sign-off. The rounds run in a session of their own, so that they can start
+# again without the first route
+set route_iterations 64
+set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
 
 proc summary {line} {
   global flow_dir
@@ -41,7 +43,7 @@ set antenna_nets [ant::antenna_violation_count]
 summary "first route read back, [count_markers $drc_report] router markers, $misread nets routed again for markers or pin access, $antenna_nets antenna nets"
 require_clean $drc_report
 
-set antenna_nets [antenna_rounds $drc_report $route_iterations $antenna_nets summary]
+set antenna_nets [antenna_rounds $drc_report $route_iterations $antenna_nets summary $rounds]
 
 write_db $flow_dir/9_route.odb
 set file [open $flow_dir/reports/route_summary.txt w]

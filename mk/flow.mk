@@ -3,8 +3,10 @@ LOOKAHEAD_DEPTH ?= 7
 FLOW_CPUS ?= 0-$(shell echo $$(( $(NUM_THREADS) - 1 )))
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 OPENROAD_SETUP := flow/common.tcl flow/settings.tcl flow/layer_rc.tcl
+# antenna rounds of the route stage and of the eco's route step; 0 leaves every antenna net to sign-off
+ANTENNA_ROUNDS ?= 3
 
-FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) LOOKAHEAD_DEPTH=$(LOOKAHEAD_DEPTH) \
+FLOW_ENV := FLOW_DIR=$(FLOW_DIR) NUM_THREADS=$(NUM_THREADS) LOOKAHEAD_DEPTH=$(LOOKAHEAD_DEPTH) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS) \
   QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(FLOW_DIR))/runtime
 YOSYS := $(FLOW_ENV) taskset -c $(FLOW_CPUS) yosys -c
 OPENROAD := $(FLOW_ENV) taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit
@@ -126,11 +128,11 @@ $(FLOW_DIR)/stamps/route_first: $(FLOW_DIR)/stamps/grt FORCE
 
 $(FLOW_DIR)/stamps/route: $(FLOW_DIR)/stamps/route_first FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/route_settings.tcl flow/route_antenna.tcl flow/reroute.tcl flow/timing_report.tcl \
-	  flow/extract.tcl,ROUTE_THREADS=$(ROUTE_THREADS))
+	  flow/extract.tcl,ROUTE_THREADS=$(ROUTE_THREADS) ANTENNA_ROUNDS=$(ANTENNA_ROUNDS))
 
 $(FLOW_DIR)/stamps/eco: $(FLOW_DIR)/stamps/route FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/route_settings.tcl flow/eco_fix.tcl flow/reroute.tcl flow/timing_report.tcl flow/stage_report.tcl \
-	  flow/extract.tcl constraints/func.sdc constraints/shift.sdc)
+	  flow/extract.tcl constraints/func.sdc constraints/shift.sdc,ANTENNA_ROUNDS=$(ANTENNA_ROUNDS))
 
 $(FLOW_DIR)/stamps/final: $(FLOW_DIR)/stamps/eco FORCE
 	$(call stamp,$< $(OPENROAD_SETUP) flow/finish.tcl flow/stream_gds.py)
