@@ -9,10 +9,11 @@ TEST ?= workload
 SEED ?= 1
 PERIOD_NS ?= 6
 
-# the twelve runs of the bench, spaces in plusargs written as commas
+# the runs of the bench, spaces in plusargs written as commas; design.json gives sign-off's bench
+# the first twelve, the most that it takes
 SIM_RUNS := test=workload test=read_latency test=random,seed=1 test=random,seed=2 test=init_gate \
             test=refresh_hits test=fill_direction test=copy_16k test=age_limit test=reset_pulses \
-            test=apb_resets test=resets
+            test=apb_resets test=resets test=hit_limit_write
 
 # the kit's functional models stand for the clock gate and mux cells in the RTL
 $(SIM_DIR)/msch_tb: $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) mk/sim.mk

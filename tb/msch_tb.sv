@@ -2561,6 +2561,111 @@ module msch_tb;
     wait_idle(40000.0);
   endtask
 
+  // Client 0 keeps reads and writes waiting on row 0 of bank 0, so row 1 opens for the class 1 read
+  // of port 3 only by the age limit. Ports 1 and 2 stream to banks 1 and 2 with large quanta, which
+  // spaces the read's columns widely enough for an APB write to land among them. HIT_LIMIT falls from
+  // 15 to 1 after three columns of the first opening, which still takes 16, and each later opening
+  // takes at most 2.
+  task automatic test_hit_limit_write();
+    localparam int AGE_LIMIT = 8;
+    localparam int FIRST_LIMIT = 15;
+    localparam int SECOND_LIMIT = 1;
+    localparam int TRIGGER = 3;
+    axi_burst probe;
+    realtime write_start_ns;
+    realtime write_end_ns;
+    int scanned = 0;
+    int open_row = -1;
+    int columns = 0;
+    realtime opened[$];
+    int served[$];
+    int columns_before[$];
+    int columns_after[$];
+    int spanning = -1;
+    int later_openings = 0;
+    int longest = 0;
+
+    bring_up();
+    apb_write(CTRL, CTRL_RUN & ~CTRL_ENABLE);
+    apb_write(AGE, {12'b0, 4'(FIRST_LIMIT), 16'(AGE_LIMIT)});
+    apb_write(DIR, 32'd0);
+    for (int c = 0; c < 8; c++) apb_write(QUANTUM + 12'(4 * c), c == 7 ? 32'd16 : 32'd2048);
+    apb_write(CTRL, CTRL_RUN & ~CTRL_REFRESH);
+    streaming = '{1, 1, 1, 0};
+    fork
+      stream(0, 0, {5'b0, 13'd0, 3'd0, 11'b0}, 1024, 32, 4'd0, 4'd0, 3);
+      stream(0, 1, {5'b0, 13'd0, 3'd0, 11'b0} + 1024, 1024, 32, 4'd4, 4'd0, 3);
+      stream(1, 0, {5'b0, 13'd2, 3'd1, 11'b0}, 1024, 32, 4'd1, 4'd0, 3);
+      stream(1, 1, {5'b0, 13'd3, 3'd2, 11'b0}, 1024, 32, 4'd9, 4'd15, 3);
+      stream(2, 0, {5'b0, 13'd2, 3'd1, 11'b0} + 1024, 1024, 32, 4'd2, 4'd0, 3);
+      stream(2, 1, {5'b0, 13'd3, 3'd2, 11'b0} + 1024, 1024, 32, 4'd10, 4'd15, 3);
+    join_none
+    #2000;
+    u_phy.keep_log = 1;
+    u_phy.log.delete();
+    probe = make_burst(3, 0, {5'b0, 13'd1, 3'd0, 11'b0}, 40, 3, BURST_INCR, 4'd1, 4'd15, 1);
+    push(probe);
+
+    // AGE written a few columns into the first opening
+    while (columns < TRIGGER && $realtime < probe.request_time + 20000.0) begin
+      @(posedge clk_mem);
+      for (; scanned < u_phy.log.size(); scanned++) begin
+        if (u_phy.log[scanned].bank != 0) continue;
+        if (u_phy.log[scanned].kind == 3) open_row = u_phy.log[scanned].address;
+        else if (u_phy.log[scanned].kind >= 4 && open_row == 1) columns++;
+      end
+    end
+    write_start_ns = $realtime;
+    apb_write(AGE, {12'b0, 4'(SECOND_LIMIT), 16'(AGE_LIMIT)});
+    write_end_ns = $realtime;
+    wait_done(probe, 40000.0);
+    streaming = '{0, 0, 0, 0};
+    wait_idle(40000.0);
+
+    // column commands to row 1 from each ACT to the bank's next PRE
+    open_row = -1;
+    foreach (u_phy.log[i]) begin
+      if (u_phy.log[i].bank != 0 && !(u_phy.log[i].kind == 2 && u_phy.log[i].address[10])) continue;
+      if (u_phy.log[i].kind == 3) begin
+        open_row = u_phy.log[i].address;
+        if (open_row == 1) begin
+          opened.push_back(u_phy.log[i].time_ns);
+          served.push_back(0);
+          columns_before.push_back(0);
+          columns_after.push_back(0);
+        end
+      end else if (u_phy.log[i].kind == 2) begin
+        open_row = -1;
+      end else if (u_phy.log[i].kind >= 4 && open_row == 1) begin
+        served[$]++;
+        if (u_phy.log[i].time_ns < write_start_ns) columns_before[$]++;
+        if (u_phy.log[i].time_ns > write_end_ns) columns_after[$]++;
+      end
+    end
+
+    foreach (opened[k]) begin
+      if (opened[k] < write_start_ns && columns_before[k] >= 2 && columns_after[k] > 0) spanning = k;
+      if (opened[k] > write_end_ns) begin
+        later_openings++;
+        if (served[k] > longest) longest = served[k];
+      end
+    end
+    if (spanning < 0) begin
+      fail($sformatf("HIT_LIMIT write at %0.0f to %0.0f ns fell outside every age-limit opening of row 1 of bank 0 with columns on both sides",
+                     write_start_ns, write_end_ns));
+    end else begin
+      $display("HIT_LIMIT %0d to %0d: %0d columns to row 1 of bank 0 in the opening that the write fell into (%0d before it, %0d after), at most %0d in each of the %0d openings after it",
+               FIRST_LIMIT, SECOND_LIMIT, served[spanning], columns_before[spanning], columns_after[spanning], longest, later_openings);
+      if (served[spanning] != FIRST_LIMIT + 1)
+        fail($sformatf("%0d column commands to row 1 of bank 0 in the age-limit opening that HIT_LIMIT %0d was written into, expected %0d from HIT_LIMIT %0d at its ACT",
+                       served[spanning], SECOND_LIMIT, FIRST_LIMIT + 1, FIRST_LIMIT));
+    end
+    if (later_openings == 0) fail("no age-limit opening of row 1 of bank 0 after the HIT_LIMIT write");
+    if (longest > SECOND_LIMIT + 1)
+      fail($sformatf("%0d column commands to row 1 of bank 0 in an age-limit opening after HIT_LIMIT %0d was written, at most %0d",
+                     longest, SECOND_LIMIT, SECOND_LIMIT + 1));
+  endtask
+
   // rst_n at every clk_mem phase of a clk_fab_out period, the last four on clk_mem rising edges
   task automatic test_reset_pulses();
     power_up(100.0, 200.0);
@@ -2851,7 +2956,7 @@ module msch_tb;
     string known[$];
     bit found = 0;
     known = '{"workload", "read_latency", "random", "init_gate", "refresh_hits", "fill_direction", "copy_16k",
-              "age_limit", "reset_pulses", "apb_resets", "resets"};
+              "age_limit", "hit_limit_write", "reset_pulses", "apb_resets", "resets"};
     void'($value$plusargs("test=%s", chosen));
     watchdog_us = chosen inside {"random", "resets", "apb_resets"} ? 800.0 : 400.0;
     foreach (known[i]) found |= known[i] == chosen;
@@ -2869,6 +2974,7 @@ module msch_tb;
   initial if (selected("fill_direction")) begin start_test(); test_fill_direction(); finish_test(); end
   initial if (selected("copy_16k")) begin start_test(); test_copy_16k(); finish_test(); end
   initial if (selected("age_limit")) begin start_test(); test_age_limit(); finish_test(); end
+  initial if (selected("hit_limit_write")) begin start_test(); test_hit_limit_write(); finish_test(); end
   initial if (selected("reset_pulses")) begin start_test(); test_reset_pulses(); finish_test(); end
   initial if (selected("apb_resets")) begin start_test(); test_apb_resets(); finish_test(); end
   initial if (selected("resets")) begin start_test(); test_resets(); finish_test(); end
