@@ -2615,8 +2615,9 @@ module msch_tb;
         else if (u_phy.log[scanned].kind >= 4 && open_row == 1) columns++;
       end
     end
+    if (fault == "hit_limit_late") wait_done(probe, 40000.0);
     write_start_ns = $realtime;
-    apb_write(AGE, {12'b0, 4'(SECOND_LIMIT), 16'(AGE_LIMIT)});
+    if (fault != "hit_limit_kept") apb_write(AGE, {12'b0, 4'(SECOND_LIMIT), 16'(AGE_LIMIT)});
     write_end_ns = $realtime;
     wait_done(probe, 40000.0);
     streaming = '{0, 0, 0, 0};
