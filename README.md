@@ -136,8 +136,9 @@ e7f3708 and later; route-11's RTL, W's, gave the same figures). SRAM timing rest
 Closed:
 - specification, port interface, review table, protocol models and integration notes (doc/); RTL freeze at 45f635f, with the arbiter's pick restructured after freeze for the clk_core misses of route-03's placement (2e1d1d6, behaviour unchanged: every bench log and DFI command trace equal)
 - RTL of every unit at full size, with all ten SRAM macros
-- testbench: all 12 runs pass on route-14's RTL (cc9fa07; no later commit changes the RTL), with 100% of lines (1,432) and 99.4% of branches (465 of 468) covered in sign-off's coverage check with the bench of 2956b2d, and mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in its mutants check with the bench of 9bdc057 (the bench merged at 2956b2d), whose case on every bank catches the survivor that the bench before it left (bank 7's age check ignoring its suspension, 27 of 30); every bench check that had not been seen to fail fails on its broken input (`make sim-faults`, sixteen inputs); each of route-14's four cases fails on the RTL of 6c06f44 (runs/route-14.rst); the message model passes
+- testbench: all 12 runs pass on route-14's RTL (cc9fa07; no later commit changes the RTL), with 100% of lines (1,432) and 99.4% of branches (465 of 468) covered in sign-off's coverage check with the bench of 2956b2d, and mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in its mutants check with the bench of 9bdc057 (the bench merged at 2956b2d), whose case on every bank catches the survivor that the bench before it left (bank 7's age check ignoring its suspension, 27 of 30); every bench check that had not been seen to fail fails on its broken input (`make sim-faults`, eighteen inputs); each of route-14's four cases fails on the RTL of 6c06f44 (runs/route-14.rst); the message model passes
 - route-14's four port faults mended in the RTL (reads at TRDDATA_EN plus tphy_rdlat of 30, refresh across ENABLE pauses, the HIT_LIMIT count, `apb_pready` during `rst_n`), each with a bench case that fails on the RTL of 6c06f44 and passes now (runs/route-14.rst); the documents state the rules
+- the arbiter's age-limit count assertion takes HIT_LIMIT at the ACT that the age limit opened (97e4a82); `test=hit_limit_write` lowers HIT_LIMIT from 15 to 1 three columns into such an opening, which still takes 16 columns while the later ones take at most 2, and it stops on that assertion with the arbiter of d793824; tests/cases/hit_limit_fault.patch, a suspension cut short by the new HIT_LIMIT, fails its count check
 - constraints for the func and shift modes; the flow from RTL to GDS with the outline fixed at 7,440,330 um2; the floorplan and scan check
 - scan stitching into eight chains with a shift simulation, the placed clock tree and the clock report, each with its check on a bad input
 - the routed block: route-05 G routed with no router marker, GDS and a whole sign-off run (signoff-02, recorded in runs/signoff.csv); design, size, structure, bench, equivalence, crossings, coverage, the grid, gate-level simulation, parasitics, corners, placement, mutants, power, macros, rtl, IR drop, exceptions, constraints, sdc, routing and LVS pass there, and DRC with 0 violations; scan-sim, four-state and the floorplan check pass on its final database
@@ -262,6 +263,9 @@ Known weaknesses:
   turn client, and a turn client with queued misses was seen to win several ACTs in a row. The bench
   runs the default seed, where both pass; sign-off's gate-level runs reseed and can meet a failing
   seed. Neither was worked on.
+- Sign-off's bench takes twelve runs at most, so `test=hit_limit_write`, the thirteenth, runs only in
+  the project's own simulation (`make sim-all`, CI) and not in sign-off's gate-level, coverage and
+  mutants checks.
 - Refreshes owed across a pause are counted up to 15; beyond that a pause is outside the DRAM's
   allowance, and the further ones are not issued.
 - The reference model's rule for bytes that a reset cut, and its same-bank read order check beside
@@ -383,7 +387,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/msch.toml --only lock,design,bench,coverage,mutants`, and the twelve
+It runs `signoff run signoff/msch.toml --only lock,design,bench,coverage,mutants`, and the thirteen
 bench runs in the project's own simulation with the clock gate checker followed by the bench's
 broken-input cases (`make sim-all sim-faults`), beside the flow through placement, on the cores above its
 NUM_THREADS, then `signoff run --early` on the placed database and the floorplan and scan check with
@@ -401,8 +405,8 @@ synthesised netlist and placed database equal route-09 S's byte for byte.
 
 | Target | What it does |
 |---|---|
-| `make sim TEST=workload` | one bench run in Verilator (`make sim-all` for all twelve) |
-| `make sim-faults` | each broken input of tests/cases/bench_faults.txt, which must fail with its check's message (sixteen, among them `gate_phase` for the clock gate checker) |
+| `make sim TEST=workload` | one bench run in Verilator (`make sim-all` for all thirteen) |
+| `make sim-faults` | each broken input of tests/cases/bench_faults.txt, which must fail with its check's message (eighteen, among them `gate_phase` for the clock gate checker) |
 | `make model` | both Murphi models and their variants (outside CI) |
 | `make synth`, `floorplan`, `tap`, `pdn`, `place` | the flow, one database per stage under build/flow |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
