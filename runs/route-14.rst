@@ -204,12 +204,33 @@ Iterations  Violations
 18 to 22    392; 282; 101; 77; 47
 23 to 31    47; 44; 40; 40; 10; 10; 8; 8; 8
 32 to 45    8; 5; 5; 5; 5; 4; 4; 4; 4; 3; 3; 3; 3; 3
+46 to 54    3; 3; 3; 3; 3; 3; 3; 1; 0
 ==========  ==================================================================================
 
 From the eleventh iteration on, one worker held each iteration for 10 to 25 minutes on one thread
 (iteration 16: 32 min elapsed, 38 min of processor time), while the other thirteen threads stood
 idle. Route-13's r19 had 183 violations after sixteen iterations, and W reached 0 after nine with
 the placement's reserves.
+
+The first route ended with no violation after 54 iterations, in 6 h 47 min (22 h 43 min of processor
+time), with 467 nets over the antenna rules, and wrote 9_route_first.odb. The stage's antenna round
+then put in 1,141 diodes, placed the design again and routed it again, starting at 37,759 markers;
+it was stopped with the session at 12,529 after two iterations.
+
+B's route and antenna steps
+---------------------------
+
+The route stage is now two sessions with a stamp each (da6a029): the first route
+(flow/detail_route.tcl, whose commands are those of the former stage's first part) and the antenna
+step (flow/route_antenna.tcl). B's 9_route_first.odb was taken as the first route's database: its
+stamp was written by ``make`` for the new step and the database touched after it, by hand, in B's
+build folder. The antenna step reads it back, routes globally for guides, routes again the 167 nets
+whose wires end on a worker's edge at a pin (1,267 markers after the first iteration, none after the
+seventh), and runs the antenna rounds that the eco's route step used, with every other cell kept
+where it is. The repair takes the wires off every net that takes a diode, so the round routes 547
+nets in full, and its route began at 37,685 markers, as the former round's did; the placement that
+the former round added had not been the cause. A probe with every cell locked around the repair
+showed that the repair moves no cell of the routed design on its own.
 
 Run C: the placement's reserves at global route
 -----------------------------------------------

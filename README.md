@@ -411,7 +411,7 @@ synthesised netlist and placed database equal route-09 S's byte for byte.
 | `make synth`, `floorplan`, `tap`, `pdn`, `place` | the flow, one database per stage under build/flow |
 | `make check-floorplan` | the floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
-| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree with its leaf balance, global route (a route step, which balances the leaves again on its first route, and an antenna step), detailed route (on 14 pinned threads, ROUTE_THREADS), the targeted ECO (`make eco`), fill and GDS |
+| `make scan`, `cts`, `grt`, `route`, `final` | scan stitching, clock tree with its leaf balance, global route (a route step, which balances the leaves again on its first route, and an antenna step), detailed route (on 14 pinned threads, ROUTE_THREADS) in two steps, the first route and its antenna rounds (ANTENNA_ROUNDS, 3), the targeted ECO (`make eco`), fill and GDS |
 | `make scan-sim`, `clock-report` | shift through every chain; clock targets at ss and ff in both modes |
 | `make eco` | targeted ECO on the routed database, a session for each corner and mode against its routed extraction: repeaters for slew at ss, hold at ff and tt in both modes, then a reroute of the changed nets with antenna rounds (runs/eco-03.rst); in the chain since route-12: the final stage reads its database |
 | `make eco-broad` | the former ECO (runs/eco-01.rst): clock leaf balance, then a repair of the whole design, outside the chain and CI; it last ran at commit 1706dbd, on route-07 L's database |
