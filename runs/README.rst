@@ -520,7 +520,7 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 989,498 cells at placement
    * - route-14 B2
      - cc9fa07 RTL (the count's grant bank to the closing bits only) with the flow of 5733a51, and 821e4c6 for the global route; ``make cts`` and ``make grt``, seven and ten threads
-     - global route in 1,330 s and 833 s (the stage with 5733a51 stopped on its overflow at 1,764 s); detailed route run again from the start, fourteen threads, 3 violations after 46 iterations (runs/route-14.rst) and still routing at this commit
+     - global route in 1,330 s and 833 s (the stage with 5733a51 stopped on its overflow at 1,764 s); first route (fourteen threads) with 0 violations after 54 iterations in 6 h 47 min, 467 antenna nets; its antenna round (da6a029 to ee1872f) stood at 287 markers after fifteen iterations and was stopped (runs/route-14.rst)
      - 7
      - 72,947
      - 93,119 at placement, 112,526 at global route with diodes
@@ -531,6 +531,19 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - none on the first route; 23 gcells by one track after the second round, left to the detailed route
      - n/a
      - 983,287 cells at placement
+   * - route-14 B0
+     - B2's first route; ``make -o build/flow/1_synth.v final NUM_THREADS=4 ROUTE_THREADS=14 ANTENNA_ROUNDS=0`` at ee1872f on a copy of B's build folder, four threads
+     - ECO and final (GDS), sign-off run signoff-10 (route-14.rst, signoff-10.rst)
+     - 7
+     - 72,937
+     - 112,590 in the final netlist
+     - 50.7% at placement
+     - -1.566 / -120.39 (323) on the ECO database (flow extraction); sign-off -1.566 over 377 endpoints (all clocks); clk_fab +0.258
+     - -0.242 / -5.31 (54) (flow extraction)
+     - +0.020 at ff (flow); sign-off: met in func, shift -0.045 at ss (8 pclk endpoints)
+     - n/a
+     - 0 router markers, 471 antenna nets (no antenna round)
+     - 1,286,440 in the final netlist (sign-off)
    * - route-14 C
      - B2's tree database; ``make grt NUM_THREADS=8`` at 552c506 (branch rc: met1 0.25 and met2 0.05 kept back at global route, none on met3 and met4), eight threads
      - stopped on the first route's overflow at 515 s
@@ -574,10 +587,10 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
 route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, signoff-03.rst, route-07.rst, signoff-04.rst, eco-01.rst,
 route-08.rst, signoff-05.rst, route-09.rst, signoff-06.rst, eco-02.rst, route-10.rst, eco-03.rst,
-signoff-07.rst, route-11.rst, signoff-08.rst, route-12.rst, signoff-09.rst, route-13.rst and route-14.rst. final.png is the routed layout of route-05 G
+signoff-07.rst, route-11.rst, signoff-08.rst, route-12.rst, signoff-09.rst, route-13.rst, route-14.rst and signoff-10.rst. final.png is the routed layout of route-05 G
 (signoff-02); place.png is G's placement (J's is the same) and grt_congestion.png the congestion of G's global route.
 route-06_final.png is the routed layout of route-06 J (signoff-03), route-07_final.png that of route-07 L
 (signoff-04), route-08_final.png that of route-08 R (signoff-05), route-09_final.png that of route-09 S
 (signoff-06), route-10_final.png that of route-10 U (signoff-07) and route-11_final.png that of
-route-11 W (signoff-08). route-13_grt_congestion.png is the congestion of route-13 r20's global
+route-11 W (signoff-08), route-14_final.png that of route-14 B0 (signoff-10). route-13_grt_congestion.png is the congestion of route-13 r20's global
 route.

@@ -249,3 +249,59 @@ of 0 to 3 tracks, where met2's 5% reserve takes the last track; the other three 
 On A's placement the same reserves had routed the first route with no overflow. The reserves stay
 route-13's, and C is not merged. The pin row's capacity comes from the macro row's height against the
 6.9 um gcells, which only a floorplan change moves.
+The round's route then went 37,685, 14,824, 12,605, 5,450, 3,140, 2,381, 1,847, 1,479, 1,119, 891,
+501, 463, 297, 292 and 287 markers over its first fifteen iterations, the later ones 15 to 20 minutes
+each with one worker on one thread. It was stopped after about 2 h 25 min, since its end, the eco
+and a sign-off could not follow inside the session. No database of B with antenna rounds exists.
+
+Run B0: B's first route through the eco, antenna nets left
+----------------------------------------------------------
+
+B0 is a copy of B's build folder taken through the same commit with ``make -o build/flow/1_synth.v
+final NUM_THREADS=4 ROUTE_THREADS=14 ANTENNA_ROUNDS=0`` (ee1872f), which reads the first route back and
+leaves every antenna net to sign-off. ``-o`` keeps B's netlist: the RTL since 97e4a82 differs from B's
+only in the age-limit count assertion, which synthesis removes, but a synthesis of it gives another
+netlist (74,073 cells against 72,937, since ABC's mapping moves with the elaborated names), so the
+flow's content stamps would have started again from the floorplan. Sign-off's equivalence check of
+the current RTL against B's netlist and the final netlist passes. Stage times: route step 1,202 s
+(the read-back reroute of 167 split nets), routed reports 118 and 125 s, the eco's route step
+1,697 s, final 33 s.
+
+=====================  ======================  ==============  ==============  ======================
+B0, flow reports       clk_core WNS / TNS      clk_fab         clk_mem         Other
+=====================  ======================  ==============  ==============  ======================
+routed, ss             -1.566 / -120.17 (323)  +0.258          -0.242 (53)     hold met, 467 antenna
+                                                                               nets, 0 markers
+after the eco, ss      -1.566 / -120.39 (323)  +0.258          -0.242 (54)     hold +0.265
+after the eco, ff      +1.853                  +1.641          +1.870          hold +0.020
+after the eco, tt      +1.434                  +1.329          +1.348          hold +0.074; clock pins
+                                                                               0 of 14,309 over 150 ps
+                                                                               (148.85 ps)
+=====================  ======================  ==============  ==============  ======================
+
+The eco's steps (eco_steps.txt)::
+
+  slew func ss_100C_1v60: 15 cells added (3 taken out again), 8 resized, 48 nets to route again
+  slew func ss_100C_1v60: pins over the slew or capacitance limit: 515 before, 398 after
+  hold func ff_n40C_1v95: 24 cells added (0 taken out again), 0 resized, 44 nets to route again; setup 1.641 to 1.641, hold -0.057 to 0.020 ns
+  hold shift ff_n40C_1v95: 11 cells added (1 taken out again), 0 resized, 22 nets to route again; setup 15.669 to 15.669, hold -0.007 to 0.004 ns
+  hold shift tt_025C_1v80: 10 cells added (0 taken out again), 0 resized, 20 nets to route again; setup 13.845 to 13.845, hold -0.002 to 0.022 ns
+  route func ss_100C_1v60: routed, 0 router markers, 0 nets routed again for markers or pin access, 471 antenna nets
+
+The worst setup paths at ss are port 0's column read pointer into its read select copies
+(``read_burst_get_select_copy[1]``, -1.57 ns), the issued entry into the row pick's
+``act_pick_entry_q`` (-0.97 ns) and the window's clock gate enables from their phase copies (-0.24
+ns). The eco repairs no setup.
+
+
+Sign-off of B0 (signoff-10) ends SIGNOFF FAIL: 26 checks pass, among them equivalence of the current
+RTL with B's netlist, the bench and gate-level runs (81.2%), clocks, DRC and LVS; antenna fails on
+471 nets; slack (setup -1.566 ns over 377 endpoints, shift hold -0.045 ns at 8 pclk endpoints at ss)
+and electrical (520 slew pins at ss) stay open (runs/signoff-10.rst). The layout picture is
+runs/route-14_final.png: the same macro ring as W, with the logic spread across the centre and the
+north band above the queue macros dense with wiring.
+
+What B and B0 leave open: the mended count's timing (port 0's read select copies and the row pick);
+the antenna rounds on this placement, which need either fewer long nets over the ratio at global
+route or more time than a session gives; and the slew that the eco's slew step cannot reach with the
+few repeaters it keeps.
