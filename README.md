@@ -8,20 +8,22 @@ and a direct command register for DRAM initialization. The block is one flat lev
 a 83.33 MHz core clock divided from clk_mem by clock gates, and ten SRAM macros hold the queues and
 the write and read data buffers.
 
-The design is not signed off. The latest routed database judged whole is route-11 W after the
-targeted ECO of route-12 (runs/route-12.rst), by sign-off run signoff-09 (runs/signoff-09.rst); W's
-RTL still has the four port faults that route-14 mends, and route-14's RTL is laid out only to global
-route (below). Signoff-09:
-SIGNOFF OPEN, 27 checks pass with the locked limits compared, among them `clocks` (every item,
-clock-pin slew at tt included), `rtl`, DRC (0 violations), LVS, equivalence, antenna, crossings and
-the gate-level bench (81.2% workload on the final netlist), and hold is met at every corner in both
-modes. Slack and electrical stay open on their pending rows: setup at ss -0.667 ns over 158 endpoints
-(port 0's read data across the die leads), slew at 50 pins at ss and two SRAM output pins over their
-capacitance limit. The project's clock report misses insertion (5.343 ns against 3.5), clk_core and
-scan_clk skew (0.658 ns against 0.6) and one crossing (0.422 ns against 0.4) at ss; scan-sim,
-four-state and the floorplan check pass. Signoff-08 judged W before the ECO (hold missed at ff at
-seven endpoints) and ended SIGNOFF FAIL on a stale pending row alone. Release 1.1 (route-09 S,
-signoff-06) and release 1.0 (route-05 G, signoff-02) are not signed off.
+The design is not signed off. The latest routed database judged whole is route-14 B0
+(runs/route-14.rst), the mended RTL's placement, tree, global route and first route, taken through
+the targeted ECO and the final stage with the antenna rounds left out, by sign-off run signoff-10
+(runs/signoff-10.rst) at commit ee1872f. Signoff-10: SIGNOFF FAIL, 26 checks pass with the locked
+limits compared, among them equivalence of the current RTL with the layout's netlist, `rtl`, the
+bench and the gate-level bench (81.2% workload on the final netlist), `clocks`, DRC (0 violations),
+LVS and crossings. Antenna fails on 471 nets, since the antenna rounds were left out. Slack and
+electrical stay open on their pending rows: setup at ss -1.566 ns over 377 endpoints (port 0's read
+select copies and the row pick lead), hold in the shift mode at ss -0.045 ns at 8 APB read data
+endpoints, slew at 520 pins at ss and two pins over their capacitance limit. The project's clock
+report misses insertion (5.246 ns against 3.5) and the clk_core to clk_fab crossing (0.404 ns against
+0.4) at ss; scan-sim and the floorplan check pass; four-state cannot run, since Icarus stops while
+elaborating the RTL (signoff/pending). The earlier whole runs on route-12's RTL, signoff-09 (route-11 W
+after the ECO, runs/signoff-09.rst, SIGNOFF OPEN with setup at -0.667 ns) and the releases 1.1
+(route-09 S, signoff-06) and 1.0 (route-05 G, signoff-02), are not signed off either, and their RTL
+has the four port faults that route-14 mends.
 
 Route-10 registers the DFI read data and valid bits at their pins (d3a8934), sets those registers
 beside their pins, moves each scan chain's pins level with its ends (e856fb6) and leaves a small
@@ -89,46 +91,52 @@ clk_core by 1.809 ns at placement and 0.553 ns after the tree stage, where route
 0.789 and 0.358 ns. B's global route leaves 23 gcells one track over in the north band and at Q1's pin
 row, which the stage now leaves to the detailed route (up to 30 gcells), and ends at -2.037 ns on
 clk_core (port 0's select copy, the row pick) on its saved routes and -1.926, -0.558 and -1.532 ns on
-clk_core, clk_fab and clk_mem in its stage report, with hold met. B's detailed route (fourteen
-threads) went from 149,972 router violations to 47 after 23 iterations in about five hours, one worker
-holding each iteration on one thread from the eleventh on, and to 3 after 46 iterations (six hours)
-at this commit, still routing. Run C, B's tree database with the placement's met1 and met2 reserves at
-global route, stopped on its first route with 19 gcells up to three tracks over, 16 in Q1's pin row.
-No ECO, final stage or sign-off has run on route-14's RTL, so the target table's layout figures stay
-W's and U's, on route-12's RTL.
+clk_core, clk_fab and clk_mem in its stage report, with hold met. B's first route (fourteen threads)
+went from 149,972 router violations to none in 54 iterations and 6 h 47 min, one worker holding each
+later iteration on one thread, with 467 nets over the antenna rules. The route stage is now two
+sessions, the first route and the antenna rounds, and the rounds keep every cell of the routed design
+in place (da6a029). The repair takes the wires off each of the 547 nets that take a diode, and their
+reroute stood at 287 markers after fifteen iterations, so B0 took B's first route through the ECO and
+the final stage with `ANTENNA_ROUNDS=0` and was signed off as signoff-10. Run C, B's tree database
+with the placement's met1 and met2 reserves at global route, stopped on its first route with 19
+gcells up to three tracks over, 16 in Q1's pin row. The age-limit count assertion now takes HIT_LIMIT
+at the ACT that the age limit opened (97e4a82). Synthesis removes the assertion, but a synthesis of
+the changed text gives another netlist (74,073 cells against B's 72,937), so B0's chain ran with
+`make -o build/flow/1_synth.v` on B's netlist of cc9fa07's RTL, and sign-off's equivalence check
+holds the current RTL to it. A clean `make signoff` of this commit would synthesize and lay out the
+block again from the start.
 
-<img src="runs/route-11_final.png" width="420" alt="routed layout of msch, route-11 W: write buffers west, read buffers east, queues north centre">
+<img src="runs/route-14_final.png" width="420" alt="routed layout of msch, route-14 B0: write buffers west, read buffers east, queues north centre">
 
 ## Targets and results
 
-Layout figures in the table come from the two latest whole sign-off runs: signoff-09
-(runs/signoff-09.rst) on route-11 W after the ECO of route-12, run at commit a7b8804 in a checkout of
-the project on W's build folder (W's clone at e3491ad with a7b8804 applied built the ECO and the final
-stage, runs/route-12.rst), and signoff-07 (runs/signoff-07.rst) on route-10 U, run at commit d199640
-on U's build folder. Each was recorded by its run in runs/signoff.csv, which now holds signoff-09's
-figures; release 1.1's (signoff-06, route-09 S) are in runs/signoff-06.rst and release 1.0's
-(signoff-02) in runs/signoff-02.rst. Clock report figures come from `make clock-report` on the same
-databases. Bench figures come from the RTL and testbench committed with this README (route-12's RTL,
-e7f3708 and later; route-11's RTL, W's, gave the same figures). SRAM timing rests on their typical-only views.
+Layout figures in the table come from the two latest whole sign-off runs: signoff-10
+(runs/signoff-10.rst) on route-14 B0, the mended RTL, run at commit ee1872f in a checkout of the
+project on B0's build folder, and signoff-09 (runs/signoff-09.rst) on route-11 W after the ECO of
+route-12, route-12's RTL, run at commit a7b8804. Each was recorded by its run in runs/signoff.csv,
+which now holds signoff-10's figures; release 1.1's (signoff-06, route-09 S) are in
+runs/signoff-06.rst and release 1.0's (signoff-02) in runs/signoff-02.rst. Clock report figures come
+from `make clock-report` on the same databases. Bench figures come from the RTL and testbench
+committed with this README. SRAM timing rests on their typical-only views.
 
-| Target | Requirement | Result, W after the ECO (signoff-09) | Result, U (signoff-07) |
+| Target | Requirement | Result, route-14 B0 (signoff-10) | Result, W after the ECO (signoff-09) |
 |---|---|---|---|
-| Setup at ss_100C_1v60 | met | func -0.667 ns (158 of 32,556 endpoints, 22.8 ns in all: port 0's read pointer to its read data and column valid bits across the die, the row pick into the ACT mask copies, the insert's source bank to the window's wait counts), no output among them (miss); met at tt and ff and in shift; recovery met | func -0.814 ns (284 of 31,763 endpoints, 72.5 ns in all: the arbiter's closing bits to its block entries, `issue_entry` and deficits, the window's insert to its wait counts, port 0's read data) (miss); met at tt and ff and in shift; recovery met |
-| Hold at every corner | met | met in both modes at ss, tt and ff (worst +0.022 ns at ff) | func met at ss, -0.022 ns at tt (4 endpoints), -0.055 ns at ff (10); shift -0.002 ns at ss, -0.096 ns at tt (39), -0.071 ns at ff (73) (miss) |
-| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 5.343 ns to registers, 5.168 to clk_fab_out at ss (miss); 2.011 at ff | 5.622 ns to registers, 5.521 to clk_fab_out at ss (miss); 2.120 at ff |
-| Skew within each domain | at most 0.6 ns | at ss clk_core 0.658, scan_clk 0.658 (miss); clk_fab 0.480, clk_mem 0.479, pclk 0.164; all met at ff | at ss clk_core 0.627, scan_clk 0.627 (miss); clk_fab 0.439, clk_mem 0.533, pclk 0.162; all met at ff |
-| Crossing flops, clk_mem against divided clocks | within 0.4 ns | 0.422 ns clk_core to clk_mem at ss (miss), the rest within 0.390; at most 0.162 at ff | 0.450 ns clk_fab to clk_core and 0.405 ns clk_core to clk_mem at ss (miss); met at ff |
-| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | 147.42 ps, 0 of 13,783 pins over (met) | 151.66 ps at 7 of 13,449 pins (miss) |
+| Setup at ss_100C_1v60 | met | func -1.566 ns (377 of 33,722 endpoints, 125.7 ns in all: port 0's column read pointer into its read select copies, the issued entry into the row pick's `act_pick_entry_q`, the window's clock gate enables) (miss); met at tt and ff | func -0.667 ns (158 of 32,556 endpoints, 22.8 ns in all: port 0's read pointer to its read data and column valid bits, the row pick into the ACT mask copies, the insert's source bank to the window's wait counts) (miss); met at tt and ff and in shift; recovery met |
+| Hold at every corner | met | func met at ss, tt and ff; shift -0.045 ns at ss at 8 endpoints (`access_read_data` to `apb_prdata`), met at tt and ff (miss) | met in both modes at ss, tt and ff (worst +0.022 ns at ff) |
+| Insertion delay, clk_mem pin to every flop and clk_fab_out | at most 3.5 ns | 5.246 ns to registers, 5.087 to clk_fab_out at ss (miss); 1.981 at ff | 5.343 ns to registers, 5.168 to clk_fab_out at ss (miss); 2.011 at ff |
+| Skew within each domain | at most 0.6 ns | at ss clk_core 0.597, scan_clk 0.597, clk_fab 0.396, clk_mem 0.448, pclk 0.043 (met); all met at ff | at ss clk_core 0.658, scan_clk 0.658 (miss); clk_fab 0.480, clk_mem 0.479, pclk 0.164; all met at ff |
+| Crossing flops, clk_mem against divided clocks | within 0.4 ns | 0.404 ns clk_core to clk_fab at ss (miss), the rest within 0.317; at most 0.144 at ff | 0.422 ns clk_core to clk_mem at ss (miss), the rest within 0.390; at most 0.162 at ff |
+| Clock-pin slew at tt (sign-off's rule) | at most 150 ps | met (`clocks` passes; 148.85 ps, 0 of 14,309 pins over, in the flow's report) | 147.42 ps, 0 of 13,783 pins over (met) |
 | Scan port skew, shift mode (sign-off's rule) | at most 1.2 ns | met | met |
 | Divider phase after reset | fixed, clk_fab rises with clk_core | fixed: clk_fab_out first rises on the fifth clk_mem rising edge after the first one that samples rst_n high (clk_core on the third), the same edge in 21 resets (bench `test=reset_pulses`) | same |
 | Read hit, AR handshake to DFI read command | at most 10 core cycles | 7.5 (RTL, bench `test=read_latency`) | same |
-| Sustained workload | at least 80% of peak over the specification's 1 ms window | not measured over 1 ms: the bench's `test=workload` measures a 24 us window from the same opening, which gives 81.2% on W's final netlist in each of sign-off's four gate-level runs (seeds 1 to 3, all-ones start; signoff-09) and on the RTL; a 24 us window measures the start and shows neither a pass nor a miss (open) | 81.2% on U's routed netlist (signoff-07) |
+| Sustained workload | at least 80% of peak over the specification's 1 ms window | not measured over 1 ms: the bench's `test=workload` measures a 24 us window from the same opening, which gives 81.2% on the RTL and on B0's final netlist in sign-off's gate-level runs; a 24 us window measures the start and shows neither a pass nor a miss (open) | 81.2% over the 24 us window on W's final netlist |
 | Die area | at most 7,450,000 um2 | 7,440,330 um2 (3,046.12 x 2,442.56 um), fixed in flow/floorplan.tcl | same |
-| Static IR drop per rail | at most 3% | 0.057% on VPWR, 0.088% on VGND (1.58 mV), ideal supplies on the met5 pins | 0.05% and 0.08% (1.39 mV) |
+| Static IR drop per rail | at most 3% | 0.06% on VPWR, 0.09% on VGND (1.54 mV), ideal supplies on the met5 pins | 0.057% on VPWR, 0.088% on VGND (1.58 mV) |
 | DRC and LVS (sign-off) | clean | 0 DRC violations, LVS passes (SRAMs as black boxes; density not checked) | same |
-| Antenna rules (sign-off) | clean | met: no net breaks a rule | met |
-| Slew and capacitance (sign-off) | at most 0.5 ns, SRAM outputs at most 27.56 fF | slew 50 pins over at ss (repeater and SRAM data pins, up to 0.829 ns), none at tt and ff; capacitance 2 SRAM output pins over at ss and tt (142 fF and 32.91 fF), 1 at ff (miss) | slew 19 pins over at ss, 4 at tt, 1 at ff, led by the clk_mem tree's north branch (1.071 ns at ss); capacitance met (miss) |
-| Placed standard cells | about 38,000 | 67,653 cells in the final netlist apart from buffers and ties (sign-off's size check); 69,753 synthesized (miss: the arbiter, window and ports exceed their estimates) | 66,214 synthesized (miss) |
+| Antenna rules (sign-off) | clean | 471 nets break a rule (the antenna rounds were left out) (miss) | met: no net breaks a rule |
+| Slew and capacitance (sign-off) | at most 0.5 ns, SRAM outputs at most 27.56 fF | slew 520 pins over at ss (up to 2.754 ns), 63 at tt, 22 at ff; capacitance 2 pins over at ss (`u_q0` `dout0[17]` 66.49 fF, `hold49726/X` 98.48 fF against 81.49), 1 at tt and ff (miss) | slew 50 pins over at ss (up to 0.829 ns), none at tt and ff; capacitance 2 SRAM output pins over at ss and tt, 1 at ff (miss) |
+| Placed standard cells | about 38,000 | 72,937 synthesized, 112,590 cells in the final netlist with diodes, buffers and ties (miss: the arbiter, window and ports exceed their estimates) | 69,753 synthesized (miss) |
 | LOOKAHEAD_DEPTH | 6 to 10, nearest 38,000 cells | 7 (6 gives 77.5% in the sustained workload), runs/place-04.rst | same |
 
 ## Status
@@ -136,7 +144,7 @@ e7f3708 and later; route-11's RTL, W's, gave the same figures). SRAM timing rest
 Closed:
 - specification, port interface, review table, protocol models and integration notes (doc/); RTL freeze at 45f635f, with the arbiter's pick restructured after freeze for the clk_core misses of route-03's placement (2e1d1d6, behaviour unchanged: every bench log and DFI command trace equal)
 - RTL of every unit at full size, with all ten SRAM macros
-- testbench: all 12 runs pass on route-14's RTL (cc9fa07; no later commit changes the RTL), with 100% of lines (1,432) and 99.4% of branches (465 of 468) covered in sign-off's coverage check with the bench of 2956b2d, and mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in its mutants check with the bench of 9bdc057 (the bench merged at 2956b2d), whose case on every bank catches the survivor that the bench before it left (bank 7's age check ignoring its suspension, 27 of 30); every bench check that had not been seen to fail fails on its broken input (`make sim-faults`, eighteen inputs); each of route-14's four cases fails on the RTL of 6c06f44 (runs/route-14.rst); the message model passes
+- testbench: all 13 runs pass on the RTL of 97e4a82 (route-14's RTL of cc9fa07 with the age-limit count assertion mended), sign-off's bench passes its twelve runs on it (signoff-10), with 100% of lines (1,432) and 99.4% of branches (465 of 468) covered in sign-off's coverage check with the bench of 2956b2d, and mutants 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%, bar 70%) in its mutants check with the bench of 9bdc057 (the bench merged at 2956b2d), whose case on every bank catches the survivor that the bench before it left (bank 7's age check ignoring its suspension, 27 of 30); every bench check that had not been seen to fail fails on its broken input (`make sim-faults`, eighteen inputs); each of route-14's four cases fails on the RTL of 6c06f44 (runs/route-14.rst); the message model passes
 - route-14's four port faults mended in the RTL (reads at TRDDATA_EN plus tphy_rdlat of 30, refresh across ENABLE pauses, the HIT_LIMIT count, `apb_pready` during `rst_n`), each with a bench case that fails on the RTL of 6c06f44 and passes now (runs/route-14.rst); the documents state the rules
 - the arbiter's age-limit count assertion takes HIT_LIMIT at the ACT that the age limit opened (97e4a82); `test=hit_limit_write` lowers HIT_LIMIT from 15 to 1 three columns into such an opening, which still takes 16 columns while the later ones take at most 2, and it stops on that assertion with the arbiter of d793824; tests/cases/hit_limit_fault.patch, a suspension cut short by the new HIT_LIMIT, fails its count check
 - constraints for the func and shift modes; the flow from RTL to GDS with the outline fixed at 7,440,330 um2; the floorplan and scan check
@@ -152,17 +160,21 @@ Closed:
 - route-10 U, built by make on a clean clone through global route and routed with ten threads, judged whole as signoff-07: 26 checks pass with `lock`, among them antenna (no net breaks a rule), `rtl`, DRC with 0 violations, LVS, equivalence and the gate-level bench (81.2% workload); scan-sim, four-state and the floorplan check pass on its final database; the DFI read input and scan_out misses of S are gone
 - route-11 W, route-11's RTL and tree on a new placement, routed with ten threads and judged whole as signoff-08: 26 checks pass with `lock`, every item of the clocks check among them (clock-pin slew at tt met), DRC with 0 violations, LVS, equivalence, `rtl`, antenna and the gate-level bench (81.2%); scan-sim, four-state and the floorplan check pass on its final database
 - route-11 W after the targeted ECO, which is in the chain to the layout since route-12 and ran to its end on W (0 router markers, 0 antenna nets), judged whole as signoff-09: 27 checks pass with `lock`, among them `clocks`, antenna, DRC with 0 violations, LVS, equivalence, `rtl` and the gate-level bench (81.2%); hold is met at every corner in both modes; scan-sim, four-state and the floorplan check pass on its final database
+- route-14 B0, the mended RTL's first route (0 router violations after 54 iterations) read back, taken through the targeted ECO (0 router markers, hold met at ff and tt in both modes on its own reports) and the final stage with the antenna rounds left out, judged whole as signoff-10: 26 checks pass with `lock`, among them equivalence of the current RTL with B's netlist, `rtl`, the bench and gate-level bench (81.2%), `clocks`, DRC with 0 violations, LVS and crossings; scan-sim and the floorplan check pass on its final database
 - releases 1.0 and 1.1 (below), neither signed off
 
-Open (signoff/pending, runs/signoff-09.rst, runs/route-14.rst, runs/route-13.rst, runs/route-12.rst, runs/signoff-08.rst, runs/route-11.rst):
-- route-14's mended RTL is laid out only to global route (run B): clk_core -1.926 ns over 746 endpoints, clk_fab -0.558 ns, clk_mem -1.532 ns and 899 lines of slew misses in the stage report, against route-13 r20's -0.239 ns on route-12's RTL; the exact HIT_LIMIT count's broadcast of the grant's bank and the north band's overflow are the two causes seen (runs/route-14.rst); not routed, not signed off
-- setup at ss: -0.667 ns in signoff-09 over 158 endpoints (22.8 ns in all): port 0's read pointer to its read data and column valid bits across the die, the row pick into the ACT mask copies (the copies' inputs now carry the broadcast), the insert's source bank to the window's wait counts; U (signoff-07) had -0.814 ns over 284 endpoints, led by the arbiter's closing bits, which route-11's copies took out. Port 0's read data select works from copies of its registers since route-12 (merged, runs/route-12.rst); at route-13 r20's global route port 0's read data meets (clk_fab +0.177 ns), clk_core misses by 0.239 ns over 99 endpoints (the insert's source row to the window's wait counts, port 1's column pointer to its select copy) and clk_mem by 0.617 ns at 10 DFI write data endpoints fed from the gearbox's `late_high_needed`; not yet routed to the end or signed off
-- slew over 0.5 ns at 50 pins at ss, none at tt and ff, repeater and SRAM data pins up to 0.829 ns; two SRAM output nets over their 27.56 fF limit (`u_wb0` `dout1[0]` 142 fF, `u_q0` `dout0[27]` 32.91 fF): the router took the stub from the pin to its buffer, which every repair leaves alone, 160 um east along met3 and back (signoff-09)
-- the clock tree: on W's final database insertion 5.343 ns at ss against 3.5, clk_core and scan_clk skew 0.658 against 0.6, one crossing 0.422 ns against 0.4 (U: 5.622, 0.627, 0.627, 0.450; S: 5.262, 0.627, 0.630, 0.413); at ff every item passes; eight tree designs, the wall split and route-11's north branch under the wall all miss 3.5 ns at ss
+Open (signoff/pending, runs/signoff-10.rst, runs/route-14.rst, runs/signoff-09.rst, runs/route-13.rst, runs/route-12.rst, runs/route-11.rst):
+- setup at ss: -1.566 ns in signoff-10 over 377 endpoints (125.7 ns in all): port 0's column read pointer into its read select copies, the issued entry into the row pick's `act_pick_entry_q` (-0.97 ns) and the window's clock gate enables (-0.24 ns); the exact HIT_LIMIT count (route-14) put the grant's bank on the pick's paths, and B missed clk_core by 1.809 ns at placement where route-12's RTL met it. W on route-12's RTL had -0.667 ns over 158 endpoints (signoff-09). The ECO repairs no setup
+- hold in the shift mode at ss: -0.045 ns at 8 endpoints from `access_read_data` to `apb_prdata` (signoff-10), outside the ECO's hold rounds at ff and tt
+- antenna: 471 nets break a rule on B0 (signoff-10). B's first route had 467; the antenna round routes again in full every net that takes a diode (547 nets, 1,141 diodes), and on B that reroute stood at 287 markers after fifteen iterations and 2 h 25 min, so B0 left the rounds out (`ANTENNA_ROUNDS=0`). W's route stage had taken 331 nets to none in three rounds
+- slew over 0.5 ns at 520 pins at ss, 63 at tt and 22 at ff (worst 2.754 ns); capacitance over the limit at `u_q0` `dout0[17]` (66.49 fF against 27.56, a stub kept from repair) and at one hold buffer's output at ss (signoff-10); the ECO's slew step added 15 cells and left 398 pins over on its own estimate
+- the clock tree: on B0's final database insertion 5.246 ns at ss against 3.5 and the clk_core to clk_fab crossing 0.404 ns against 0.4; skew now passes at ss (clk_core and scan_clk 0.597); at ff every item passes (W: 5.343, 0.658, 0.422)
+- four-state: `make four-state` cannot run on the RTL since e7f3708, because Icarus stops on an internal assertion while elaborating rtl/msch_axi_port.sv:911 (one field of an element of an unpacked array of burst records written in an always_comb); it last passed on W's RTL (signoff-09)
+- the sustained workload over the specification's 1 ms window is not measured; the bench measures 24 us
 - `make eco` (runs/eco-03.rst, runs/route-12.rst) is in the chain to the layout since route-12 and ran to its end on W: it met hold everywhere, but its slew step kept 3 of its 9 repeaters (the others landed more than 20 um from their points), it repairs no setup and cannot reach the two SRAM output stubs. The former ECO (runs/eco-01.rst) is `make eco-broad`
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19); a rule that ends it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not adopted; `test=age_limit` replays the trace at the ports and has not reproduced the wait
-- CI takes 32 to 48 minutes (2,878 s on the landing of f7d9b53; route-12's placement adds a first placement without timing, 90 s at four threads; 2,000 s in a rehearsal on a clean clone of d8daf35, 1,933 s on one of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 29 to 37 minutes at eight threads (1,750 s in S, 2,233 s in route-10 T with the DFI input registers, 2,448 s beside the function checks in the rehearsal of bb6b352, which passed in 2,711 s) and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
-- cells after routing: 104,441 placed in S, about 2.7 times the planned 38,000
+- CI takes 32 to 65 minutes (3,269 s on the landing of d793824 and 3,908 s on the one before, most of it the placement of the mended RTL, 3,387 s in B; 2,878 s on the landing of f7d9b53; route-12's placement adds a first placement without timing, 90 s at four threads; 2,000 s in a rehearsal on a clean clone of d8daf35, 1,933 s on one of c43340d, 2,093 s on the landing of 8a2d072) against the 20 minutes aimed at: the flow through placement alone takes about 29 to 37 minutes at eight threads (1,750 s in S, 2,233 s in route-10 T with the DFI input registers, 2,448 s beside the function checks in the rehearsal of bb6b352, which passed in 2,711 s) and gains little from threads (2,086 s at four, 1,786 s at eight, the same placement)
+- cells after routing: 112,590 in B0's final netlist with diodes, buffers and ties (104,441 placed in S), about three times the planned 38,000
 
 Known weaknesses:
 - The route step's repair rounds read the routes back as a parasitic file, which times the same routes
