@@ -1,6 +1,6 @@
 source flow/common.tcl
 set step $::env(ECO_STEP)
-if {$step ni {slew hold route check}} {
+if {$step ni {slew setup hold route check}} {
   error "eco: no step $step"
 }
 set corner [lindex $corners 0]
@@ -191,6 +191,15 @@ if {$step eq "slew"} {
     incr reverted
   }
   summary "$reverted drivers sized to a wider master set back"
+}
+
+# setup at ss in the functional mode
+# sizing and pin swaps on the routed extraction, no buffers: on the global route's routes read back,
+# buffering strung 17 buf_6 in series on the column grant (flow/global_route.tcl). A cell sized to a
+# wider master is placed again by legalize_new below, with every unchanged cell locked, and the nets of
+# each cell that changed or moved are routed again in the route step
+if {$step eq "setup"} {
+  repair_timing -setup -skip_buffering -skip_buffer_removal -repair_tns 100 -max_passes 10
 }
 
 # hold at one corner and mode

@@ -177,7 +177,7 @@ $(FLOW_DIR)/9_route.odb: $(FLOW_DIR)/stamps/route $(FLOW_DIR)/9_route_first.odb
 # targeted eco on the routed database, in the chain to the layout since route-12 (on route-11 W it ended
 # with 0 router markers and 0 antenna nets, and took the hold misses at ff away); each step is a session of one
 # corner and mode against that corner's routed extraction: slew and capacitance at ss by repeaters only,
-# hold at ff and tt in both modes, then one reroute of the nets that changed with the route stage's antenna
+# setup at ss by sizing and pin swaps, hold at ff and tt in both modes and in the shift mode at ss, then one reroute of the nets that changed with the route stage's antenna
 # rounds, and the reports. The clock gates stay where they are (a moved gate's nets carried most of
 # eco-02's markers). The typical extraction comes from a routed report of its own
 TYPICAL_CORNER := tt_025C_1v80
@@ -188,6 +188,7 @@ ECO_HOLD_ROUNDS := func:$(FAST_CORNER) shift:$(FAST_CORNER) func:$(TYPICAL_CORNE
 $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/stamps/eco $(FLOW_DIR)/9_route.odb
 	$(call run_stage,9_route_typical,REPORT_DB=$(FLOW_DIR)/9_route.odb REPORT_STAGE=route $(TYPICAL) $(OPENROAD) flow/timing_report.tcl)
 	$(call run_stage,9_eco_slew,ECO_STEP=slew $(SLOW) $(OPENROAD) flow/eco_fix.tcl)
+	$(call run_stage,9_eco_setup,ECO_STEP=setup $(SLOW) $(OPENROAD) flow/eco_fix.tcl)
 	@for round in $(ECO_HOLD_ROUNDS); do mode=$${round%%:*}; corner=$${round##*:}; \
 	  echo "9_eco_hold $$mode $$corner: $(FLOW_DIR)/logs/9_eco_hold_$${mode}_$$corner.log"; \
 	  ECO_STEP=hold ECO_MODE=$$mode FLOW_CORNER=$$corner $(OPENROAD) flow/eco_fix.tcl \
