@@ -583,6 +583,58 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 9 gcells one track over, left to the detailed route
      - n/a
      - 996,424 at placement
+   * - route-16 tree
+     - ``make cts NUM_THREADS=4`` at 5f3274b (RTL of 7d8d147), from synthesis in an empty build folder, four threads
+     - tree stage (route-16.rst); the figures are route-15 D2's to the last digit
+     - 7
+     - 74,078
+     - 94,168 at placement
+     - 50.9% at placement
+     - placement -1.077 / -32.27 (71); tree -0.264 / -0.69 (5)
+     - placement +0.571; tree +0.018
+     - tree +0.050 at ff
+     - n/a
+     - n/a
+     - 996,424 at placement
+   * - route-16 v1
+     - route-16 tree's database; ``make`` at a branch of b97008c (reserves met1 0.25, met2 to met4 0.05 at global route; 3 tracks over allowed), four threads
+     - stopped on the first route's overflow at 1,120 s
+     - 7
+     - 74,078
+     - as route-16 tree
+     - as route-16 tree
+     - not read
+     - not read
+     - not read
+     - 44 gcells by up to 2 tracks on the first route
+     - n/a
+     - not read
+   * - route-16 v2
+     - as v1 with none on met4 (met1 0.25, met2 and met3 0.05)
+     - global route stopped in the full route after repair round 1
+     - 7
+     - 74,078
+     - as route-16 tree
+     - as route-16 tree
+     - first route -6.463 / -1,368.8 on the router's estimates
+     - not read
+     - not read
+     - 8 gcells by one track on the first route; 206 by up to 4 tracks after round 1's reroute
+     - n/a
+     - not read
+   * - route-16 v3
+     - as v1 with met1 0.25 and met2 0.05 only (c18cb55, branch v3); ``make build/flow/9_route_first.odb NUM_THREADS=4 ROUTE_THREADS=14``
+     - global route; first detailed route at 1,347 violations after eleven iterations (1 h 56 min, fourteen threads), following route-14 B's counts (route-16.rst)
+     - 7
+     - 74,078
+     - as route-16 tree
+     - as route-16 tree
+     - route step -1.039 / -106.10; stage report -5.080 / -942.48 (1,147)
+     - route step -0.172 (``scan_out[3]``); stage report -0.137 (44)
+     - not read at ff; +0.245 at ss in the stage report
+     - 6 gcells one track over, left to the detailed route
+     - 1,347 router violations after eleven iterations
+     - not read
    * - route-14 C
      - B2's tree database; ``make grt NUM_THREADS=8`` at 552c506 (branch rc: met1 0.25 and met2 0.05 kept back at global route, none on met3 and met4), eight threads
      - stopped on the first route's overflow at 515 s
@@ -626,7 +678,7 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
 Records: place-01.rst to place-05.rst, route-01.rst, route-02.rst, signoff-01.rst, route-03.rst,
 route-04.rst, route-05.rst, signoff-02.rst, route-06.rst, signoff-03.rst, route-07.rst, signoff-04.rst, eco-01.rst,
 route-08.rst, signoff-05.rst, route-09.rst, signoff-06.rst, eco-02.rst, route-10.rst, eco-03.rst,
-signoff-07.rst, route-11.rst, signoff-08.rst, route-12.rst, signoff-09.rst, route-13.rst, route-14.rst, signoff-10.rst and route-15.rst. final.png is the routed layout of route-05 G
+signoff-07.rst, route-11.rst, signoff-08.rst, route-12.rst, signoff-09.rst, route-13.rst, route-14.rst, signoff-10.rst, route-15.rst and route-16.rst. final.png is the routed layout of route-05 G
 (signoff-02); place.png is G's placement (J's is the same) and grt_congestion.png the congestion of G's global route.
 route-06_final.png is the routed layout of route-06 J (signoff-03), route-07_final.png that of route-07 L
 (signoff-04), route-08_final.png that of route-08 R (signoff-05), route-09_final.png that of route-09 S

@@ -9,15 +9,15 @@ an 83.33 MHz core clock divided from clk_mem by clock gates, and ten SRAM macros
 the write and read data buffers.
 
 The design is not signed off, and the RTL committed with this README (7d8d147) has no routed
-layout. Its run D2 (runs/route-15.rst) reaches the tree stage with clk_core at -0.264 ns over 5
-endpoints, the column pick into the grant registers, and hold met. D2's global route ends at clk_core -1.057 ns on its saved routes (TNS -112.2 ns), with
-clk_fab met, clk_mem at -0.207 ns (`scan_out[3]`) and 9 gcells one track over, and D2 was not
-routed further. Route-15 D, the
-same flow on the RTL of 2b31f85, whose dropped grant was tested after the grant's bank select, ends
-its global route at clk_core -1.481 ns on its saved routes (TNS -369.7 ns), against the flow's rule
-of about 0.1 ns from met before a detailed route, and its first detailed route stood at 1,125 router violations after eighteen iterations (2 h 37 min at
-fourteen threads, B's counts within about 10%) when it was stopped, so
-no ECO, final stage or sign-off ran on it. The latest whole sign-off is signoff-10
+layout. Built by `make` from synthesis (route-16, runs/route-16.rst), it reaches the tree stage
+with clk_core at -0.264 ns over 5 endpoints, the column pick into the grant registers, and hold met.
+With the committed flow's global route reserves (met1 0.20, none on met2 to met4) the global route
+ends at clk_core -1.057 ns on its saved routes (TNS -112.2 ns, route-15 D2). With met1 0.25 and met2
+0.05 (route-16 v3, a trial branch) it ends at -1.039 ns (TNS -106.1 ns), and v3's first detailed
+route stood at 1,347 router violations after eleven iterations (1 h 56 min at fourteen threads):
+from the sixth iteration on it followed
+the counts of route-14 B, whose first route took 54 iterations and 6 h 47 min, so no antenna round,
+ECO, final stage or sign-off ran on it. The latest whole sign-off is signoff-10
 (runs/signoff-10.rst) on route-14 B0, whose netlist is of the RTL of 97e4a82, before the arbiter's
 dropped grant. Its figures stand in the table below, in signoff/pending and under Open.
 runs/README.rst is the table of all runs, and the run records beside it give the cause and fix of
@@ -110,16 +110,21 @@ Open (signoff/pending, runs/route-15.rst, runs/signoff-10.rst):
   clk_fab crossing 0.404 ns against 0.4. Skew passes at ss (clk_core and scan_clk 0.597 ns), and every
   item passes at ff
 - the detailed route of this floorplan converges slowly: route-14 B's first route took 6 h 47 min at
-  fourteen threads, one worker holding each later iteration on one thread, and route-15 D's followed
-  the same counts (runs/route-15.rst)
+  fourteen threads, one worker holding each later iteration on one thread. With higher global route
+  reserves on met1 and met2 (route-16 v3) the first five iterations end about a fifth lower and the
+  later ones follow B's counts, most of them met1 and met2 shorts (runs/route-16.rst)
 - four-state: `make four-state` cannot run, because Icarus stops on an internal assertion while
   elaborating rtl/msch_axi_port.sv:911 (one field of an element of an unpacked array of burst
   records written in an always_comb)
 - the sustained workload over the specification's 1 ms window is not measured. The bench measures
   24 us.
-- `make eco` repairs no setup, its slew step keeps few of its repeaters (those placed more than
-  20 um from their points are taken out), and it cannot reach the SRAM output stubs, which are kept
-  from repair.
+- `make eco`'s setup step (sizing and pin swaps at ss, flow/eco_fix.tcl) and its hold round in the
+  shift mode at ss have not run on a routed database. The setup step was run once on route-16 v3's
+  global route database with the global route's parasitic file standing in for the routed
+  extraction, to see it run to its end (6 cells resized, 28 nets to route again); that says nothing
+  of what it gains on a routed layout. The slew step keeps few of its repeaters (those placed more
+  than 20 um from their points are taken out), and the ECO cannot reach the SRAM output stubs, which
+  are kept from repair.
 - the pick-pipeline model ends on a starvation counterexample (review finding DR19). A rule that ends
   it in the model lengthened a lone overdue miss's wait to 407 core cycles in the RTL and was not
   adopted. `test=age_limit` replays the trace at the ports and has not reproduced the wait.
@@ -210,10 +215,14 @@ Known weaknesses:
   registers are placed beside their pins.
 - The global router's reserves (met1 0.20 and none on met2 to met4, set in
   flow/route_settings.tcl) are lower than the placement's, because the placement's met1 and met2
-  reserves overflow the Q1 macro's pin row at the first route (route-14 C). With the lower reserves
-  the detailed route converges slowly (route-14 B's took about five hours to 47 violations and six
-  hours to 3), which with the ECO and sign-off does not fit one working session. The capacity of the pin row and the north band, set by
-  the floorplan, is the cause to work on.
+  reserves overflow the Q1 macro's pin row at the first route (route-14 C). With them the detailed
+  route converges slowly. Higher reserves were tried on route-16's tree database: with 0.05 on met3
+  or met4 the global route overflowed, and with met1 0.25 and met2 0.05 alone (v3) the first route
+  had no overflow but the detailed route's later iterations followed B's counts, while a full global
+  route from scratch (the stage report's) took the nets round the congestion (clk_core -5.080 ns)
+  (runs/route-16.rst). The trial reserves are not in the flow. The detailed router leaves met1 and
+  met2 shorts, and puts more than a third of its wire on met1, which holds every cell's pins and
+  rails, while met3 and met4 stay below a quarter of their capacity at global route.
 - The route step's repair rounds read the routes back as a parasitic file, which times the same
   routes faster than the router's own estimates (Z's first route: 14,058 pins over slew and
   -1.221 ns read back, 20,671 and -1.781 ns on the estimates), although net by net the two agree
