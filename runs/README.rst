@@ -635,6 +635,19 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - 6 gcells one track over, left to the detailed route
      - 1,347 router violations after eleven iterations
      - not read
+   * - route-16 v4
+     - as v3 with met1 0.45 (branch v4 of c18cb55), one core beside v3's detailed route
+     - stopped on the first route's overflow at 2,258 s
+     - 7
+     - 74,078
+     - as route-16 tree
+     - as route-16 tree
+     - not read
+     - not read
+     - not read
+     - 2,352 gcells by up to 9 tracks on the first route
+     - n/a
+     - not read
    * - route-14 C
      - B2's tree database; ``make grt NUM_THREADS=8`` at 552c506 (branch rc: met1 0.25 and met2 0.05 kept back at global route, none on met3 and met4), eight threads
      - stopped on the first route's overflow at 515 s

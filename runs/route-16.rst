@@ -110,8 +110,20 @@ rounds, the ECO, the final stage and sign-off cannot follow within the session, 
 RTL still has no routed layout. The trial reserves are not merged: they take the early iterations
 lower but not the later ones, and a full global route from scratch detours far more with them.
 
-What the runs show for the next step: the detailed route's late violations are met1 and met2 shorts
-where met1 carries more than a third of the wire, while the global route leaves met3 and met4 mostly
-free. A global route that keeps met1 for pin access and puts the horizontal wires on met3 would
-take that load off the detailed router; whether the north band's and the pin row's capacity allows
-it at the first route is for a trial.
+Trial v4: met1 0.45
+-------------------
+
+Since met1 carries the detailed route's late shorts, v4 (a branch of c18cb55, met1 0.45, met2 0.05,
+none on met3 and met4) took route-16's tree database into the global route on one core while v3's
+detailed route ran. Its first route ended after 2,258 s with 2,352 gcells over by up to 9 tracks,
+and the stage stopped. The router moved some horizontal demand from met1 (405,730 to 334,883) to
+met3 (228,546 to 317,123), but met1 stood at 45.2% of its smaller capacity with 1,136 in overflow,
+met2 at 1,002 and met3 at 572. Much of met1's demand is local to the gcells of the cells' pins, and
+the placement's density leaves it no room to move, so a met1 reserve of that size cannot route this
+placement.
+
+What the runs leave open: the late violations of the detailed route are met1 and met2 shorts and
+spacing, the global route's reserves move the early counts and not the late ones, and a met1 reserve
+high enough to take load off met1 overflows the first route. The placement's local density on met1
+and met2 (the cells' pins) is the next place to look, for example through the placement's density or
+padding, which changes the placement and needs a full run from the placement on to judge.
