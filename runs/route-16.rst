@@ -118,9 +118,23 @@ none on met3 and met4) took route-16's tree database into the global route on on
 detailed route ran. Its first route ended after 2,258 s with 2,352 gcells over by up to 9 tracks,
 and the stage stopped. The router moved some horizontal demand from met1 (405,730 to 334,883) to
 met3 (228,546 to 317,123), but met1 stood at 45.2% of its smaller capacity with 1,136 in overflow,
-met2 at 1,002 and met3 at 572. Much of met1's demand is local to the gcells of the cells' pins, and
-the placement's density leaves it no room to move, so a met1 reserve of that size cannot route this
-placement.
+met2 at 1,002 and met3 at 572. That most of met1's demand stayed suggests that it is the cells' own
+pin access, local to their gcells, though this was not measured; either way a met1 reserve of that
+size does not route this placement.
+
+A detailed route that goes on in a later session
+------------------------------------------------
+
+The first route writes its database only at its end, so a route that a session's end stops leaves
+nothing. A probe on the gcd example of the installed flow scripts (sky130hd, one thread, outside this
+project) checked whether the detailed router goes on from a database that a shorter route wrote. Two
+iterations (``-droute_end_iter 1``) ended at 112 violations and wrote their database; a new session
+read it and ran ``detailed_route`` again, which kept the wires, started at 112 violations and reached
+0 after five iterations (112, 112, 112, 1, 0), against 154, 112, 116, 20 and 0 for one route from
+the global route. The two results differ by 0.5% in wire length (11,549 against 11,496 um) and by 3
+vias of 3,086. So the flow could split the first route into stages that each write their database,
+and a later session could go on from the last one if the build folder outlives the session. This
+was not tried on msch.
 
 What the runs leave open: the late violations of the detailed route are met1 and met2 shorts and
 spacing, the global route's reserves move the early counts and not the late ones, and a met1 reserve

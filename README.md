@@ -223,8 +223,7 @@ Known weaknesses:
   (runs/route-16.rst). The trial reserves are not in the flow. The detailed router leaves met1 and
   met2 shorts, and puts more than a third of its wire on met1, which holds every cell's pins and
   rails, while met3 and met4 stay below a quarter of their capacity at global route. A met1 reserve
-  of 0.45 (v4) overflowed the first route in 2,352 gcells, since most of met1's demand is local to
-  the cells' pins.
+  of 0.45 (v4) overflowed the first route in 2,352 gcells.
 - The route step's repair rounds read the routes back as a parasitic file, which times the same
   routes faster than the router's own estimates (Z's first route: 14,058 pins over slew and
   -1.221 ns read back, 20,671 and -1.781 ns on the estimates), although net by net the two agree
