@@ -90,14 +90,14 @@ Closed:
   tables generated from route-09 S's final database by `make view-docs`
 - releases 1.0 and 1.1 (below), neither signed off
 
-Open (signoff/pending, runs/route-15.rst, runs/signoff-10.rst):
-- a routed and signed-off layout of the RTL committed with this README (route-15 D above)
+Open (signoff/pending, runs/route-15.rst, runs/route-16.rst, runs/signoff-10.rst):
+- a routed and signed-off layout of the RTL committed with this README (route-16 above)
 - setup at ss: -1.566 ns in signoff-10 over 377 endpoints (125.7 ns in all), led by port 0's column
   read pointer into its read select copies, the issued entry into the row pick's `act_pick_entry_q`
   (-0.97 ns) and the window's clock gate enables (-0.24 ns). W before the four port mends had
   -0.667 ns over 158 endpoints (signoff-09). On the committed RTL the column pick into the grant
-  registers leads (D2: -0.264 ns after the tree stage), and on route-15 D's global route port 0's
-  read select copies and the deficits stood beside it (-1.48 ns)
+  registers leads (-0.264 ns after route-16's tree stage, -1.057 ns on route-15 D2's global route),
+  with port 0's read select copies beside it at global route
 - hold in the shift mode at ss: -0.045 ns at 8 endpoints from `access_read_data` to `apb_prdata`
   (signoff-10). The ECO now has a hold round there, which has not run on a routed database
 - antenna: 471 nets break a rule on B0 (signoff-10), which was built without the antenna rounds.
