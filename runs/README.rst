@@ -624,7 +624,7 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - not read
    * - route-16 v3
      - as v1 with met1 0.25 and met2 0.05 only (c18cb55, branch v3); ``make build/flow/9_route_first.odb NUM_THREADS=4 ROUTE_THREADS=14``
-     - global route; first detailed route at 1,347 violations after eleven iterations (1 h 56 min, fourteen threads), following route-14 B's counts (route-16.rst)
+     - global route; first detailed route stopped in its fifteenth iteration (398 violations after fourteen, 3 h 16 min, fourteen threads), following route-14 B's counts (route-16.rst)
      - 7
      - 74,078
      - as route-16 tree
@@ -633,7 +633,7 @@ fill and macros. Runs that reached no routing have no overflow or DRC count.
      - route step -0.172 (``scan_out[3]``); stage report -0.137 (44)
      - not read at ff; +0.245 at ss in the stage report
      - 6 gcells one track over, left to the detailed route
-     - 1,347 router violations after eleven iterations
+     - 398 router violations after fourteen iterations; no database written
      - not read
    * - route-16 v4
      - as v3 with met1 0.45 (branch v4 of c18cb55), one core beside v3's detailed route

@@ -89,11 +89,16 @@ Iteration   W           B           D           v3
 8           34          1,835       2,241       1,949
 9           0           1,710       1,672       1,699
 10          (ended)     1,155       1,077       1,347
+11                      922         881         816
+12                      530         465         471
+13                      380         449         398
 ==========  ==========  ==========  ==========  ==========
 
-v3's iterations took 16.4, 11.9, 12.0, 13.5, 6.4, 4.9, 5.4, 6.4 and 8.5 minutes, after 6 min of pin
-access and setup. The higher reserves take about a fifth off B's counts through the fifth iteration,
-and from the sixth on v3 follows B's counts within about 10%, as D did. The remaining violations are
+v3's iterations took 16.4, 11.9, 12.0, 13.5, 6.4, 4.9, 5.4, 6.4, 8.5, 11.8, 9.4, 10.3, 14.8 and
+15.2 minutes, after 6 min of pin access and setup. The fifteenth stood at 372 violations at 90% after
+30 min, with one thread busy of fourteen, as in B's later iterations. The higher reserves take
+about a fifth off B's counts through the sixth iteration, and from the seventh on v3 follows B's
+counts within about a fifth either way, as D did. The remaining violations are
 met1 and met2 shorts and spacing: after the ninth iteration, 968 met1 shorts, 434 met2 shorts, 200
 met1 and 169 met2 spacing violations, 120 met3 shorts and 45 met3 spacing violations of 1,949. The
 router put 2,996 mm of wire on met1, 3,302 mm on met2, 1,620 mm on met3 and 590 mm on met4, so met1,
@@ -101,14 +106,15 @@ which also holds every cell's pins and the rails, carries more than a third of t
 global route used 38.7% of met1's capacity after its reserve, 36.4% of met2's, 23.7% of met3's and
 14.1% of met4's.
 
-State at this record
---------------------
+v3's end
+--------
 
-v3's first route stood at 1,347 violations after eleven iterations, 1 h 56 min after its start,
-when this record was written; on B's counts the route has about five hours to go, so the antenna
-rounds, the ECO, the final stage and sign-off cannot follow within the session, and the committed
-RTL still has no routed layout. The trial reserves are not merged: they take the early iterations
-lower but not the later ones, and a full global route from scratch detours far more with them.
+v3's first route was stopped in its fifteenth iteration at 21:08 UTC, 3 h 16 min after its start,
+at 398 violations after fourteen iterations; on B's counts it had about four and a half hours to go,
+so the antenna rounds, the ECO, the final stage and sign-off could not follow within the session,
+and no database of it was written. The committed RTL still has no routed layout. The trial reserves
+are not merged: they take the early iterations lower but not the later ones, and a full global route
+from scratch detours far more with them.
 
 Trial v4: met1 0.45
 -------------------

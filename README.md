@@ -14,8 +14,8 @@ with clk_core at -0.264 ns over 5 endpoints, the column pick into the grant regi
 With the committed flow's global route reserves (met1 0.20, none on met2 to met4) the global route
 ends at clk_core -1.057 ns on its saved routes (TNS -112.2 ns, route-15 D2). With met1 0.25 and met2
 0.05 (route-16 v3, a trial branch) it ends at -1.039 ns (TNS -106.1 ns), and v3's first detailed
-route stood at 1,347 router violations after eleven iterations (1 h 56 min at fourteen threads):
-from the sixth iteration on it followed
+route was stopped at 398 router violations after fourteen iterations (3 h 16 min at fourteen
+threads): from the sixth iteration on it followed
 the counts of route-14 B, whose first route took 54 iterations and 6 h 47 min, so no antenna round,
 ECO, final stage or sign-off ran on it. The latest whole sign-off is signoff-10
 (runs/signoff-10.rst) on route-14 B0, whose netlist is of the RTL of 97e4a82, before the arbiter's
@@ -111,7 +111,7 @@ Open (signoff/pending, runs/route-15.rst, runs/route-16.rst, runs/signoff-10.rst
   item passes at ff
 - the detailed route of this floorplan converges slowly: route-14 B's first route took 6 h 47 min at
   fourteen threads, one worker holding each later iteration on one thread. With higher global route
-  reserves on met1 and met2 (route-16 v3) the first five iterations end about a fifth lower and the
+  reserves on met1 and met2 (route-16 v3) the first six iterations end about a fifth lower and the
   later ones follow B's counts, most of them met1 and met2 shorts (runs/route-16.rst)
 - four-state: `make four-state` cannot run, because Icarus stops on an internal assertion while
   elaborating rtl/msch_axi_port.sv:911 (one field of an element of an unpacked array of burst
